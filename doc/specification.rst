@@ -1,0 +1,389 @@
+Delay-waveform correlator: specification
+========================================
+
+The correlator is the FX correlator of a spaceborne interferometric
+GNSS-reflectometry altimeter. It transforms 1,024-sample frames of the
+direct (zenith) and the reflected (nadir) channel, steers the reflected
+spectrum to the specular point, multiplies it by the conjugate of the direct
+spectrum, accumulates the product over a coherent period of 2 to 64 frames,
+and turns the accumulated cross-spectrum into a delay waveform by an inverse
+transform and a power detector. It runs at 120 MHz in IHP SG13G2 with 14 SRAM
+macros. What is visible at the ports and registers is given in the
+interface document (*Interface of the delay-waveform correlator*). This
+document gives the arithmetic, the schedule, the units, and the physical
+plan.
+
+Data flow
+---------
+
+Samples arrive at one every six cycles on each channel. Each channel's
+forward engine fills one of its two SRAM sets while the other set
+transforms the previous frame. The two forward engines run in lockstep on
+one twiddle port, so bin k of both channels leaves them in the same cycle.
+The reflected bin is rotated by the steering phase, multiplied by the
+conjugate of the direct bin, and added into the active accumulator set. At
+the end of a coherent period the accumulator sets swap, and the inverse
+engine transforms the finished set in place. Its last stage feeds the power
+detector, which adds the lag power into the power memory. After DUMP_PERIODS
+coherent periods the power memory is sent out on the waveform stream.
+
+================== ============================================================
+Unit               Job
+================== ============================================================
+sample_input (x2)  port registers, sign extension to FFT_WIDTH
+frame_control      epoch alignment, pairing, spacing checks, fill addressing,
+                   frame, period and dump counters, frame tokens, settings
+                   applied at boundaries, core side of the ring crossing,
+                   status collection
+fft_engine (x2)    in-place radix-2 decimation-in-time transform on two sets
+                   of two 2P banks, address generation, fill writes
+butterfly (x2)     twiddle multiply, add and subtract, stage scaling,
+                   saturation (inside each engine)
+twiddle_table      129-entry octant table, three read ports
+steering           steering phase and rotation of each reflected bin, delay
+                   match of the direct bin
+cross_multiplier   conjugate multiply, product shift and saturation
+accumulator        read, add and write of each bin in the active set, set
+                   swap, idle-set access for the inverse engine
+inverse_fft        in-place radix-2 decimation-in-frequency transform of the
+                   idle set at 16 bits
+power_detector     lag power, power memory, dump, header, output FIFO
+ring_node          ring protocol, register file, committed copy, ring side of
+                   the crossings
+wrappers           sram_2p_512x32, sram_1p_512x64, sram_1p_512x32, clock_gate,
+                   sync_cell, reset_sync: the only modules that name kit cells
+================== ============================================================
+
+Arithmetic
+----------
+
+The internal word width of the forward transforms is ``FFT_WIDTH`` (W,
+planned at 14, accepted from 12 to 16). All values are two's complement.
+Two operators are used throughout:
+
+- ``rshr(x, s)`` is ``floor((x + 2**(s-1)) / 2**s)`` for s > 0 and x for
+  s = 0, a right shift that rounds halves up.
+- ``sat_n(x)`` clamps x to the range of an n-bit signed value (``usat_32``
+  to 0 .. 2**32-1).
+
+A complex value is a pair (re, im), and each operation applies to both
+parts. A saturation of either part raises the stage's flag.
+
+Twiddles
+~~~~~~~~
+
+The table holds, for k = 0 to 128, ``C[k] = floor(cos(2*pi*k/1024) *
+2**(W-2) + 0.5)`` and ``S[k] = floor(sin(2*pi*k/1024) * 2**(W-2) + 0.5)``
+side by side, so 1.0 is ``2**(W-2)``. For an angle index m from 0 to 1,023,
+with octant ``o = m >> 7`` and ``r = m & 127``, the table gives
+``(cq(m), sq(m))``:
+
+===== ================== ==================
+o     cq(m)              sq(m)
+===== ================== ==================
+0     C[r]               S[r]
+1     S[128-r]           C[128-r]
+2     -S[r]              C[r]
+3     -C[128-r]          S[128-r]
+4     -C[r]              -S[r]
+5     -S[128-r]          -C[128-r]
+6     S[r]               -C[r]
+7     C[128-r]           -S[128-r]
+===== ================== ==================
+
+A forward rotation of x by index m is
+``rot(x, m) = (rshr(x.re*cq + x.im*sq, W-2), rshr(x.im*cq - x.re*sq, W-2))``,
+which multiplies by ``exp(-j*2*pi*m/1024)``. An inverse rotation
+``irot(x, m) = (rshr(x.re*cq - x.im*sq, W-2), rshr(x.im*cq + x.re*sq, W-2))``
+multiplies by ``exp(+j*2*pi*m/1024)``. Neither saturates by itself.
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+Input sample n of a frame is ``(i, q)`` sign-extended to W bits and is
+written at index ``bitrev10(n)``. Stage s (1 to 10) pairs index j with
+``j + h`` for ``h = 2**(s-1)`` and every j whose bit s-1 is 0, with
+``m = (j mod h) * 2**(10-s)``:
+
+- ``t = rot(x[j+h], m)``, ``u = x[j] + t``, ``v = x[j] - t``;
+- if FWD_SCALE bit s-1 is set, ``u = rshr(u, 1)`` and ``v = rshr(v, 1)``;
+- ``x[j] = sat_W(u)``, ``x[j+h] = sat_W(v)``.
+
+After stage 10, index k holds bin k. Any saturation in a frame raises
+SAT_FWD_DIRECT or SAT_FWD_REFLECTED for that frame.
+
+Steering, cross product and accumulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For bin k, the signed index is ``ks = k`` for k < 512 and ``k - 1024``
+otherwise. The steering phase is ``phase = (ks * STEER_DELTA) mod 2**16``
+with STEER_DELTA signed, and the angle index is ``m = phase >> 6``. The
+steered reflected bin is ``R'[k] = sat_W(rot(R[k], m))`` (SAT_STEER).
+A STEER_DELTA of 64 moves the waveform by one lag.
+
+The cross product is ``p = R' * conj(D)``, that is
+``p.re = R'.re*D.re + R'.im*D.im`` and ``p.im = R'.im*D.re - R'.re*D.im``,
+exact. It is shifted and saturated, ``q = sat_32(rshr(p, PROD_SHIFT))``
+(SAT_PRODUCT). The first good frame of a period writes ``A[k] = q``, and
+later good frames write ``A[k] = sat_32(A[k] + q)`` (SAT_ACCUMULATE).
+
+Inverse transform and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The finished set is cut to 16 bits, ``x[k] = sat_16(rshr(A[k], INV_SHIFT))``
+(SAT_INV_CUT), in natural order. Stage s (1 to 10) pairs j with ``j + h``
+for ``h = 512 >> (s-1)`` and every j with ``j mod 2h < h``, with
+``m = (j mod h) * 2**(s-1)``:
+
+- ``u = x[j] + x[j+h]``, ``v = irot(x[j] - x[j+h], m)``;
+- if INV_SCALE bit s-1 is set, ``u = rshr(u, 1)`` and ``v = rshr(v, 1)``;
+- ``x[j] = sat_16(u)``, ``x[j+h] = sat_16(v)`` (SAT_INVERSE).
+
+After stage 10, index i holds lag ``bitrev10(i)``. The lag power is
+``P[l] = rshr(x.re**2 + x.im**2, PWR_SHIFT)``. The first accepted pass of a
+dump interval writes ``M[l] = P[l]``, and later passes write
+``M[l] = usat_32(M[l] + P[l])`` (SAT_POWER).
+
+With the reflected channel delayed by d samples behind the direct one, the
+power peaks at lag d, or at ``d + STEER_DELTA/64`` with steering.
+
+Memories and banking
+--------------------
+
+In every memory the bank of a 10-bit index is the parity of its bits, and
+the row is its low nine bits. The two operands of any radix-2 butterfly, and
+bins k and k+512, differ in one bit and so always lie in different banks.
+
+================================ ===== ============== ==========================
+Use                              Count Macro          Word
+================================ ===== ============== ==========================
+forward sets, 2 engines x 2 sets 8     2P 512x32      re in 31:16, im in 15:0,
+x 2 banks                                             each sign-extended from W
+accumulator, 2 sets x 2 banks    4     1P 512x64      re in 63:32, im in 31:0
+power memory, 2 banks            2     1P 512x32      unsigned power
+================================ ===== ============== ==========================
+
+The macros are RM_IHPSG13_2P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist
+and RM_IHPSG13_1P_512x32_c2_bm_bist. A_DLY and B_DLY are tied to 1, the BIST
+inputs to 0 and the bit masks to all ones. The memory enables are forced off
+while scan_en is high. Read data appear after the clock edge that samples
+the address, and hold until the next read of that port.
+
+In a forward set, port A only reads and port B only writes. The fill writes
+through port B of the set that is not being transformed. The accumulator
+banks are single-port, so each bank alternates read and write slots, and
+every read-to-write latency on them is an odd number of cycles.
+
+Frame timeline
+--------------
+
+A frame is 1,024 samples at six cycles each, 6,144 cycles. The forward
+butterfly's read-to-writeback latency is 8 cycles and never above 9:
+
+===== =====================================================
+Edge  Step
+===== =====================================================
+0     the SRAM samples the read address (both banks)
+1     read data captured in a register at the macro
+2     transport to the butterfly
+3, 4  twiddle multiply
+5     add and subtract
+6     scale, round, saturate
+7     write register at the macro
+8     the SRAM samples the write (both banks)
+===== =====================================================
+
+A stage starts only after the last write of the previous one, so stages 1
+to 9 cost 512 + 10 cycles each. Stage 10 runs at one butterfly every two
+cycles, because each accumulator bank takes one read and one write per bin,
+and is not written back: its outputs stream to steering.
+
+================================================ ==================
+Step                                             Cycles
+================================================ ==================
+fill of one set                                  6,144
+forward stages 1 to 9                            9 x 522 = 4,698
+stage 10 with steering, cross product and        about 1,055
+accumulation
+forward transform in all                         about 5,753 of 6,144
+inverse transform, 10 stages at one butterfly    about 10 x 1,036 = 10,360
+every two cycles
+power pass                                       inside the last inverse stage
+inverse and power in all                         about 10,360 of 12,288
+================================================ ==================
+
+The shortest coherent period is two frames, so the idle set must be
+transformed and its power added within 12,288 cycles of the last
+accumulation into it.
+
+Units and their connections
+---------------------------
+
+The units below are connected flat in the top module ``correlator``. Every
+unit gates its own clock through ``clock_gate`` with the gate's test enable
+on scan_en. W stands for ``FFT_WIDTH``. ``frame_token_t`` is defined in
+``correlator_pkg`` and carries, with each frame, its marks (bad, overwrite,
+period_last, period_good, dump_first, dump_last) and the settings that apply
+to it (fwd_scale, steer_delta, prod_shift, inv_shift, inv_scale, pwr_shift).
+A flags vector [7:0] travels with the data in the bit order of STATUS[15:8]
+(0 forward direct, 1 forward reflected, 2 steering, 3 product, 4
+accumulation, 5 inverse cut, 6 inverse, 7 power). Each stage ORs in its own
+bit, and the vector is valid with the last item of a frame or pass.
+
+Wrappers
+~~~~~~~~
+
+=================== ==========================================================
+Module              Ports
+=================== ==========================================================
+clock_gate          clk, enable, test_enable, gated_clk (sg13g2_slgcp_1)
+sync_cell           clk, rst_n, d, q (two flip-flops)
+reset_sync          clk, rst_n (pin), test_mode, rst_n_out (asserted at once,
+                    released on the second edge, the pin itself in test mode)
+sram_2p_512x32      clk, test_enable, read_enable, read_address[8:0],
+                    read_data[31:0] (port A), write_enable, write_address[8:0],
+                    write_data[31:0] (port B)
+sram_1p_512x64      clk, test_enable, enable, write, address[8:0],
+                    write_data[63:0], read_data[63:0]
+sram_1p_512x32      the same with 32-bit data
+=================== ==========================================================
+
+sample_input
+~~~~~~~~~~~~
+
+Ports: clk, rst_n, valid_in, i_in[7:0], q_in[7:0]; valid, re[W-1:0],
+im[W-1:0]. One register stage, sign extension to W bits.
+
+frame_control to the forward engines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each channel, a fill write: ``fill_valid``, ``fill_index[9:0]`` (the
+sample number n), ``fill_re``, ``fill_im``. The engine writes it at index
+``bitrev10(n)`` of its fill set, and captures the set with the write. Both
+engines get the same ``start`` pulse and ``start_token`` in the cycle after
+the last fill write of a frame, and only when ``busy`` is low. At start the
+engine begins to transform its fill set, and later fill writes go to the
+other set. A frame that is abandoned or discarded gets no start, and the
+next frame fills the same set again.
+
+fft_engine
+~~~~~~~~~~
+
+Ports: clk, rst_n, scan_en; fill_valid, fill_index[9:0], fill_re, fill_im;
+start, start_token, busy; twiddle_index[9:0], twiddle_cos, twiddle_sin (the
+forward port of the table); bin_valid, bin_first, bin_last, bin_index[9:0],
+bin_re, bin_im, bin_token, bin_saturated.
+
+The engine owns its four sram_2p_512x32. ``busy`` is high from start until
+the last bin has left. Stage 10 emits the pair (j, j+512) for j = 0 to 511
+in two consecutive cycles, the bin of bank 0 first, so bins leave one a
+cycle for 1,024 cycles, alternating between the banks.
+``bin_first`` and ``bin_last`` mark the first and last bin of the frame,
+``bin_token`` is the start token, and ``bin_saturated`` (valid with
+bin_last) reports a saturation in any stage of the frame. The last bin
+leaves within 6,000 cycles of start.
+
+twiddle_table
+~~~~~~~~~~~~~
+
+Ports: clk, rst_n, scan_en; for each of forward, steering and inverse:
+``*_active``, ``*_index[9:0]``, ``*_cos``, ``*_sin`` (W bits, cq and sq of
+the index). The index is sampled on a rising edge and the value is valid
+two edges later, from registered outputs. The clock gate is open while any
+``*_active`` is high.
+
+steering
+~~~~~~~~
+
+Ports: clk, rst_n, scan_en; in_valid, in_first, in_last, in_index[9:0],
+in_direct_re, in_direct_im, in_reflected_re, in_reflected_im, in_token,
+in_flags[7:0]; twiddle_index[9:0], twiddle_cos, twiddle_sin (steering port);
+out_valid, out_first, out_last, out_index[9:0], out_direct_re,
+out_direct_im, out_reflected_re, out_reflected_im, out_token,
+out_flags[7:0]. Fixed latency, the direct bin delayed alongside.
+
+cross_multiplier
+~~~~~~~~~~~~~~~~
+
+Ports: clk, rst_n, scan_en; the out_* stream of steering as in_*; out_valid,
+out_first, out_last, out_index[9:0], out_re[31:0], out_im[31:0], out_token,
+out_flags[7:0]. Fixed latency.
+
+accumulator
+~~~~~~~~~~~
+
+Ports: clk, rst_n, scan_en; in_valid, in_first, in_last, in_index[9:0],
+in_re, in_im, in_token, in_flags; inverse_enable[1:0], inverse_write[1:0],
+inverse_address0[8:0], inverse_address1[8:0], inverse_write_data0[63:0],
+inverse_write_data1[63:0], inverse_read_data0[63:0],
+inverse_read_data1[63:0] (the idle set, by bank); inverse_busy;
+period_done, period_token, period_flags[7:0]; frame_written.
+
+The accumulator owns the four sram_1p_512x64 and connects the active set to
+its own pipeline and the idle set to the inverse ports. It writes only good
+frames, reading first unless the token says overwrite. ``frame_written``
+pulses after the last write of a good frame. After the last bin of a frame
+marked period_last, the sets swap and ``period_done`` pulses with the
+period's token and the OR of the flags of its good frames. A swap while
+``inverse_busy`` is high cannot happen with frames at least 5,700 cycles
+apart, and is asserted against.
+
+inverse_fft
+~~~~~~~~~~~
+
+Ports: clk, rst_n, scan_en; start, start_token, start_flags[7:0], busy;
+the idle-set ports of the accumulator (as outputs and inputs); twiddle_index,
+twiddle_cos, twiddle_sin (inverse port); lag_valid, lag_first, lag_last,
+lag_index[9:0] (the lag, bit reversal done), lag_re[15:0], lag_im[15:0],
+lag_token, lag_flags[7:0].
+
+It starts on ``period_done`` when the period's token says period_good. Each
+butterfly reads both banks in one cycle and writes both banks an odd number
+of cycles later, one butterfly every two cycles. Stage 10 is not written
+back: its two lags leave in consecutive cycles, the one in power bank 0
+first.
+
+power_detector
+~~~~~~~~~~~~~~
+
+Ports: clk, rst_n, scan_en; period_done, period_token (every period end,
+from the accumulator); the lag stream of the inverse engine; wave_valid,
+wave_last, wave_data[31:0], wave_ready; pass_done, pass_dropped,
+dump_ended, power_saturated.
+
+It owns the two sram_1p_512x32 and a four-word output FIFO, from whose head
+the wave ports are driven. A pass is accepted at lag_first if no dump is
+reading the memory, otherwise dropped (``pass_dropped``). ``pass_done``
+pulses at the last power write of an accepted pass. At the end of the dump
+interval (the period marked dump_last, after its pass or at once for a
+period without a pass), the dump starts if a pass of the interval was
+accepted, and ``dump_ended`` pulses either way.
+
+ring_node and frame_control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node holds the register file and the committed copy in the ring
+domain. The committed copy crosses to the core by a four-phase request and
+acknowledge handshake from a snapshot register that is loaded only while
+the handshake is idle and has no reset, so a ring reset never changes it in
+mid-transfer. The snapshot carries a kind: a normal apply, the reset values
+after a ring reset, or a full copy asked for by the core after a core reset.
+Status (events, counts, PERF measurements) returns by a second handshake.
+frame_control receives the settings in the core domain and applies them at
+the boundaries given in the interface document.
+
+Clocks, resets and modes
+------------------------
+
+========= ========= ================================== =========================
+Clock     Port      Period                             Domain
+========= ========= ================================== =========================
+clk       clk       8.33 ns functional, 40 ns in shift everything but the ring node
+ring_clk  ring_clk  33.3 ns functional, 40 ns in shift ring node and register file
+========= ========= ================================== =========================
+
+The two clocks are asynchronous. Each domain has its own active-low reset,
+asserted asynchronously and released through a ``reset_sync`` in its
+domain, which the pin bypasses while test_mode is high. The modes are
+``func`` (scan_en and test_mode at 0) and ``shift`` (both at 1, both clocks
+at 40 ns).
