@@ -387,3 +387,25 @@ asserted asynchronously and released through a ``reset_sync`` in its
 domain, which the pin bypasses while test_mode is high. The modes are
 ``func`` (scan_en and test_mode at 0) and ``shift`` (both at 1, both clocks
 at 40 ns).
+
+ring_node ports
+~~~~~~~~~~~~~~~
+
+``ring_node`` has both clocks, with the ring side of both handshakes on
+``ring_clk`` and their core side on ``clk``. Ports: ring_clk, ring_rst_n
+(synchronized), clk, rst_n (synchronized), scan_en; ring_in_valid,
+ring_in_data[7:0], ring_out_valid, ring_out_data[7:0]; on the core side:
+settings_valid (one-cycle pulse when a committed group has arrived),
+settings (``settings_t``, stable from that pulse until the next),
+copy_request (level, held by the core until a group arrives),
+status_events[15:0] (one-cycle pulses in STATUS bit order), status_running,
+status_ready, frames[31:0], dump_intervals[15:0], passes_dropped[7:0],
+frame_interval_valid, frame_interval[15:0], inverse_time_valid,
+inverse_time[15:0]. The core side collects events and the largest
+interval and inverse time between two status transfers.
+
+Every group that reaches the core holds the whole committed copy. The core
+takes a group with run 0 at its next frame boundary, a group with run 1 at
+its next period boundary while it runs, and any group at once while it is
+stopped. After a core reset the core holds copy_request until a group
+arrives, and sets CORE_READY then.

@@ -30,6 +30,19 @@ package correlator_pkg;
     logic [4:0] pwr_shift;
   } frame_token_t;
 
+  // committed settings as they cross from the ring to the core
+  typedef struct packed {
+    logic run;
+    logic [6:0] period;
+    logic [7:0] dump_periods;
+    logic [9:0] fwd_scale;
+    logic [15:0] steer_delta;
+    logic [4:0] prod_shift;
+    logic [4:0] inv_shift;
+    logic [9:0] inv_scale;
+    logic [4:0] pwr_shift;
+  } settings_t;
+
   // bank of an index: parity of its ten bits
   function automatic logic bank_of(input logic [9:0] index);
     return ^index;
