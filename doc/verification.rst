@@ -27,6 +27,9 @@ params.hex     word 0 pairs in stimulus.hex, 1 sample spacing in cycles, 2
                offset in cycles before direct sample 0 (0 is the same cycle),
                4 dumps in expected.hex, 5 frames per coherent period, 6 periods
                per dump
+events.hex     timed events, four words each, ending with FFFFFFFF: the pair
+               index before whose direct sample the event happens, the kind, and
+               two arguments (kinds below)
 expected.hex   every dump the model predicts with no pass dropped, in order, each
                1,025 words (header, then lags 0 to 1,023)
 ============== ==================================================================
@@ -34,3 +37,19 @@ expected.hex   every dump the model predicts with no pass dropped, in order, eac
 The bench matches a received dump with the expected one of the same dump
 index (header bits 31:16). A dump that the bench caused to be skipped by
 stalling ``wave_ready`` is recognised by the index and the dropped count.
+
+Event kinds:
+
+===== ====================== ==================================================
+Kind  Event                  Arguments
+===== ====================== ==================================================
+1     ring write             address, value (an APPLY is a write to 0x0C)
+2     wave_ready stall       cycles with wave_ready held low, 0
+3     core reset             length in clk cycles, 0
+4     ring reset             length in ring_clk cycles, 0
+5     epoch                  offset in cycles before that direct sample, 0
+6     sample spacing         new spacing in cycles, 0
+7     reflected skew         new skew in cycles (signed), 0
+8     missing sample         channel (0 direct, 1 reflected), 0: that sample of
+                             the pair is not sent
+===== ====================== ==================================================
