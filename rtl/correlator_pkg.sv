@@ -2,7 +2,7 @@
 package correlator_pkg;
 
   // internal word width of the forward transforms and the twiddle table
-  localparam int FFT_WIDTH = 14;
+  localparam int FFT_WIDTH = 12;
 
   localparam int POINTS = 1024;
   localparam int INDEX_BITS = 10;

@@ -1,0 +1,430 @@
+#!/usr/bin/env python3
+"""Write the testbench cases in tests/cases/ from the reference model."""
+
+import math
+import os
+import shutil
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import correlator_model as cm  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+FRAME = cm.POINTS
+MIN_MARGIN = 2000
+
+# a stop lands 384 cycles after the swap of the period before it, which the
+# specification bounds by its 6,000-cycle forward transform
+STOP_MARGIN = 300
+
+
+# stimulus
+
+def quantize(values):
+    return np.clip(np.floor(values + 0.5), -128, 127).astype(np.int64)
+
+
+def to_pairs(values):
+    return np.stack([quantize(values.real), quantize(values.imag)], axis=1)
+
+
+def delayed_signal(seed, pairs, delay, sigma, tone=None, tone_pairs=None):
+    """Direct noise and the reflected copy delayed by delay samples, each with own noise."""
+    rng = np.random.default_rng(seed)
+    common = 0.8 * sigma
+    own = 0.6 * sigma
+    signal = (rng.normal(0, common, pairs + delay) + 1j * rng.normal(0, common, pairs + delay))
+    direct = signal[delay:] + own * (rng.normal(size=pairs) + 1j * rng.normal(size=pairs))
+    reflected = signal[:pairs] + own * (rng.normal(size=pairs) + 1j * rng.normal(size=pairs))
+    if tone is not None:
+        amplitude, bin_index = tone
+        n = np.arange(pairs + delay)
+        wave = amplitude * np.exp(1j * (2 * np.pi * bin_index * n / FRAME + np.pi / 4))
+        limit = pairs if tone_pairs is None else tone_pairs
+        mask = np.arange(pairs) < limit
+        direct = direct + wave[delay:] * mask
+        reflected = reflected + wave[:pairs] * mask
+    return to_pairs(direct), to_pairs(reflected)
+
+
+def noise_level(width):
+    return max(4.0, 20.0 * 2.0 ** (width - 14))
+
+
+def inverse_shift(sigma, halvings, period, prod_shift):
+    """Cut shift that leaves the largest accumulated bin near half of 16-bit range."""
+    bin_rms = 32.0 * sigma / 2 ** halvings
+    largest = 7.0 * period * 2.0 * bin_rms ** 2 / 2 ** prod_shift
+    return int(min(31, max(0, round(math.log2(largest / 16384.0)))))
+
+
+def expected_lag(delay, steer_delta):
+    signed = steer_delta - 0x10000 if steer_delta & 0x8000 else steer_delta
+    return int(math.floor(delay + signed / 64.0 + 0.5)) % FRAME
+
+
+def signed16(value):
+    return value & 0xFFFF
+
+
+def settings(case, values):
+    order = [cm.REG_PERIOD, cm.REG_DUMP_PERIODS, cm.REG_FWD_SCALE, cm.REG_STEER_DELTA,
+             cm.REG_PROD_SHIFT, cm.REG_INV_SHIFT, cm.REG_INV_SCALE, cm.REG_PWR_SHIFT,
+             cm.REG_CONTROL]
+    return [(address, values[address]) for address in order if address in values]
+
+
+def normal_settings(width, steer_delta, period=2, dump_periods=1, fwd_scale=0, prod_shift=0,
+                    pwr_shift=0, run=1):
+    halvings = bin(fwd_scale).count("1")
+    return {
+        cm.REG_PERIOD: period,
+        cm.REG_DUMP_PERIODS: dump_periods,
+        cm.REG_FWD_SCALE: fwd_scale,
+        cm.REG_STEER_DELTA: signed16(steer_delta),
+        cm.REG_PROD_SHIFT: prod_shift,
+        cm.REG_INV_SHIFT: inverse_shift(noise_level(width), halvings, period, prod_shift),
+        cm.REG_INV_SCALE: 0x3FF,
+        cm.REG_PWR_SHIFT: pwr_shift,
+        cm.REG_CONTROL: run,
+    }
+
+
+def setup_case(case, values):
+    for address, value in settings(case, values):
+        case.write(address, value)
+    case.write(cm.REG_APPLY, 1)
+
+
+def ring_group(case, pair, values):
+    for address, value in settings(case, values):
+        case.ring_write(pair, address, value)
+    case.ring_write(pair, cm.REG_APPLY, 1)
+
+
+# cases
+
+def workload(width):
+    delay, steer = 37, 277
+    direct, reflected = delayed_signal(11, 8 * FRAME, delay, noise_level(width))
+    case = cm.Case("workload", direct, reflected, skew=2, epoch_offset=3)
+    setup_case(case, normal_settings(width, steer, fwd_scale=0x201, pwr_shift=2))
+    case.peaks = {index: expected_lag(delay, steer) for index in range(4)}
+    return case
+
+
+def epoch_phases(width):
+    delay, steer = 100, -128
+    phases = [(5, 0), (4, 1), (3, 2), (2, 3), (1, 4), (0, 5), (5, -5)]
+    partial = 300
+    length = len(phases) * (2 * FRAME + partial) - partial
+    direct, reflected = delayed_signal(12, length, delay, noise_level(width))
+    case = cm.Case("epoch_phases", direct, reflected, skew=phases[0][1], epoch_offset=phases[0][0])
+    setup_case(case, normal_settings(width, steer))
+    for number, (offset, skew) in enumerate(phases[1:], start=1):
+        pair = number * (2 * FRAME + partial)
+        if skew < 0:
+            case.event(pair, cm.EVENT_SPACING, 46)
+            case.event(pair + 1, cm.EVENT_SPACING, 6)
+        case.event(pair, cm.EVENT_SKEW, skew & 0xFFFFFFFF)
+        case.event(pair, cm.EVENT_EPOCH, offset)
+    case.peaks = {index: expected_lag(delay, steer) for index in range(len(phases))}
+    return case
+
+
+def errors(width):
+    delay, steer = 200, 448
+    direct, reflected = delayed_signal(13, 11664, delay, noise_level(width))
+    case = cm.Case("errors", direct, reflected, skew=1, epoch_offset=2)
+    setup_case(case, normal_settings(width, steer))
+    for pair, period in ((100, 0), (300, 1), (500, 65)):
+        case.ring_write(pair, cm.REG_PERIOD, period)
+        case.ring_write(pair, cm.REG_APPLY, 1)
+    case.ring_write(700, cm.REG_PERIOD, 2)
+    case.event(2548, cm.EVENT_MISSING, 1)
+    case.event(4096, cm.EVENT_SPACING, 5)
+    case.event(5120, cm.EVENT_SPACING, 6)
+    case.event(5300, cm.EVENT_MISSING, 1)
+    case.event(6500, cm.EVENT_MISSING, 1)
+
+    # with a positive skew a lost direct sample lets the reflected one pair
+    # with the next direct sample, and the epoch closes the window left open
+    case.event(7400, cm.EVENT_MISSING, 0)
+    case.event(7568, cm.EVENT_EPOCH, 3)
+    case.peaks = {index: expected_lag(delay, steer) for index in (0, 1, 3, 4)}
+    case.expected_indices = [0, 1, 3, 4]
+    return case
+
+
+def dropped_pass(width):
+    delay, steer = 60, -640
+    direct, reflected = delayed_signal(14, 12 * FRAME, delay, noise_level(width))
+    case = cm.Case("dropped_pass", direct, reflected, skew=3, epoch_offset=1)
+    values = normal_settings(width, steer)
+    setup_case(case, values)
+    case.ring_write(1430, cm.REG_DUMP_PERIODS, 4)
+    case.ring_write(1430, cm.REG_PWR_SHIFT, 2)
+    case.ring_write(1430, cm.REG_APPLY, 1)
+    case.event(4000, cm.EVENT_STALL, 20000)
+    case.ring_write(4500, cm.REG_DUMP_PERIODS, 1)
+    case.ring_write(4500, cm.REG_PWR_SHIFT, 4)
+    case.ring_write(4500, cm.REG_INV_SHIFT, values[cm.REG_INV_SHIFT] + 1)
+    case.ring_write(4500, cm.REG_APPLY, 1)
+    case.peaks = {index: expected_lag(delay, steer) for index in range(3)}
+    case.expected_indices = [0, 1, 2]
+    case.expected_dropped = [0, 1, 0]
+    return case
+
+
+def stall(width):
+    delay, steer = 300, 192
+    direct, reflected = delayed_signal(15, 16148, delay, noise_level(width))
+    case = cm.Case("stall", direct, reflected, skew=4, epoch_offset=0)
+    setup_case(case, normal_settings(width, steer))
+    case.event(1000, cm.EVENT_STALL, 50000)
+    case.event(13100, cm.EVENT_STALL, 10000)
+    case.event(13500, cm.EVENT_CORE_RESET, 20)
+    case.event(14100, cm.EVENT_EPOCH, 1)
+    case.peaks = {0: expected_lag(delay, steer), 3: expected_lag(delay, steer)}
+    case.expected_indices = [0, 3, 0]
+    case.expected_dropped = [0, 2, 0]
+    case.cut_indices = [4]
+    return case
+
+
+def period_64(width):
+    delay, steer = 150, -128
+    sigma = max(4.0, 10.0 * 2.0 ** (width - 14))
+    first = 64 * FRAME
+    restart = 72000
+    length = restart + 2 * FRAME
+    # the tone bin's product is real, so its accumulation saturates after 57 frames at width 14
+    tone = (0.75 * 2.0 ** (width - 11), 256)
+    direct, reflected = delayed_signal(16, length, delay, sigma, tone=tone, tone_pairs=first)
+    case = cm.Case("period_64", direct, reflected, skew=1, epoch_offset=4)
+    values = {
+        cm.REG_PERIOD: 64,
+        cm.REG_DUMP_PERIODS: 1,
+        cm.REG_FWD_SCALE: 0,
+        cm.REG_STEER_DELTA: signed16(steer),
+        cm.REG_PROD_SHIFT: 0,
+        cm.REG_INV_SHIFT: min(31, 12 + 2 * (width - 14)),
+        cm.REG_INV_SCALE: 0x3FF,
+        cm.REG_PWR_SHIFT: 0,
+        cm.REG_CONTROL: 1,
+    }
+    setup_case(case, values)
+
+    # shadow writes on both sides of frame boundaries, applied once
+    case.ring_write(62 * FRAME - 2, cm.REG_PERIOD, 2)
+    case.ring_write(62 * FRAME + 2, cm.REG_INV_SHIFT, min(31, 7 + 2 * (width - 14)))
+    case.ring_write(63 * FRAME - 1, cm.REG_PROD_SHIFT, 1)
+    case.ring_write(63 * FRAME + 430, cm.REG_APPLY, 1)
+
+    # stop in the first frame of a period, restart with new settings
+    case.ring_write(68 * FRAME + 430, cm.REG_CONTROL, 0)
+    case.ring_write(68 * FRAME + 430, cm.REG_APPLY, 1)
+    restart_steer = 192
+    case.ring_write(71200, cm.REG_CONTROL, 1)
+    case.ring_write(71200, cm.REG_FWD_SCALE, 0x200)
+    case.ring_write(71200, cm.REG_STEER_DELTA, restart_steer)
+    case.ring_write(71200, cm.REG_PWR_SHIFT, 1)
+    case.ring_write(71200, cm.REG_INV_SCALE, 0x3FE)
+    case.ring_write(71200, cm.REG_APPLY, 1)
+    case.event(restart, cm.EVENT_EPOCH, 4)
+    case.peaks = {1: expected_lag(delay, steer), 2: expected_lag(delay, steer),
+                  3: expected_lag(delay, restart_steer)}
+    case.expected_indices = [0, 1, 2, 3]
+    case.saturating = {0}
+    case.required_flags = (1 << cm.FLAG_ACCUMULATE) if width >= 14 else 0
+    case.stop_margin = True
+    return case
+
+
+def saturation(width):
+    rng = np.random.default_rng(17)
+    length = 6 * FRAME
+    delay = 10
+    n = np.arange(length + delay)
+    wave = 90 * np.exp(1j * (2 * np.pi * 64 * n / FRAME + np.pi / 4))
+    noise = 60 * (rng.normal(size=length + delay) + 1j * rng.normal(size=length + delay))
+    signal = wave + noise
+    direct = to_pairs(signal[delay:])
+    reflected = to_pairs(signal[:length])
+    case = cm.Case("saturation", direct, reflected, skew=0, epoch_offset=1)
+    values = {
+        cm.REG_PERIOD: 2,
+        cm.REG_DUMP_PERIODS: 3,
+        cm.REG_FWD_SCALE: 0,
+        cm.REG_STEER_DELTA: 0x2345,
+        cm.REG_PROD_SHIFT: 0,
+        cm.REG_INV_SHIFT: 0,
+        cm.REG_INV_SCALE: 0,
+        cm.REG_PWR_SHIFT: 0,
+        cm.REG_CONTROL: 1,
+    }
+    setup_case(case, values)
+    case.expected_indices = [0]
+    case.saturating = {0}
+    case.required_flags = ((1 << cm.FLAG_FWD_DIRECT) | (1 << cm.FLAG_FWD_REFLECTED)
+                           | (1 << cm.FLAG_STEER) | (1 << cm.FLAG_INV_CUT)
+                           | (1 << cm.FLAG_INVERSE) | (1 << cm.FLAG_POWER))
+    return case
+
+
+def resets(width):
+    delay, steer = 12, -192
+    direct, reflected = delayed_signal(18, 12748, delay, noise_level(width))
+    case = cm.Case("resets", direct, reflected, skew=5, epoch_offset=0)
+    values = normal_settings(width, steer)
+    setup_case(case, values)
+    case.event(5700, cm.EVENT_CORE_RESET, 20)
+    case.event(6500, cm.EVENT_EPOCH, 0)
+    case.event(8978, cm.EVENT_RING_RESET, 10)
+    ring_group(case, 10000, values)
+    case.event(10700, cm.EVENT_EPOCH, 0)
+    case.peaks = {0: expected_lag(delay, steer), 1: expected_lag(delay, steer)}
+    case.expected_indices = [0, 0, 1]
+    case.stop_margin = True
+    return case
+
+
+def minimum_resets(width):
+    delay, steer = 64, 320
+    direct, reflected = delayed_signal(19, 10348, delay, noise_level(width))
+    case = cm.Case("minimum_resets", direct, reflected, skew=2, epoch_offset=3)
+    values = normal_settings(width, steer)
+    stopped = dict(values)
+    stopped[cm.REG_CONTROL] = 0
+    setup_case(case, stopped)
+    case.event(50, cm.EVENT_CORE_RESET, 2)
+    case.event(150, cm.EVENT_RING_RESET, 2)
+    case.event(250, cm.EVENT_CORE_RESET, 2)
+    case.event(250, cm.EVENT_RING_RESET, 2)
+
+    # a minimum ring reset in each ring cycle of an APPLY and its transfer
+    for trial in range(16):
+        pair = 400 + 40 * trial
+        case.ring_write(pair, cm.REG_PERIOD, 4 if trial % 2 == 0 else 8)
+        case.ring_write(pair, cm.REG_APPLY, 1)
+        case.event(pair + 5 + trial, cm.EVENT_RING_RESET, 2)
+
+    ring_group(case, 1200, values)
+    case.event(1700, cm.EVENT_EPOCH, 3)
+    case.event(7300, cm.EVENT_CORE_RESET, 2)
+    case.event(7300, cm.EVENT_RING_RESET, 2)
+    ring_group(case, 7800, values)
+    case.event(8300, cm.EVENT_EPOCH, 3)
+    case.peaks = {0: expected_lag(delay, steer)}
+    case.expected_indices = [0, 0]
+    return case
+
+
+CASE_BUILDERS = [workload, epoch_phases, errors, dropped_pass, stall, period_64, saturation,
+                 resets, minimum_resets]
+
+
+# checks of the generated timeline
+
+def check_case(case, model, dumps, width):
+    problems = []
+    indices = [dump["index"] for dump in dumps]
+    wanted = getattr(case, "expected_indices", None)
+    if wanted is not None and indices != wanted:
+        problems.append("dump indices %s, planned %s" % (indices, wanted))
+    dropped = [(int(dump["words"][0]) >> 8) & 0xFF for dump in dumps]
+    wanted_dropped = getattr(case, "expected_dropped", [0] * len(dumps))
+    if dropped != wanted_dropped:
+        problems.append("dropped counts %s, planned %s" % (dropped, wanted_dropped))
+    if [dump["index"] for dump in model.cut_dumps] != getattr(case, "cut_indices", []):
+        problems.append("dumps cut by reset: %s" % [dump["index"] for dump in model.cut_dumps])
+    saturating = getattr(case, "saturating", set())
+    for number, dump in enumerate(dumps):
+        flags = int(dump["words"][0]) & 0xFF
+        if number not in saturating and flags:
+            problems.append("dump %d saturates (flags %02x)" % (number, flags))
+        peaks = getattr(case, "peaks", {})
+        if dump["index"] in peaks and number not in saturating:
+            lag = int(np.argmax(dump["words"][1:]))
+            if lag != peaks[dump["index"]]:
+                problems.append("dump %d peaks at lag %d, not %d" % (number, lag, peaks[dump["index"]]))
+    required = getattr(case, "required_flags", 0)
+    for number in saturating:
+        flags = int(dumps[number]["words"][0]) & 0xFF
+        if flags & required != required:
+            problems.append("saturation flags %02x, wanted %02x" % (flags, required))
+    for label, slack in model.margins:
+        limit = STOP_MARGIN if (label == "stop after swap" and getattr(case, "stop_margin", False)) \
+            else MIN_MARGIN
+        if slack < limit:
+            problems.append("%s: margin %d cycles" % (label, slack))
+    if model.dropped_writes and case.name != "minimum_resets":
+        problems.append("ring writes lost in a reset: %s" % model.dropped_writes)
+    return problems
+
+
+# files
+
+def write_words(path, words):
+    with open(path, "w") as handle:
+        for word in words:
+            handle.write("%08X\n" % (int(word) & 0xFFFFFFFF))
+
+
+def write_case(case, model, dumps, width):
+    folder = os.path.join(CASES, case.name)
+    os.makedirs(folder, exist_ok=True)
+    setup = []
+    for address, value in case.setup:
+        setup += [address, value]
+    write_words(os.path.join(folder, "setup.hex"), setup + [0xFFFFFFFF])
+    direct = case.direct & 0xFF
+    reflected = case.reflected & 0xFF
+    stimulus = (direct[:, 0] << 24) | (direct[:, 1] << 16) | (reflected[:, 0] << 8) | reflected[:, 1]
+    write_words(os.path.join(folder, "stimulus.hex"), stimulus)
+    period = dict(case.setup).get(cm.REG_PERIOD, 2)
+    dump_periods = dict(case.setup).get(cm.REG_DUMP_PERIODS, 1)
+    params = [case.pairs, case.spacing, case.skew, case.epoch_offset, len(dumps), period,
+              dump_periods, model.status & 0xFFFF]
+    write_words(os.path.join(folder, "params.hex"), params)
+    events = []
+    for pair, kind, first, second in sorted(case.events, key=lambda event: event[0]):
+        events += [pair, kind, first, second]
+    write_words(os.path.join(folder, "events.hex"), events + [0xFFFFFFFF])
+    expected = np.concatenate([dump["words"] for dump in dumps]) if dumps else []
+    write_words(os.path.join(folder, "expected.hex"), expected)
+
+
+def main():
+    width = cm.read_fft_width()
+    if os.path.isdir(CASES):
+        for name in os.listdir(CASES):
+            path = os.path.join(CASES, name)
+            if os.path.isdir(path):
+                shutil.rmtree(path)
+    os.makedirs(CASES, exist_ok=True)
+    with open(os.path.join(CASES, "README.rst"), "w") as handle:
+        handle.write("These cases are generated by model/generate_cases.py; do not edit them.\n")
+    failed = False
+    for builder in CASE_BUILDERS:
+        case = builder(width)
+        model, dumps = cm.run_case(case, width)
+        problems = check_case(case, model, dumps, width)
+        write_case(case, model, dumps, width)
+        cycles = int(model.pair_times[-1])
+        smallest = min((slack for _, slack in model.margins), default=None)
+        print("%-15s %6d pairs %7d cycles %2d dumps status %04X smallest margin %s"
+              % (case.name, case.pairs, cycles, len(dumps), model.status & 0xFFFF, smallest))
+        for problem in problems:
+            print("  FAIL " + problem)
+            failed = True
+    print("FFT_WIDTH %d" % width)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
