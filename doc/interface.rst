@@ -61,6 +61,9 @@ partly filled (at least one sample of the frame has arrived on either
 channel) abandons that frame and sets EPOCH_RESTART. An epoch that arrives
 exactly at a frame boundary changes nothing.
 
+Spacing is measured from the previous sample of the same channel, and
+restarts at an epoch.
+
 Pairing. A pair window opens in the cycle in which a sample arrives on
 either channel while no window is open, and covers that cycle and the five
 after it. The pair is complete when the other channel's sample arrives in
@@ -126,8 +129,9 @@ Bits      Field        Meaning
 ========= ============ ==========================================================
 31:16     dump index   index of the dump interval since the core reset, from 0,
                        wrapping at 65,536. Skipped dumps use up an index.
-15:8      dropped      passes dropped since the previous header was sent,
-                       saturating at 255
+15:8      dropped      passes dropped since the previous header was built,
+                       saturating at 255 (a header is built when its dump
+                       starts)
 7:0       saturation   a stage that saturated on this dump's data (bit order of
                        STATUS[15:8])
 ========= ============ ==========================================================
@@ -161,7 +165,11 @@ as it was when the command byte arrived. For a write the data passes
 unchanged and the register takes the new value when byte 5 arrives. Writes
 to read-only or reserved addresses are acknowledged and ignored, and reads
 of reserved addresses return 0. Responses, and packets for other nodes, pass
-unchanged.
+unchanged. Because the node forwards the command byte before it knows the
+packet's length, a short request may leave with its response bit set and
+part of a read value in it. It writes nothing. In a packet longer than six
+bytes the write happens at byte 5 and the later bytes pass unchanged.
+Between packets ``ring_out_data`` holds no defined value.
 
 Register map
 ------------
@@ -189,7 +197,8 @@ Address Name          Access Reset      Fields
 0x0C    APPLY         RW     0          write: bit 0 applies the core group (bit 1 is
                                         reserved for the Doppler group). Read: bit 0
                                         is 1 while a committed group has not yet
-                                        reached the core
+                                        reached the core, or while the
+                                        core asks for a copy
 0x0D    STATUS        RW1C   0          sticky bits, see below; write 1 to clear
 0x0E    COUNTS        RO     0          bits 15:0 dump intervals ended, bits 23:16
                                         passes dropped (saturating at 255)
@@ -202,7 +211,9 @@ Address Name          Access Reset      Fields
 ======= ============= ====== ========== ===========================================
 
 Unused bits read 0. The shadow registers read back what was written, masked
-to their fields.
+to their fields. A write to PERF in the ring cycle in which new figures
+arrive keeps the new figures. After a core reset PERF reads 0 until the core
+measures again.
 
 STATUS bits:
 
@@ -252,11 +263,12 @@ The core takes a committed group:
 - at once, while it is stopped;
 - while it runs, at the next coherent period boundary, that is, when the
   first frame of a new period starts its transform. A group that sets run to
-  0 stops the core at the next frame boundary instead.
+  0 stops the core at the next frame boundary instead: the frame being
+  filled is completed and handed over, and no new frame starts.
 
 If a second group is committed before the core has taken the first, the
-core takes only the newer one. Stopping abandons the partly filled frame,
-the partly accumulated period and the partly summed dump interval. A
+core takes only the newer one. Stopping abandons the partly accumulated period and the partly summed
+dump interval, which uses up no dump index. A
 transform, pass or dump already under way finishes.
 
 Resets

@@ -289,8 +289,11 @@ twiddle_table
 Ports: clk, rst_n, scan_en; for each of forward, steering and inverse:
 ``*_active``, ``*_index[9:0]``, ``*_cos``, ``*_sin`` (W bits, cq and sq of
 the index). The index is sampled on a rising edge and the value is valid
-two edges later, from registered outputs. The clock gate is open while any
-``*_active`` is high.
+two edges later, from registered outputs: an index driven in cycle c is
+read in cycle c+3. The clock gate is open while any ``*_active`` is high
+and for two cycles after. The steering unit drives ``steering_active``
+from its own ``twiddle_active`` output, and the inverse engine's ``busy``
+drives ``inverse_active``.
 
 steering
 ~~~~~~~~
@@ -307,7 +310,9 @@ cross_multiplier
 
 Ports: clk, rst_n, scan_en; the out_* stream of steering as in_*; out_valid,
 out_first, out_last, out_index[9:0], out_re[31:0], out_im[31:0], out_token,
-out_flags[7:0]. Fixed latency.
+out_flags[7:0]. Fixed latency. The token is passed straight through,
+because steering holds it from the first bin of a frame to the first bin of
+the next, thousands of cycles later.
 
 accumulator
 ~~~~~~~~~~~
@@ -324,8 +329,11 @@ its own pipeline and the idle set to the inverse ports. It writes only good
 frames, reading first unless the token says overwrite. ``frame_written``
 pulses after the last write of a good frame. After the last bin of a frame
 marked period_last, the sets swap and ``period_done`` pulses with the
-period's token and the OR of the flags of its good frames. A swap while
-``inverse_busy`` is high cannot happen with frames at least 5,700 cycles
+period's token and the OR of the flags of its good frames. The four macros are clocked through a clock gate of their own,
+enabled by any macro enable, so that in simulation the macros and the
+capture registers see the same gated edge. ``period_token`` is valid from
+``period_done`` until the next frame's last bin, so users sample it at
+``period_done``. A swap while ``inverse_busy`` is high cannot happen with frames at least 5,700 cycles
 apart, and is asserted against.
 
 inverse_fft
@@ -337,7 +345,8 @@ twiddle_cos, twiddle_sin (inverse port); lag_valid, lag_first, lag_last,
 lag_index[9:0] (the lag, bit reversal done), lag_re[15:0], lag_im[15:0],
 lag_token, lag_flags[7:0].
 
-It starts on ``period_done`` when the period's token says period_good. Each
+It starts on ``period_done`` when the period's token says period_good.
+A start while busy is ignored and asserted against. Each
 butterfly reads both banks in one cycle and writes both banks an odd number
 of cycles later, one butterfly every two cycles. Stage 10 is not written
 back: its two lags leave in consecutive cycles, the one in power bank 0
@@ -357,7 +366,10 @@ reading the memory, otherwise dropped (``pass_dropped``). ``pass_done``
 pulses at the last power write of an accepted pass. At the end of the dump
 interval (the period marked dump_last, after its pass or at once for a
 period without a pass), the dump starts if a pass of the interval was
-accepted, and ``dump_ended`` pulses either way.
+accepted, and ``dump_ended`` pulses either way. The header is built when the
+dump starts, and the dropped count restarts then. The interval's accepted
+flag and saturation flags restart at the first pass (or period) marked
+dump_first. ``power_saturated`` pulses once for each saturating lag.
 
 ring_node and frame_control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -366,9 +378,15 @@ The ring node holds the register file and the committed copy in the ring
 domain. The committed copy crosses to the core by a four-phase request and
 acknowledge handshake from a snapshot register that is loaded only while
 the handshake is idle and has no reset, so a ring reset never changes it in
-mid-transfer. The snapshot carries a kind: a normal apply, the reset values
-after a ring reset, or a full copy asked for by the core after a core reset.
-Status (events, counts, PERF measurements) returns by a second handshake.
+mid-transfer. The same handshake carries a normal apply, the reset values after a ring
+reset, and the full copy that the core asks for after a core reset, and the
+core tells them apart only by the run bit. The receiving side's request
+synchronizer and acknowledge have no reset, so a reset of the receiving
+domain never ends a handshake early. The sending side waits after its own
+reset (three ring cycles, or 32 core cycles) and loads only while both its
+request and the synchronized acknowledge are low. Status (events, counts,
+PERF measurements) returns by a second handshake, sent when something has
+changed (at most every 32 core cycles) and at least every 128 core cycles.
 frame_control receives the settings in the core domain and applies them at
 the boundaries given in the interface document.
 

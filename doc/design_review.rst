@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. A
+second reading of the plan added four more cases (S1 to S4). Each row gives
+the failing case as it stood in the plan, its severity, what the design does
+about it, and the bench run or flow step that covers it. Bench runs are
+named by their case (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One cosine a table entry needs two reads a twiddle, so stages 4 to 9
+       and steering run at half rate and a frame takes 8,825 cycles.
+     - serious
+     - Octant table with cosine and sine side by side, three read ports
+       (forward, steering, inverse).
+     - ``workload`` (frame_cycles at most 6,144 and every dump equal to the
+       model's); synthesis of the table.
+   * - R2
+     - Banking by bit 9 puts both inverse operands of stages 2 to 10 in one
+       single-port bank, about 19,600 cycles against 12,288; an even
+       read-to-write latency collides with the next read.
+     - moderate
+     - Parity banking in every memory, odd read-to-write latencies on the
+       single-port banks.
+     - ``workload`` (inverse_cycles at most 12,288); assertions in the
+       accumulator and inverse engine that no single-port bank sees a read
+       and a write in one cycle.
+   * - R3
+     - Period 2, a dump every period and wave_ready low: the next pass adds
+       into unsent words or makes the inverse miss a swap; a core reset in
+       mid-dump joins two packets.
+     - serious
+     - A pass never waits. A pass that finds the dump unfinished is dropped
+       and counted, every dump starts with a header (index, dropped count,
+       saturation flags), and wave_ready only pops the output FIFO.
+     - ``stall`` (50,000 cycles of wave_ready low, then a core reset in
+       mid-dump).
+   * - R4
+     - A core or ring reset alone leaves the core on values that readback
+       does not show, and a ring reset in mid-handshake can deliver a value
+       never written.
+     - serious
+     - Committed copy in the ring domain, snapshot register without reset
+       loaded only while the handshake is idle, full copy after a core
+       reset, reset values (run 0) after a ring reset.
+     - ``resets``, ``minimum_resets`` (ring resets in every ring cycle of a
+       transfer).
+   * - R5
+     - Period raised from 2 to 64 and the product shift written separately:
+       a frame boundary between the writes saturates silently.
+     - moderate
+     - Shadow registers moved in one group by APPLY, a sticky status bit for
+       every saturating stage.
+     - ``period_64`` (shadow writes on both sides of frame boundaries),
+       ``saturation``.
+   * - R6
+     - A period of 0, 1 or 65, or samples every five cycles, outrun the
+       fixed schedule.
+     - moderate
+     - A group with PERIOD outside 2 to 64 is refused (CONFIG_ERROR).
+       Spacing and pairing errors mark the frame bad, and a frame that
+       finds the engines busy is discarded (ENGINE_BUSY).
+     - ``errors``.
+   * - R7
+     - Epoch and skewed channels: each channel aligns alone and the pairs
+       are one sample apart, so the peak moves by one lag without a flag.
+     - moderate
+     - frame_control pairs the n-th sample of each channel after the epoch
+       within a six-cycle window.
+     - ``epoch_phases`` (six offsets, skews 0 to 5 and -5).
+   * - R8
+     - Three columns of unturned macros leave 82 um of gaps for at least
+       534 full-rate wires.
+     - serious
+     - Engine macros turned into two stacks per engine facing a butterfly
+       channel, accumulator and power macros in a center column beside a
+       free strip.
+     - Global route with no overflow on the designed floorplan, congestion
+       map in the runs.
+   * - S1
+     - Period 64 to 2 with the inverse shift 12 to 7 in one group: the
+       finished 64-frame sum is cut by the new shift, and the old period's
+       last frame reaches steering with the new product shift.
+     - serious
+     - Settings travel with their data. Each frame carries its own settings
+       in a token, a finished set carries its period's inverse settings, and
+       PWR_SHIFT and DUMP_PERIODS change only at a dump interval's start.
+     - ``period_64``, ``dropped_pass``.
+   * - S2
+     - A dropped first pass (or a bad first frame) leaves the memory
+       unwritten, and later passes add to stale contents.
+     - serious
+     - The first accepted pass or good frame overwrites. Dropped passes and
+       bad frames count towards the programmed number, and an interval or
+       period with none accepted is skipped.
+     - ``dropped_pass``, ``errors``.
+   * - S3
+     - A core reset after a shadow write but before APPLY restarts the core
+       on a mix of applied and unapplied values.
+     - serious
+     - The core only ever receives the committed copy, which changes as a
+       whole on APPLY.
+     - ``resets``.
+   * - S4
+     - A sample in the epoch's own cycle, read as before the epoch, pairs
+       the channels one sample apart.
+     - moderate
+     - A sample in the epoch's cycle is sample 0, and the pairing window
+       starts in that cycle.
+     - ``epoch_phases``.
