@@ -315,10 +315,17 @@ module correlator_tb;
       mask = ~32'h0003_FF3F | (32'h1 << STATUS_CONFIG_ERROR);
       value = config_error_expected ? (32'h1 << STATUS_CONFIG_ERROR) : 32'h0;
     end
+    else if (core_idle_known && (address == COUNTS || address == FRAMES || address == PERF)) value = 32'h0;
+    else if (perf_cleared_known && address == PERF) value = 32'h0;
     else if (address == COUNTS) mask = 32'hFF00_0000;
     else if (address == FRAMES || address == PERF) mask = 32'h0;
     else if (address >= 'h11 && address <= 'h19) value = committed[address - 'h10];
   endfunction
+
+  // before the first frame the core has counted and measured nothing, and a core reset
+  // clears PERF until the core measures again
+  bit core_idle_known = 1'b0;
+  bit perf_cleared_known = 1'b0;
 
   function automatic void apply_write(input int address, input logic [31:0] value);
     if (address >= 1 && address <= 9) shadow[address] = value & field_mask(address);
@@ -810,6 +817,13 @@ module correlator_tb;
     epoch = 1'b1;
     @(negedge clk);
     if (stimulus_done) epoch = 1'b0;
+    #(5000.0);
+    if (rst_n) begin
+      logic [31:0] value;
+      perf_cleared_known = 1'b1;
+      ring_read(PERF, value);
+      perf_cleared_known = 1'b0;
+    end
   endtask
 
   task automatic fire_event(input int kind, input int first, input int second);
@@ -887,6 +901,7 @@ module correlator_tb;
   // node protocol: other nodes, responses, short packets, read-only and reserved writes
   task automatic check_ring_protocol();
     logic [31:0] value;
+    core_idle_known = 1'b1;
     void'(queue_packet(8'h22, 8'h05, 32'h1234_5678, 6, 1'b1));
     void'(queue_packet(NODE_ADDRESS, 8'hC1, 32'h0000_0001, 6, 1'b1));
     void'(queue_packet(NODE_ADDRESS, 8'h82, 32'h0000_0011, 4, 1'b1));
@@ -898,9 +913,13 @@ module correlator_tb;
     ring_read(0, value);
     sweep_registers();
 
-    // every shadow written with ones reads back masked to its field
+    // every shadow written with ones reads back masked to its field, and a STATUS or
+    // PERF write next to APPLY commits none of it
     for (int address = 1; address <= 9; address++) void'(queue_write(address, 32'hFFFF_FFFF));
-    for (int address = 1; address <= 9; address++) ring_read(address, value);
+    void'(queue_write(STATUS, 32'hFFFF_FFFF));
+    void'(queue_write(PERF, 32'hFFFF_FFFF));
+    for (int address = 1; address <= 'h19; address++) ring_read(address, value);
+    core_idle_known = 1'b0;
     for (int address = 1; address <= 9; address++) void'(queue_write(address, reset_value(address)));
     for (int address = 1; address <= 'h19; address++) ring_read(address, value);
   endtask
