@@ -1,0 +1,33 @@
+// Port register of one sample stream, sign-extended to the transform width
+module sample_input
+  import correlator_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 valid_in,
+  input  logic [7:0]           i_in,
+  input  logic [7:0]           q_in,
+
+  output logic                 valid,
+  output logic [FFT_WIDTH-1:0] re,
+  output logic [FFT_WIDTH-1:0] im
+);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= 1'b0;
+    end else begin
+      valid <= valid_in;
+    end
+  end
+
+  // the data only loads with a sample, so it holds between samples
+  always_ff @(posedge clk) begin
+    if (valid_in) begin
+      re <= {{(FFT_WIDTH - 8){i_in[7]}}, i_in};
+      im <= {{(FFT_WIDTH - 8){q_in[7]}}, q_in};
+    end
+  end
+
+endmodule
