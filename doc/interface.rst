@@ -264,7 +264,9 @@ The core takes a committed group:
 - while it runs, at the next coherent period boundary, that is, when the
   first frame of a new period starts its transform. A group that sets run to
   0 stops the core at the next frame boundary instead: the frame being
-  filled is completed and handed over, and no new frame starts.
+  filled is completed and handed over, and no new frame starts. If the
+  samples stop in mid-frame, such a group waits for the frame to complete
+  or for an epoch.
 
 If a second group is committed before the core has taken the first, the
 core takes only the newer one. Stopping abandons the partly accumulated period and the partly summed

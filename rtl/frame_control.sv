@@ -1,10 +1,9 @@
 // Framing of the two sample streams into 1,024-pair frames for the forward
-// engines. After an epoch, the first sample on either channel opens a pair
-// window of six cycles, and the other channel's sample must arrive inside it.
-// Each sample is written to its engine at the pair number as it arrives, and
-// the cycle after a frame's last pair closes, the frame is handed to both
-// engines with its token, or discarded if they are still busy. Settings,
-// period and dump positions and status live in settings_control.
+// engines. After an epoch, the first sample on either channel opens a six-cycle
+// pair window that the other channel's sample must fall into, and each sample
+// is written to its engine at its pair number as it arrives. In the cycle after
+// a frame's last pair closes, the frame goes to both engines with its token
+// from settings_control, or is discarded if they are still busy.
 module frame_control
   import correlator_pkg::*;
 (
