@@ -1,0 +1,48 @@
+#!/bin/bash
+# The checks of every landing, in order; each step's log is kept under build/ci
+set -uo pipefail
+cd "$(dirname "$0")/.."
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - started)) s), last lines of $log_dir/$name.log:"
+        tail -25 "$log_dir/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# Tools the project needs on the machine
+step tools make tools-check
+
+# Reference model and its cases
+step model make model-test
+step cases make cases-check
+
+# Bench, coverage and mutants on the RTL, through the sign-off command
+step bench make bench
+
+# Synthesis, and the layout through placement with its own checks
+step synthesis make synth
+step placement make place
+step placed-checks make check-placed
+step floorplan make check-floorplan
+step floorplan-faults make check-floorplan-bad
+
+# Equivalence of the placed netlist with the RTL
+step equivalence make equiv
+
+# Constraints and taps on the placed design, through the sign-off command
+step early make early
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
