@@ -35,6 +35,7 @@ step bench make bench
 step synthesis make synth
 step placement make place
 step placed-checks make check-placed
+step placed-faults make check-placed-bad
 step floorplan make check-floorplan
 step floorplan-faults make check-floorplan-bad
 
