@@ -51,3 +51,16 @@ check-floorplan-bad: $(LAYOUT_DIR)/3_place.odb
 	  --def $(LAYOUT_DIR)/3_place.def --chains $(LAYOUT_DIR)/reports/scan_chains.rpt \
 	  --settings $(LAYOUT_COMMON) --out $(LAYOUT_DIR)/floorplan_bad \
 	  --check "$(LAYOUT_CHECK)"
+
+# Constraints complete and matched, macros legal, supplies connected, before routing
+.PHONY: check-placed
+check-placed: $(LAYOUT_DIR)/3_place.odb flow/check_placed.tcl
+	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/check_placed.log flow/check_placed.tcl
+
+# The check must fail on constraints with an exception that matches nothing
+.PHONY: check-placed-bad
+check-placed-bad: $(LAYOUT_DIR)/3_place.odb flow/check_placed.tcl
+	if $(LAYOUT_ENV) SDC_FILE=tests/cases/placed_bad/unmatched.sdc taskset -c $(LAYOUT_CPUS) $(LAYOUT_TOOL) -exit -no_splash \
+	  -threads 4 -log $(LAYOUT_DIR)/logs/check_placed_bad.log flow/check_placed.tcl; then \
+	  echo "the placed-design check passed constraints that match nothing"; exit 1; fi
+	grep -q "FAULT constraints" $(LAYOUT_DIR)/logs/check_placed_bad.log
