@@ -32,3 +32,39 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 
 [power]
 workload = "test=workload"
+
+# Settings from the ring to the core: request, acknowledge and copy request by synchronizers,
+# the snapshot held still by the handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_settings_crossing.request", "u_ring_node.u_settings_crossing.acknowledge", "u_frame_control.u_settings_control.ready"]
+reason = "four-phase handshake of the settings snapshot, and the core's request for a full copy"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_settings_crossing.snapshot"]
+reason = "loaded only while the handshake is idle, captured on the synchronized request"
+
+# Status from the core to the ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_status_crossing.request", "u_ring_node.u_status_crossing.acknowledge"]
+reason = "four-phase handshake of the status snapshot"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_status_crossing.take_*"]
+reason = "loaded only while the handshake is idle, captured on the synchronized request"
+
+# Resets, released through a synchronizer in each domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released by reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "held released by the tester while it shifts; the synchronizers are bypassed in test mode"
