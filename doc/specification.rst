@@ -427,3 +427,60 @@ takes a group with run 0 at its next frame boundary, a group with run 1 at
 its next period boundary while it runs, and any group at once while it is
 stopped. After a core reset the core holds copy_request until a group
 arrives, and sets CORE_READY then.
+
+Budgets
+-------
+
+The frame budget is set by the sample rate: 1,024 samples at one every six
+cycles take 6,144 cycles, and each set must be transformed before the other
+set is full. The forward engines take 5,731 cycles from start to the last
+bin (nine stages of 522 cycles and a half-rate last stage of 1,024 bins plus
+the pipeline), 413 cycles under the frame. The inverse engine takes 10,328
+cycles from the swap to the last power write (ten stages of 1,032 cycles at
+one butterfly every two cycles), 1,960 cycles under the shortest period of
+two frames. Both figures are measured by the bench's workload run.
+
+The SRAM read sets the core clock's hardest path. The macros give read data
+6.4 to 6.7 ns after the clock at the slow corner, so of the 8.33 ns period
+with 0.25 ns of uncertainty and about 0.2 ns of setup only about 1 ns is
+left for wire. Every read is therefore captured by a register placed at the
+macro, with nothing in front of it, and the macro's clock is tapped about
+0.5 ns ahead of the registers around it.
+
+The outline follows from the netlist. With the standard-cell area A (scan
+flip-flops counted) and the macros' 1.965 mm2, the core is 1.965 mm2 + A /
+0.51, shaped 3:2 with the long edge north and rounded to whole rows and
+sites, and the die adds an inset of 10.08 um at the sides and 11.34 um at
+top and bottom. For the netlist of run r01 (A = 658,315 um2) that gives a
+core of 2,219.04 x 1,470.42 um in a die of 2,239.65 x 1,493.10 um.
+
+Floorplan
+---------
+
+The block is flat. Each engine's four 2P macros are turned a quarter turn
+(R90 in one stack, R270 in the other) and stand in two stacks of two, 1,371
+um tall, with their pin edges facing a vertical butterfly channel between
+them. The direct engine is at the west edge and the reflected engine at
+the east edge, so no full-rate bus passes a macro. The accumulator macros
+(R0 and MX) stand in the center column with a register channel at each
+set's pin edge and a logic channel between the sets, which holds the cross
+product, the accumulation pipe, the inverse engine and the twiddle table.
+The power macros are mirrored to face the north strip, where the power
+detector's FIFO and the waveform pins are. Free strips on both sides of the
+center column carry the buses between its channels and the clock trunk,
+under soft placement blockages.
+
+Every pin is on Metal4 on the north edge, in the order of the interface's
+port table. Signals route on Metal2 to Metal5. Metal1 carries the cell
+rails, which reach the TopMetal1 straps (the block's supply pins) through
+via stacks, Metal5 straps cross the unturned macros' Metal4 supply pins,
+and TopMetal1 with via stacks crosses the turned ones. TopMetal2 is left to
+the chip.
+
+Scan
+----
+
+Every flip-flop is swapped for its scan twin after the floorplan. Eight
+chains are stitched by location after global placement: chains 0 to 6
+hold the core clock domain, chain 7 the ring domain, and no chain ends on a
+synchronizer's first stage. scan_en gets its own buffer tree.
