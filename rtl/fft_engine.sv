@@ -23,11 +23,15 @@
 // 1,024 cycles.
 //
 // Pipeline of a butterfly (edges counted from the read):
-//   edge -1  read address, twiddle index and control registered
+//   edge -1  read address and control registered; the twiddle table
+//            samples the twiddle angle
 //   edge 0   the SRAM samples the read address (both banks)
-//   edge 1   read data captured in a register at each macro
-//   edge 2   transport to the butterfly (set selected); twiddle valid
-//   edge 3-6 butterfly: products, rotation, add/subtract, scale/saturate
+//   edge 1   read data captured in a register at each macro; operand
+//            selects registered
+//   edge 2   transport to the butterfly, set and operand swap chosen;
+//            twiddle digits registered in the butterfly
+//   edge 3-6 butterfly: carry-save rotation, rounded rotation,
+//            add/subtract, scale/saturate
 //   edge 7   write register at each macro (stages 1 to 9) or the bin
 //            register (stage 10)
 //   edge 8   the SRAM samples the write (both banks)
@@ -51,8 +55,8 @@ module fft_engine
   input  logic                 start,
   input  frame_token_t         start_token,
   output logic                 busy,
-  // forward port of the twiddle table: index sampled at edge 0, value
-  // valid after edge 2
+  // forward port of the twiddle table: index sampled at edge -1, value
+  // valid after edge 1
   output logic [9:0]           twiddle_index,
   input  logic [FFT_WIDTH-1:0] twiddle_cos,
   input  logic [FFT_WIDTH-1:0] twiddle_sin,
@@ -175,7 +179,6 @@ module fft_engine
   logic read_parity;
   logic read_enable_q;
   logic [8:0] read_row_q [2];
-  logic [8:0] twiddle_index_q;  // m < 512
   logic [3:0] valid_pipe;  // edges -1, 0, 1, 2
   logic [3:0] swap_pipe;
 
@@ -196,11 +199,13 @@ module fft_engine
   always_ff @(posedge gated_clk) begin
     read_row_q[0]   <= read_parity ? read_partner : read_top;
     read_row_q[1]   <= read_parity ? read_top : read_partner;
-    twiddle_index_q <= twiddle_angle;
     swap_pipe       <= {swap_pipe[2:0], read_parity};
   end
 
-  assign twiddle_index = {1'b0, twiddle_index_q};
+  // The table samples the angle at edge -1, so the twiddle is on its outputs
+  // a cycle ahead of the operands. The butterfly registers it close by at
+  // edge 2, which gives the long wires from the table a cycle of their own.
+  assign twiddle_index = {1'b0, twiddle_angle};
 
   // ---------------------------------------------------------- memories
   logic [31:0] read_data [2][2];
@@ -229,11 +234,38 @@ module fft_engine
   end
 
   // ------------------------------------------------ transport, edge 2
+  // The set and the operand swap are chosen here, so that the multiply in
+  // the butterfly starts straight from a register. Each operand word has its
+  // own one-hot select, registered at edge 1, to keep the select's fan-out
+  // within one word.
+  logic [1:0][1:0] operand_select_q [2];  // [operand][set][bank]
+  logic [2*W-1:0] operand [2];            // x[j], x[j+h]
   logic [2*W-1:0] transport_q [2];
 
+  // x[j] lies in bank 1 when the parity is set, x[j+h] in the other
   always_ff @(posedge gated_clk) begin
-    transport_q[0] <= capture_q[transform_set][0];
-    transport_q[1] <= capture_q[transform_set][1];
+    for (int x = 0; x < 2; x++) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int b = 0; b < 2; b++) begin
+          operand_select_q[x][s][b] <= (transform_set == 1'(s)) && (swap_pipe[1] == 1'(b ^ x));
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      operand[x] = '0;
+      for (int s = 0; s < 2; s++) begin
+        for (int b = 0; b < 2; b++) begin
+          operand[x] = operand[x] | ({(2 * W){operand_select_q[x][s][b]}} & capture_q[s][b]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    transport_q <= operand;
   end
 
   // ---------------------------------------------------------- butterfly
@@ -248,10 +280,10 @@ module fft_engine
     .in_valid     (valid_pipe[3]),
     .in_swap      (swap_pipe[3]),
     .in_scale     (scale),
-    .bank0_re     (transport_q[0][2*W-1:W]),
-    .bank0_im     (transport_q[0][W-1:0]),
-    .bank1_re     (transport_q[1][2*W-1:W]),
-    .bank1_im     (transport_q[1][W-1:0]),
+    .top_re       (transport_q[0][2*W-1:W]),
+    .top_im       (transport_q[0][W-1:0]),
+    .bottom_re    (transport_q[1][2*W-1:W]),
+    .bottom_im    (transport_q[1][W-1:0]),
     .twiddle_cos  (twiddle_cos),
     .twiddle_sin  (twiddle_sin),
     .out_valid    (result_valid),
