@@ -30,7 +30,7 @@ set_load 0.040 [get_ports {wave_valid wave_last wave_data[*]}]
 # Tester ports on the core clock
 set core_clock [at_mean_arrival clk]
 set core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] direct_* reflected_* epoch wave_ready}]
-set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] wave_*}]
+set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] wave_valid wave_last wave_data[*]}]
 set_input_delay {*}$core_clock -max 16.0 $core_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_inputs
 set_output_delay {*}$core_clock -max 16.0 $core_outputs
