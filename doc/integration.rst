@@ -1,0 +1,71 @@
+Integration notes
+=================
+
+The correlator is delivered as a hard block for the receiver ASIC: a GDS,
+its abstract (LEF), timing views (Liberty) for the slow and fast corners, the
+routed netlist, its parasitics (SPEF) and the constraints by mode (SDC). This
+page gives what the chip needs to place, feed, clock and test it.
+
+Outline and pins
+----------------
+
+The block is a 3:2 rectangle with the long edge north, 2,239.65 x 1,493.10
+um for the netlist of run r02. Every signal pin is on Metal4 on the north
+edge, in the order of the port table of the interface document, west to
+east: ring in, direct samples, reflected samples, epoch, core clock and test
+controls, waveform stream, ring out. The I and Q bits of each sample group
+alternate, bit 0 first, as the front end's output register emits them. The
+other edges face the seal ring and the front end's analog receiver, and
+carry no pins.
+
+Signals use Metal1 to Metal5 inside the block. TopMetal1 carries the block's
+supply straps, and TopMetal2 is free for the chip over the whole block.
+
+Power
+-----
+
+The supply pins are the vertical TopMetal1 straps of VDD and VSS. The chip
+feeds the block where its TopMetal2 straps cross these straps, through
+TopVia2. The block's static drop limit is 3% of the supply on each rail, and
+the chip's own drop adds to it, so the chip's grid must keep its share
+within the chip's budget. The drop figures in the runs are computed with
+feed points at every crossing of the TopMetal1 straps with TopMetal2 straps
+at the chip's pitch.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 120 MHz and ``ring_clk`` at 30 MHz, asynchronous to each
+other. In scan shift both run at 25 MHz from the tester. Each clock enters
+at its pin on the north edge. ``rst_n`` and ``ring_rst_n`` are asynchronous,
+active low, and must both be asserted at power-up. Their minimum length is
+two cycles of their own clock. The interface document gives what a reset of
+one domain alone does.
+
+Port budgets
+------------
+
+================================= ============== ======================
+Ports                             Clock          Budget outside
+================================= ============== ======================
+direct_*, reflected_*, epoch      clk            3.3 ns in
+wave_valid, wave_last, wave_data, clk            4.2 ns in and out
+wave_ready
+ring_in_*, ring_out_*             ring_clk       13.3 ns in and out
+scan_in, scan_out (shift mode)    clk, ring_clk  16 ns in and out
+================================= ============== ======================
+
+Budgets count from the mean clock arrival at the block's registers. Inputs
+are taken as driven by sg13g2_buf_2, outputs load 20 fF, and the waveform
+outputs 40 fF because their receiver is farther away.
+
+Test
+----
+
+The block holds eight scan chains: chains 0 to 6 on ``clk`` from
+``scan_in[0..6]`` to ``scan_out[0..6]``, and chain 7 on ``ring_clk`` from
+``scan_in[7]`` to ``scan_out[7]``. The tester holds ``test_mode`` and
+``scan_en`` high while it shifts, with both resets released. ``test_mode``
+bypasses the reset synchronizers, and the SRAM enables are forced off while
+``scan_en`` is high. The SRAMs' BIST ports are tied off, so memory test is
+not available through this block.
