@@ -25,6 +25,7 @@ endef
 
 include tools/tools.mk
 include tools/layout.mk
+include tools/checks.mk
 
 # Every check of a landing
 ci:

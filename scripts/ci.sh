@@ -39,6 +39,15 @@ step placed-faults make check-placed-bad
 step floorplan make check-floorplan
 step floorplan-faults make check-floorplan-bad
 
+# Own checks of the placed netlist: scan shift through every chain, four-state reset, figures
+step scan-shift make scan-sim
+step scan-shift-faults make scan-sim-bad
+step four-state make four-state-sim
+step four-state-faults make four-state-sim-bad
+step figures make block-figures
+step figures-faults make block-figures-bad
+step topmetal2-faults make check-topmetal2-bad
+
 # Equivalence of the placed netlist with the RTL
 step equivalence make equiv
 
