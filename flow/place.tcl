@@ -108,7 +108,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lappend order {*}[lsort -integer [expr {$snake % 2 ? "-increasing" : "-decreasing"}] -index 2 $members]
   }
 
-  # A chain ends on a flip-flop that drives no port and is no synchronizer stage.
+  # A chain ends on a flip-flop that drives no port, is no synchronizer stage and has a reset, so
+  # that scan_out is known from reset on in functional mode.
   for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
     set inst [lindex $order $last 0]
     set q_net [[$inst findITerm Q] getNet]
@@ -118,7 +119,18 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         set sync 1
       }
     }
-    if {!$sync && ($q_net eq "NULL" || [llength [$q_net getBTerms]] == 0)} {
+    set reset_net [[$inst findITerm RESET_B] getNet]
+    set reset 1
+    if {$reset_net eq "NULL"} {
+      set reset 0
+    } else {
+      foreach iterm [$reset_net getITerms] {
+        if {[string match *tiehi* [[[$iterm getInst] getMaster] getName]]} {
+          set reset 0
+        }
+      }
+    }
+    if {!$sync && $reset && ($q_net eq "NULL" || [llength [$q_net getBTerms]] == 0)} {
       break
     }
   }
