@@ -282,6 +282,10 @@ def resets(width):
     case = cm.Case("resets", direct, reflected, skew=5, epoch_offset=0)
     values = normal_settings(width, steer)
     setup_case(case, values)
+    # shadows written but never applied before the core reset: the core must restart on the
+    # committed values
+    case.ring_write(5500, cm.REG_PERIOD, 64)
+    case.ring_write(5500, cm.REG_PROD_SHIFT, 9)
     case.event(5700, cm.EVENT_CORE_RESET, 20)
     case.event(6500, cm.EVENT_EPOCH, 0)
     case.event(8978, cm.EVENT_RING_RESET, 10)
