@@ -534,8 +534,16 @@ module power_detector
       ring_data[ring_write] <= push_data;
     end
     if (entry_free) begin
-      entry_last <= ring_empty ? dump_last[2] : ring_last[ring_read];
       entry_data <= ring_empty ? push_data : ring_data[ring_read];
+    end
+  end
+
+  // wave_last is a control output, so it is known from reset on
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_last <= 1'b0;
+    end else if (entry_free) begin
+      entry_last <= ring_empty ? dump_last[2] : ring_last[ring_read];
     end
   end
 
