@@ -206,10 +206,10 @@ forward stages 1 to 9                            9 x 522 = 4,698
 stage 10 with steering, cross product and        about 1,055
 accumulation
 forward transform in all                         about 5,753 of 6,144
-inverse transform, 10 stages at one butterfly    about 10 x 1,036 = 10,360
-every two cycles
+inverse transform, 10 stages at one butterfly    10 x 1,034 plus the pass,
+every two cycles                                 10,350 measured
 power pass                                       inside the last inverse stage
-inverse and power in all                         about 10,360 of 12,288
+inverse and power in all                         10,350 of 12,288
 ================================================ ==================
 
 The shortest coherent period is two frames, so the idle set must be
@@ -435,10 +435,10 @@ The frame budget is set by the sample rate: 1,024 samples at one every six
 cycles take 6,144 cycles, and each set must be transformed before the other
 set is full. The forward engines take 5,731 cycles from start to the last
 bin (nine stages of 522 cycles and a half-rate last stage of 1,024 bins plus
-the pipeline), 413 cycles under the frame. The inverse engine takes 10,328
-cycles from the swap to the last power write (ten stages of 1,032 cycles at
-one butterfly every two cycles), 1,960 cycles under the shortest period of
-two frames. Both figures are measured by the bench's workload run.
+the pipeline), 413 cycles under the frame. The inverse engine takes 10,350
+cycles from the swap to the last power write (ten stages at one butterfly
+every two cycles, with a read-to-write latency of 11 cycles on the
+single-port banks), 1,938 cycles under the shortest period of two frames. Both figures are measured by the bench's workload run.
 
 The SRAM read sets the core clock's hardest path. The macros give read data
 6.4 to 6.7 ns after the clock at the slow corner, so of the 8.33 ns period
