@@ -1,8 +1,9 @@
 // Accumulation of the cross-spectrum in two sets of two single-port banks.
 //
 // The active set takes one bin a cycle: the bin's bank is read at edge c, the
-// read data are registered at the macro at c + 1, the saturated sum is
-// registered at c + 2 and written at c + 3. Bins alternate between the banks,
+// read data are registered at the macro at c + 1, the selected word at c + 2,
+// the sum at c + 3 and its saturated value at c + 4, which is written at
+// c + 5. Bins alternate between the banks,
 // so the odd read-to-write latency puts every write of a bank into a cycle in
 // which that bank is not read. The first good frame of a period writes
 // without reading and bad frames are not written. After the last write of a
@@ -47,15 +48,15 @@ module accumulator
   logic active_set;
 
   // pipeline registers, stage n loaded at edge c + n - 1
-  logic       stage_valid [1:3];
-  logic       stage_first [1:3];
-  logic       stage_last [1:3];
-  logic       stage_good [1:3];
-  logic       stage_add [1:3];
-  logic       stage_bank [1:3];
-  logic [8:0] stage_row [1:3];
-  logic signed [31:0] addend_re [1:2];
-  logic signed [31:0] addend_im [1:2];
+  logic       stage_valid [1:5];
+  logic       stage_first [1:5];
+  logic       stage_last [1:5];
+  logic       stage_good [1:5];
+  logic       stage_add [1:5];
+  logic       stage_bank [1:5];
+  logic [8:0] stage_row [1:5];
+  logic signed [31:0] addend_re [1:3];
+  logic signed [31:0] addend_im [1:3];
 
   // clocks
   // The macros have a gate of their own, open for every access of the pipe
@@ -65,7 +66,8 @@ module accumulator
 
   clock_gate u_clock_gate (
     .clk        (clk),
-    .enable     (in_valid | stage_valid[1] | stage_valid[2] | stage_valid[3] | period_done | frame_written),
+    .enable     (in_valid | stage_valid[1] | stage_valid[2] | stage_valid[3] | stage_valid[4] | stage_valid[5]
+               | period_done | frame_written),
     .test_enable(scan_en),
     .gated_clk  (gated_clk)
   );
@@ -93,7 +95,7 @@ module accumulator
   // control pipeline
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 1; stage <= 3; stage++) begin
+      for (int stage = 1; stage <= 5; stage++) begin
         stage_valid[stage] <= 1'b0;
         stage_first[stage] <= 1'b0;
         stage_last[stage] <= 1'b0;
@@ -104,7 +106,7 @@ module accumulator
       stage_first[1] <= in_first;
       stage_last[1] <= in_last;
       stage_good[1] <= in_good;
-      for (int stage = 2; stage <= 3; stage++) begin
+      for (int stage = 2; stage <= 5; stage++) begin
         stage_valid[stage] <= stage_valid[stage-1];
         stage_first[stage] <= stage_first[stage-1];
         stage_last[stage] <= stage_last[stage-1];
@@ -115,18 +117,19 @@ module accumulator
 
   always_ff @(posedge gated_clk) begin
     stage_add[1] <= in_add;
-    stage_add[2] <= stage_add[1];
-    stage_add[3] <= stage_add[2];
     stage_bank[1] <= in_bank;
     stage_row[1] <= in_index[8:0];
-    for (int stage = 2; stage <= 3; stage++) begin
+    for (int stage = 2; stage <= 5; stage++) begin
+      stage_add[stage] <= stage_add[stage-1];
       stage_bank[stage] <= stage_bank[stage-1];
       stage_row[stage] <= stage_row[stage-1];
     end
     addend_re[1] <= in_re;
     addend_im[1] <= in_im;
-    addend_re[2] <= addend_re[1];
-    addend_im[2] <= addend_im[1];
+    for (int stage = 2; stage <= 3; stage++) begin
+      addend_re[stage] <= addend_re[stage-1];
+      addend_im[stage] <= addend_im[stage-1];
+    end
   end
 
   // memories, [set][bank]
@@ -143,7 +146,7 @@ module accumulator
         for (int bank = 0; bank < 2; bank++) begin
           memory_enable[set][bank] = read_bank[bank] | write_bank[bank];
           memory_write[set][bank] = write_bank[bank];
-          memory_address[set][bank] = write_bank[bank] ? stage_row[3] : in_index[8:0];
+          memory_address[set][bank] = write_bank[bank] ? stage_row[5] : in_index[8:0];
           memory_write_data[set][bank] = sum;
         end
       end else begin
@@ -220,10 +223,12 @@ module accumulator
 
   // add and saturate
   // The capture register to add is chosen by one-hot selects registered a
-  // cycle early, all low for an overwrite, which keeps the decode out of the
-  // adder's cycle.
+  // cycle early, all low for an overwrite, and the chosen word is registered
+  // again, because the four capture registers sit at macros far apart. The
+  // sum and its saturation then get a cycle each.
   logic               stored_select [2][2];
   logic [63:0]        stored;
+  logic [63:0]        stored_q;
   logic signed [31:0] stored_re;
   logic signed [31:0] stored_im;
   logic signed [32:0] total_re;
@@ -249,10 +254,15 @@ module accumulator
     end
   end
 
-  assign stored_re = stored[63:32];
-  assign stored_im = stored[31:0];
-  assign total_re = 33'(stored_re) + 33'(addend_re[2]);
-  assign total_im = 33'(stored_im) + 33'(addend_im[2]);
+  assign stored_re = stored_q[63:32];
+  assign stored_im = stored_q[31:0];
+
+  always_ff @(posedge gated_clk) begin
+    stored_q <= stored;
+    total_re <= 33'(stored_re) + 33'(addend_re[3]);
+    total_im <= 33'(stored_im) + 33'(addend_im[3]);
+  end
+
   assign overflow_re = total_re[32] != total_re[31];
   assign overflow_im = total_im[32] != total_im[31];
 
@@ -265,16 +275,16 @@ module accumulator
     if (!rst_n) begin
       saturated <= 1'b0;
     end else begin
-      saturated <= stage_valid[2] & (overflow_re | overflow_im);
+      saturated <= stage_valid[4] & (overflow_re | overflow_im);
     end
   end
 
   // write request
   logic write_stage;
 
-  assign write_stage = stage_valid[3] & stage_good[3];
-  assign write_bank[0] = write_stage & ~stage_bank[3];
-  assign write_bank[1] = write_stage & stage_bank[3];
+  assign write_stage = stage_valid[5] & stage_good[5];
+  assign write_bank[0] = write_stage & ~stage_bank[5];
+  assign write_bank[1] = write_stage & stage_bank[5];
 
   // frame and period ends
   // The token and the upstream flags are taken with the last bin and held,
@@ -295,10 +305,10 @@ module accumulator
     end
   end
 
-  assign saturated_so_far = (frame_saturated & ~stage_first[3]) | saturated;
+  assign saturated_so_far = (frame_saturated & ~stage_first[5]) | saturated;
   assign frame_flags = upstream_flags | {3'd0, saturated_so_far, 4'd0};
-  assign period_so_far = (stage_add[3] ? good_flags : 8'd0) | frame_flags;
-  assign frame_end = stage_valid[3] & stage_last[3];
+  assign period_so_far = (stage_add[5] ? good_flags : 8'd0) | frame_flags;
+  assign frame_end = stage_valid[5] & stage_last[5];
   assign swap = frame_end & period_token.period_last;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -310,21 +320,21 @@ module accumulator
       period_done <= 1'b0;
       frame_written <= 1'b0;
     end else begin
-      if (stage_valid[3]) begin
+      if (stage_valid[5]) begin
         frame_saturated <= saturated_so_far;
       end
       // The first good frame of a period restarts the flags, which drops
       // those of a period that was abandoned.
-      if (frame_end && stage_good[3]) begin
+      if (frame_end && stage_good[5]) begin
         good_flags <= period_so_far;
       end
       if (swap) begin
         active_set <= ~active_set;
         good_flags <= '0;
-        period_flags <= stage_good[3] ? period_so_far : good_flags;
+        period_flags <= stage_good[5] ? period_so_far : good_flags;
       end
       period_done <= swap;
-      frame_written <= frame_end & stage_good[3];
+      frame_written <= frame_end & stage_good[5];
     end
   end
 
