@@ -2,10 +2,14 @@
 include = "signoff/correlator.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/layout"
+synth = "build/synth"
+
 [files]
-synth = "build/synth/correlator.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "$synth/correlator.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -76,9 +80,3 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously, released by reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "held released by the tester while it shifts; the synchronizers are bypassed in test mode"
