@@ -25,11 +25,19 @@ set sram_accumulator RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_power RM_IHPSG13_1P_512x32_c2_bm_bist
 set sram_lefs {}
 set sram_libs_slow {}
+set sram_libs_fast {}
 foreach master [list $sram_2p $sram_accumulator $sram_power] {
   set folder [expr {[file exists $platform_dir/lef/$master.lef] ? $platform_dir : $sram_dir}]
   lappend sram_lefs $folder/lef/$master.lef
   lappend sram_libs_slow $folder/lib/${master}_slow_1p08V_125C.lib
+  lappend sram_libs_fast $folder/lib/${master}_fast_1p32V_m55C.lib
 }
+
+# Corners from the clock tree on: setup at slow, hold at slow and fast
+set cell_lib_fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set corner_libraries [dict create \
+  slow [concat [list $cell_lib_slow] $sram_libs_slow] \
+  fast [concat [list $cell_lib_fast] $sram_libs_fast]]
 
 # Layers
 # Signals stay on Metal2 to Metal5 (Metal1 only inside the cells); TopMetal1 carries the grid and
@@ -68,25 +76,109 @@ proc set_route_adjustments {} {
   set_global_routing_layer_adjustment Metal5 0.15
 }
 
-proc read_libraries {} {
+# Options that only the installed place-and-route tool takes come from a hook file named by the
+# make include, so that these scripts keep to the open tools' commands.
+set cts_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+proc read_libraries {{corners {}}} {
   read_lef $::tech_lef
   read_lef $::cell_lef
   foreach lef $::sram_lefs {
     read_lef $lef
   }
-  read_liberty $::cell_lib_slow
-  foreach lib $::sram_libs_slow {
-    read_liberty $lib
+  if {[llength $corners] == 0} {
+    read_liberty $::cell_lib_slow
+    foreach lib $::sram_libs_slow {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $::corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
-proc read_stage {name} {
-  read_libraries
+# The functional constraints hold scan_en and test_mode low. Sign-off measures slew on their nets in
+# every mode and times the chains in shift mode, so the layout stages leave them free: their nets
+# get buffer trees and the chains get hold repair.
+proc free_scan_controls {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+proc read_stage {name {corners {}}} {
+  read_libraries $corners
   read_db $::results_dir/$name.odb
   if {[file exists $::sdc_file]} {
     read_sdc $::sdc_file
+    free_scan_controls
   }
   source $::platform_dir/setRC.tcl
+}
+
+# Setup margin of the repairs
+# Extracted wires read about 0.4 ns worse on the longest paths than the flow's estimates (run r04).
+set setup_margin 0.3
+
+# Hold margins of the repairs
+# Registers get 0.03 ns beyond the constraints. Hold into the SRAMs reads worse at sign-off than
+# in the flow, so their inputs get 0.1 ns: an uncertainty on the SRAMs' clock pins, set in this
+# session only, adds the difference to the constraints' 0.05 ns.
+set hold_margin 0.03
+set sram_hold_margin 0.1
+set hold_uncertainty 0.05
+proc repair_hold_margins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
+          lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+    }
+  }
+  set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::sram_hold_margin - $::hold_margin}] $pins
+  set ::sram_clock_pins $pins
+}
+
+proc clear_hold_margins {} {
+  unset_clock_uncertainty -hold $::sram_clock_pins
+}
+
+# Antennas after detailed routing
+# Detailed routing leaves antenna violations where the global route's diodes no longer fit the
+# wires (137 nets in run r06), so the routed nets get diodes and are routed again, twice at most.
+proc repair_routed_antennas {stage} {
+  for {set round 1} {$round <= 2} {incr round} {
+    if {[check_antennas] == 0} {
+      return
+    }
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::max_routing_layer \
+      -output_drc $::reports_dir/${stage}_drc.rpt -verbose 1
+  }
+}
+
+# Setup and hold slack at each corner, in ns
+proc report_corner_slack {file} {
+  set report [open $file w]
+  foreach scene [sta::scenes] {
+    puts $report [format "%s setup_wns %.3f setup_tns %.3f hold_wns %.3f hold_tns %.3f" [$scene name] \
+      [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
+      [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e9 * [sta::worst_slack_scene $scene min]}] \
+      [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+  close $report
+  set report [open $file]
+  puts [read $report]
+  close $report
 }
 
 proc write_stage {name} {

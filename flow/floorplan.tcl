@@ -107,24 +107,17 @@ set power_width [expr {[[$db findMaster $sram_power] getWidth] / double($dbu)}]
 set power_height [expr {[[$db findMaster $sram_power] getHeight] / double($dbu)}]
 
 # Channel sizes
-# A channel carries its wires on 70% of the Metal2 and Metal4 tracks (vertical) or of the Metal3
-# and Metal5 tracks (horizontal). Wire counts at FFT_WIDTH 14: one accumulator set's ports are
-# 2 banks of 64 + 64 + 9 + 2 = 280 wires, which a register channel carries along its length with
-# half as many again between its registers and the pipe (420 in all). The strips beside the
-# center column take what passes between the register channels and the logic channel without
-# crossing the memories on Metal5, with the bins, the forward twiddle port, the fill buses, the
-# lag stream and the clock trunk: about 360 wires, half on each side, so that a register channel
-# empties at both ends. Every strip is area that cells cannot use, and at 51% utilization a wider
-# one packs the channels harder than it relieves them. An engine channel takes one set's
-# transport, write-back and address buses of both stacks (2 x 86) with the fill and bin buses
-# (250).
+# A channel carries its wires on 70% of the Metal2 and Metal4 tracks (vertical). The strips beside
+# the center column take what passes between its bank channels, the north strip and the engines
+# without crossing the memories on Metal5: the selected bank buses of the accumulator and the
+# inverse engine, the bins, the forward twiddle port, the lag stream and the clock trunk. Global
+# route counted up to 280 wires across one strip beside the upper bank channel (run r03). An engine
+# channel takes one set's transport, write-back and address buses of both stacks (2 x 86) with the
+# fill and bin buses (250).
 set vertical_capacity [expr {0.7 * 2.0 / $site_width}]
-set horizontal_capacity [expr {0.7 * 2.0 / 0.42}]
-set strip_wires 180
-set register_channel_wires 420
+set strip_wires 280
 set engine_channel_wires 250
 set strip [expr {2.0 * $macro_halo + $strip_wires / $vertical_capacity}]
-set register_channel [expr {2.0 * $macro_halo + $register_channel_wires / $horizontal_capacity}]
 set engine_channel_min [expr {2.0 * $macro_halo + $engine_channel_wires / $vertical_capacity}]
 
 proc snap {value pitch {mode round}} {
@@ -174,24 +167,31 @@ foreach engine {direct reflected} {
   }
 }
 
-# Center column, south to north: accumulator set 0 around register channel A, logic channel,
-# set 1 around register channel B, power memories facing the north strip.
-# Bank 0 of a set lies under its register channel (MX, pins north) and bank 1 over it (R0).
+# Center column, south to north: bank channel 0 between the two sets' bank 0, bank channel 1
+# between their bank 1, power memories facing the north strip. Set 0 lies under each channel (MX,
+# pins north) and set 1 over it (R0, pins south).
+# The accumulation pipe and the inverse engine each work on one set at a time and switch sets every
+# coherent period, so each bank's read and write buses are selected between the sets. With both
+# sets of a bank around one channel that selection stays inside the channel, and only the selected
+# buses of one bank cross to the other channel through the strips. Around a channel for each set,
+# both sets' buses had to reach a logic channel between them, twice the strip and mouth traffic.
+# Where two macros turn their backs to each other no wire runs between them, so they stand two
+# rows apart, inside each other's halo, and the height goes to the bank channels.
+set backside_gap [expr {2.0 * $row_height}]
 set center_north_strip [expr {$north_strip + $macro_halo}]
-set logic_channel [expr {$core_height - $center_north_strip - 4.0 * $accumulator_height \
-  - $power_height - 2.0 * $register_channel - 2.0 * $macro_halo}]
-if {$logic_channel < 2.0 * $macro_halo + 40.0} {
-  error [format "floorplan: the register channels leave a logic channel of %.1f um" $logic_channel]
+set bank_channel [expr {($core_height - $center_north_strip - 4.0 * $accumulator_height \
+  - $power_height - 2.0 * $backside_gap) / 2.0}]
+if {$bank_channel < 2.0 * $macro_halo + 100.0} {
+  error [format "floorplan: the center column leaves bank channels of %.1f um" $bank_channel]
 }
 set y $core_y
-foreach set {0 1} {
-  place_macro -macro_name [[dict get $accumulator_macros $set 0] getName] -exact \
+foreach bank {0 1} {
+  place_macro -macro_name [[dict get $accumulator_macros 0 $bank] getName] -exact \
     -location [list $accumulator_x $y] -orientation MX
-  set y [snap_y [expr {$y + $accumulator_height + $register_channel}]]
-  place_macro -macro_name [[dict get $accumulator_macros $set 1] getName] -exact \
+  set y [snap_y [expr {$y + $accumulator_height + $bank_channel}]]
+  place_macro -macro_name [[dict get $accumulator_macros 1 $bank] getName] -exact \
     -location [list $accumulator_x $y] -orientation R0
-  set channel [expr {$set == 0 ? $logic_channel : 2.0 * $macro_halo}]
-  set y [snap_y [expr {$y + $accumulator_height + $channel}] ceil]
+  set y [snap_y [expr {$y + $accumulator_height + $backside_gap}] ceil]
 }
 set power_y $y
 set power_x [expr {$accumulator_x + $accumulator_width / 2.0 - $power_width - $macro_halo}]
@@ -202,8 +202,7 @@ foreach bank {0 1} {
 }
 puts [format "floorplan: engine channels %.1f um (wires need %.1f), strips %.1f um" \
   $engine_channel $engine_channel_min $strip]
-puts [format "floorplan: register channels %.1f um, logic channel %.1f um, north strip %.1f um" \
-  $register_channel $logic_channel $north_strip]
+puts [format "floorplan: bank channels %.1f um, north strip %.1f um" $bank_channel $north_strip]
 
 # Keep-outs
 # Every macro gets a halo, and rows are cut around it. Row pieces under 14 um beside a macro only
@@ -220,8 +219,40 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 
 # Blockages over the strips beside the center column. Beside a macro a strip only carries wires,
-# so a soft blockage keeps the placer out. Where a channel opens into a strip, cells would stop the
-# wires that turn there, so its mouth takes cells at a third of full density.
+# so it keeps no rows and a soft blockage marks it. Without rows it also gets no Metal1 rails, and
+# their via stacks to the TopMetal1 straps would take a third of the vertical tracks in the columns
+# under the straps. Where a channel opens into a strip, cells would stop the wires that turn there,
+# so its mouth takes cells at a third of full density. Between two macros that turn their backs to
+# each other the strip keeps no rows either, since no strap reaches such short rails.
+proc remove_rows {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y2 || [$box yMax] <= $y1 || [$box xMin] >= $x2 || [$box xMax] <= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set pitch [$row getSpacing]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_x [$box xMin]
+    set row_y [$box yMin]
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x1 - $row_x) / $pitch}]
+    set east_x [expr {$row_x + int(ceil(double($x2 - $row_x) / $pitch)) * $pitch}]
+    set east_sites [expr {($row_end - $east_x) / $pitch}]
+    if {$west_sites * $pitch >= 14 * $dbu} {
+      odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $pitch
+    }
+    if {$east_sites * $pitch >= 14 * $dbu} {
+      odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $pitch
+    }
+  }
+}
+
 set strip_west [expr {$west_inner_x + $short_2p + $macro_halo}]
 set strip_east [expr {$east_inner_x - $macro_halo}]
 set center_west [expr {$accumulator_x - $macro_halo}]
@@ -236,12 +267,17 @@ foreach inst $macros {
 set mouth_south $core_y
 foreach south [lsort -real [dict keys $rows_south]] {
   set north [dict get $rows_south $south]
-  if {$south - $mouth_south > 1.0} {
+  if {$south - $mouth_south > 2.0 * $macro_halo} {
     create_blockage -max_density 33 -region [list $strip_west $mouth_south $center_west $south]
     create_blockage -max_density 33 -region [list $center_east $mouth_south $strip_east $south]
+  } elseif {$south - $mouth_south > 1.0} {
+    remove_rows $strip_west $mouth_south $center_west $south
+    remove_rows $center_east $mouth_south $strip_east $south
   }
-  create_blockage -soft -region [list $strip_west $south $center_west $north]
-  create_blockage -soft -region [list $center_east $south $strip_east $north]
+  foreach {west east} [list $strip_west $center_west $center_east $strip_east] {
+    remove_rows $west $south $east $north
+    create_blockage -soft -region [list $west $south $east $north]
+  }
   set mouth_south $north
 }
 
@@ -338,8 +374,7 @@ puts $report [format "macro_area_um2 %.1f" $macro_area]
 puts $report [format "utilization_pct %.2f" [expr {100.0 * $utilization}]]
 puts $report [format "engine_channel_um %.1f" $engine_channel]
 puts $report [format "strip_um %.1f" $strip]
-puts $report [format "register_channel_um %.1f" $register_channel]
-puts $report [format "logic_channel_um %.1f" $logic_channel]
+puts $report [format "bank_channel_um %.1f" $bank_channel]
 puts $report [format "north_strip_um %.1f" $north_strip]
 puts $report "scan_flops $swapped"
 close $report

@@ -4,8 +4,10 @@ source [file dirname [info script]]/common.tcl
 read_stage 3_place
 set_route_adjustments
 
-# Electrical repair: buffer trees for the resets and scan_en, slew, capacitance and fanout
+# Electrical repair: a buffer at every port, buffer trees for the resets and scan_en, slew,
+# capacitance and fanout
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

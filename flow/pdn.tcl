@@ -16,10 +16,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Metal1 rails join the TopMetal1 straps by via stacks. The straps run over the whole core and are
-# the block's supply pins; TopMetal2 stays free for the chip.
+# the block's supply pins; TopMetal2 stays free for the chip. Under a strap the via stack of every
+# rail takes Metal3 and Metal5 tracks, which the long bank channels need for their horizontal
+# buses, so the straps stand 151.2 um apart. A rail then runs at most 75 um to a strap, which drops
+# well under a millivolt, and every turned macro is still crossed by at least one strap.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 151.2 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Memories at R0 and MX

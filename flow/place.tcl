@@ -2,7 +2,10 @@
 source [file dirname [info script]]/common.tcl
 
 read_stage 2_pdn
-set_route_adjustments
+
+# The layer adjustments are set for global route alone, so the placer judges room for wires by the
+# full tracks.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

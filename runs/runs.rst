@@ -2,11 +2,18 @@ Runs
 ====
 
 One line for each run that decided something; its record is beside this
-table. Slack figures are at the slow corner in functional mode.
+table. Slack figures are at the slow corner in functional mode, from
+sign-off's extraction once the design is routed, and hold is the worst
+corner's. Overflow is that of global route before the clock tree, in tracks
+over the adjusted capacity. Cell area counts placed cells without fill.
 
-===== ========================= ================ ========= ========= ======== ========== ===== ================
-Run   Stage reached             Netlist          WNS (ns)  TNS (ns)  Hold     Overflow   DRC   Cell area (um2)
-===== ========================= ================ ========= ========= ======== ========== ===== ================
-r01   synthesis                 width 14 and 12  -0.34     n/a       n/a      n/a        n/a   636,953 / 574,776
-r02   global route              width 12         -1.82     -23.8     not run  316        not run 658,315
-===== ========================= ================ ========= ========= ======== ========== ===== ================
+===== ========================= ================ ========= ========= ========= ========== ========= =================
+Run   Stage reached             Netlist          WNS (ns)  TNS (ns)  Hold (ns) Overflow   DRC       Cell area (um2)
+===== ========================= ================ ========= ========= ========= ========== ========= =================
+r01   synthesis                 width 14 and 12  -0.34     n/a       n/a       n/a        n/a       636,953 / 574,776
+r02   global route              width 12         -1.82     -23.8     not run   316        not run   658,315
+r03   global route              width 12         0.00      0.00      not run   0          not run   658,315
+r04   ECO after routing         width 12         -0.098    -0.28     +0.072    2          not run   745,279
+r05   full sign-off             pipelined        -0.350    -2.50     +0.047    79         pass      757,525
+r06   ECO after routing         accumulator add  -0.185    -1.14     +0.030    65         not run   774,050
+===== ========================= ================ ========= ========= ========= ========== ========= =================
