@@ -1,4 +1,4 @@
-# Layout stages, floorplan to global route, run with the place-and-route tool laypnr; pictures with openroad
+# Layout stages, floorplan to GDS, run with the place-and-route tool laypnr; pictures with openroad, GDS with KLayout
 
 LAYOUT_TOOL ?= laypnr
 LAYOUT_VIEWER ?= openroad
@@ -8,8 +8,11 @@ LAYOUT_NETLIST ?= build/synth/correlator.v
 LAYOUT_SDC ?= flow/constraints/correlator_func.sdc
 LAYOUT_UTILIZATION_TOLERANCE ?= 1.0
 
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
+PYTHON_EXE ?= python3
+
 LAYOUT_ENV = RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR)/reports \
-  SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC)
+  SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 LAYOUT_RUN = $(LAYOUT_ENV) taskset -c $(LAYOUT_CPUS) $(LAYOUT_TOOL) -exit -no_splash -threads 4
 LAYOUT_COMMON = flow/common.tcl
 
@@ -26,16 +29,50 @@ $(LAYOUT_DIR)/3_place.odb: flow/place.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_pdn.o
 $(LAYOUT_DIR)/4_groute.odb: flow/groute.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_place.odb
 	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/4_groute.log flow/groute.tcl
 
+$(LAYOUT_DIR)/5_cts.odb: flow/cts.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/4_groute.odb
+	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/5_cts.log flow/cts.tcl
+
+$(LAYOUT_DIR)/6_route.odb: flow/route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/5_cts.odb
+	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/6_route.log flow/route.tcl
+
+$(LAYOUT_DIR)/7_final.odb: flow/finish.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/6_route.odb
+	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/7_final.log flow/finish.tcl
+
+# Timing ECO on the parasitics of a sign-off run of the final database
+ECO_SPEF_DIR ?= build/signoff/correlator/parasitics
+$(LAYOUT_DIR)/8_eco.odb: flow/eco.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/7_final.odb
+	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/8_eco.log flow/eco.tcl
+
+# GDS of the last stage's DEF with the kit's layouts of the cells and memories; final.def and
+# final.gds are what sign-off reads. LAYOUT_LAST=8_eco takes the ECO's database.
+LAYOUT_LAST ?= 7_final
+LAYOUT_KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+LAYOUT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LAYOUT_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+$(LAYOUT_DIR)/final.gds: scripts/def_to_gds.py $(LAYOUT_DIR)/$(LAYOUT_LAST).odb
+	cp $(LAYOUT_DIR)/$(LAYOUT_LAST).def $(LAYOUT_DIR)/final.def
+	$(PYTHON_EXE) scripts/def_to_gds.py --def $(LAYOUT_DIR)/final.def \
+	  --lef $(LAYOUT_KIT_LEF)/sg13g2_tech.lef --lef $(LAYOUT_KIT_LEF)/sg13g2_stdcell.lef \
+	  $(foreach m,$(LAYOUT_MACROS),--lef $(firstword $(wildcard $(LAYOUT_KIT_LEF)/$(m).lef $(LAYOUT_SRAM)/lef/$(m).lef))) \
+	  --gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  $(foreach m,$(LAYOUT_MACROS),--gds $(LAYOUT_SRAM)/gds/$(m).gds) \
+	  --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --out $@
+
 $(LAYOUT_DIR)/reports/congestion.png: flow/picture.tcl $(LAYOUT_DIR)/4_groute.odb
 	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen taskset -c $(LAYOUT_CPUS) $(LAYOUT_VIEWER) -exit -no_splash \
 	  -threads 4 -log $(LAYOUT_DIR)/logs/picture.log flow/picture.tcl
 
-.PHONY: floorplan pdn place groute layout-pictures check-floorplan check-floorplan-bad
+.PHONY: floorplan pdn place groute cts route finish eco gds layout-pictures check-floorplan check-floorplan-bad
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
 place: $(LAYOUT_DIR)/3_place.odb
 groute: $(LAYOUT_DIR)/4_groute.odb
+cts: $(LAYOUT_DIR)/5_cts.odb
+route: $(LAYOUT_DIR)/6_route.odb
+finish: $(LAYOUT_DIR)/7_final.odb
+eco: $(LAYOUT_DIR)/8_eco.odb
+gds: $(LAYOUT_DIR)/final.gds
 layout-pictures: $(LAYOUT_DIR)/reports/congestion.png
 
 LAYOUT_CHECK = python3 scripts/check_floorplan.py --settings $(LAYOUT_COMMON) --interface doc/interface.rst \
