@@ -8,7 +8,7 @@ SYNTH_NETLIST := $(BUILD)/synth/correlator.v
 STAMPS := $(BUILD)/stamps
 PYTHON ?= python3
 
-.PHONY: all ci model model-test cases-check synth bench early tools-check clean FORCE
+.PHONY: all ci model model-test cases-check synth bench early signoff tools-check clean FORCE
 
 all: synth
 
@@ -54,3 +54,19 @@ early: $(LAYOUT_DIR)/3_place.def
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/layout $(BUILD)/signoff* $(STAMPS) $(BUILD)/ci
+
+# Whole sign-off from a clean checkout, outside CI: the layout to the routed database, a first
+# extraction and antenna check of it by the sign-off command, the ECO stage on those parasitics, the
+# GDS, the whole sign-off run and the own checks of the final netlist and GDS
+PRE_ECO_DIR = $(LAYOUT_DIR)/pre_eco
+
+signoff:
+	$(MAKE) finish
+	mkdir -p $(PRE_ECO_DIR)
+	cp $(LAYOUT_DIR)/7_final.def $(PRE_ECO_DIR)/final.def
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(PRE_ECO_DIR) --only parasitics,antenna -j 8 --out $(BUILD)/signoff-pre-eco \
+	  || test -f $(BUILD)/signoff-pre-eco/parasitics/slow_1p08V_125C.spef
+	$(MAKE) eco ECO_SPEF_DIR=$(realpath $(BUILD))/signoff-pre-eco/parasitics
+	$(MAKE) gds LAYOUT_LAST=8_eco
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/correlator
+	$(MAKE) checks CHECK_NETLIST=$(LAYOUT_DIR)/8_eco.v CHECK_DEF=$(LAYOUT_DIR)/8_eco.def FIGURES_CLOCK_TREE=expected

@@ -322,6 +322,10 @@ module correlator_tb;
     else if (address >= 'h11 && address <= 'h19) value = committed[address - 'h10];
   endfunction
 
+  // Outputs are judged only from the power-up reset on: before it, a netlist that starts from a
+  // random state may show anything.
+  bit powered_up = 1'b0;
+
   // before the first frame the core has counted and measured nothing, and a core reset
   // clears PERF until the core measures again
   bit core_idle_known = 1'b0;
@@ -590,7 +594,7 @@ module correlator_tb;
 
   always @(negedge ring_clk) begin
     ring_cycle = ring_cycle + 1;
-    if (ring_cycle > 4) check_ring_output();
+    if (ring_cycle > 4 && powered_up) check_ring_output();
     drive_ring(ring_release_steps());
   end
 
@@ -668,7 +672,10 @@ module correlator_tb;
   endfunction
 
   always @(negedge clk) begin
-    if (!rst_n || core_reset_seen) begin
+    if (!powered_up) begin
+      wave_ready = 1'b0;
+      hold_previous = 1'b0;
+    end else if (!rst_n || core_reset_seen) begin
       core_reset_seen = 1'b0;
       if (wave_valid !== 1'b0 && !rst_n && core_cycle > 2)
         report_error("wave_valid is high during a core reset");
@@ -691,7 +698,7 @@ module correlator_tb;
     if (core_cycle < stall_until) wave_ready = 1'b0;
     else wave_ready = (next_random() % 100) < ready_percent;
 
-    if (rst_n) begin
+    if (rst_n && powered_up) begin
       if (wave_valid === 1'b1 && !hold_previous && word_position == 0) header_visible_cycle = core_cycle;
       if (wave_valid === 1'b1 && wave_ready) take_word(wave_data, wave_last);
       hold_previous = wave_valid === 1'b1 && !wave_ready;
@@ -1081,6 +1088,7 @@ module correlator_tb;
     #(4.0 * RING_PERIOD_NS + 0.5);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    powered_up = 1'b1;
     #(2.0 * RING_PERIOD_NS + 3.1);
     ring_rst_n = 1'b1;
     #(1.7);
