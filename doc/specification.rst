@@ -444,8 +444,12 @@ The SRAM read sets the core clock's hardest path. The macros give read data
 6.4 to 6.7 ns after the clock at the slow corner, so of the 8.33 ns period
 with 0.25 ns of uncertainty and about 0.2 ns of setup only about 1 ns is
 left for wire. Every read is therefore captured by a register placed at the
-macro, with nothing in front of it, and the macro's clock is tapped about
-0.5 ns ahead of the registers around it.
+macro, with nothing in front of it. The plan taps the macro clocks about
+0.5 ns early. The tree builder does not offer such taps, so the macro clocks
+are balanced with their registers instead, and after routing the ECO stage
+delays the clocks of the registers that take the accumulator's reads across
+the set mux into the inverse engine, and of the accumulator's sum registers
+(run r07).
 
 The outline follows from the netlist. With the standard-cell area A (scan
 flip-flops counted) and the macros' 1.965 mm2, the core is 1.965 mm2 + A /
@@ -462,18 +466,21 @@ The block is flat. Each engine's four 2P macros are turned a quarter turn
 um tall, with their pin edges facing a vertical butterfly channel between
 them. The direct engine is at the west edge and the reflected engine at
 the east edge, so no full-rate bus passes a macro. The accumulator macros
-(R0 and MX) stand in the center column with a register channel at each
-set's pin edge and a logic channel between the sets, which holds the cross
+(R0 and MX) stand in the center column in pairs of the same bank: bank
+channel 0 lies between both sets' bank 0 and bank channel 1 between both
+sets' bank 1, so that the choice between the sets stays inside a channel
+and only one bank's buses cross to the other. The channels hold the cross
 product, the accumulation pipe, the inverse engine and the twiddle table.
 The power macros are mirrored to face the north strip, where the power
-detector's FIFO and the waveform pins are. Free strips on both sides of the
-center column carry the buses between its channels and the clock trunk,
-under soft placement blockages.
+detector's FIFO and the waveform pins are. Free strips 116 um wide on both
+sides of the center column carry the buses between its channels and the
+clock trunk. They hold no rows, so no rail vias take their tracks. Run r03
+gives the wire counts behind these sizes.
 
 Every pin is on Metal4 on the north edge, in the order of the interface's
-port table. Signals route on Metal2 to Metal5. Metal1 carries the cell
-rails, which reach the TopMetal1 straps (the block's supply pins) through
-via stacks, Metal5 straps cross the unturned macros' Metal4 supply pins,
+port table. Signals route on Metal1 to Metal5. Metal1 carries the cell
+rails, which reach the TopMetal1 straps (the block's supply pins, 151.2 um
+apart) through via stacks, Metal5 straps cross the unturned macros' Metal4 supply pins,
 and TopMetal1 with via stacks crosses the turned ones. TopMetal2 is left to
 the chip.
 
@@ -484,3 +491,15 @@ Every flip-flop is swapped for its scan twin after the floorplan. Eight
 chains are stitched by location after global placement: chains 0 to 6
 hold the core clock domain, chain 7 the ring domain, and no chain ends on a
 synchronizer's first stage. scan_en gets its own buffer tree.
+
+Clock trees
+-----------
+
+Both clocks enter at their pins on the north edge. The trees are built in
+clusters of at most eight sinks, because the kit's Liberty limits every
+output to a fan-out of eight, clocks included, and with the skew bounded at
+0.15 ns. The core clock tree has about 1,600 buffers and latencies of about
+2.0 to 2.2 ns. The ring clock tree is small. Each unit's clock gate sits at
+the root of its own branch. Timing is repaired at the slow and fast corners
+once the trees are built, with the constraints read again so that the port
+budgets count from the trees' mean arrival.

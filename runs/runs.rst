@@ -16,4 +16,5 @@ r03   global route              width 12         0.00      0.00      not run   0
 r04   ECO after routing         width 12         -0.098    -0.28     +0.072    2          not run   745,279
 r05   full sign-off             pipelined        -0.350    -2.50     +0.047    79         pass      757,525
 r06   ECO after routing         accumulator add  -0.185    -1.14     +0.030    65         not run   774,050
+r07   ECO with useful skew      accumulator add  +0.015    0.00      +0.026    65         not run   not read
 ===== ========================= ================ ========= ========= ========= ========== ========= =================
