@@ -6,6 +6,7 @@ FUNC_SDC := flow/constraints/correlator_func.sdc
 SHIFT_SDC := flow/constraints/correlator_shift.sdc
 SYNTH_NETLIST := $(BUILD)/synth/correlator.v
 STAMPS := $(BUILD)/stamps
+LAYOUT_DIR ?= $(BUILD)/layout
 PYTHON ?= python3
 
 .PHONY: all ci model model-test cases-check synth bench early signoff tools-check clean FORCE
@@ -57,7 +58,11 @@ clean:
 
 # Whole sign-off from a clean checkout, outside CI: the layout to the routed database, a first
 # extraction and antenna check of it by the sign-off command, the ECO stage on those parasitics, the
-# GDS, the whole sign-off run and the own checks of the final netlist and GDS
+# GDS, the whole sign-off run and the own checks of the final netlist and GDS. The final layout's
+# utilization counts the clock trees, the repair and hold buffers and the ECO's cells, about 7 points
+# over the placed netlist's, so its figure is only bounded loosely here. The specification's figure
+# (the netlist's cells with scan flip-flops over the core outside the macros) is held to its target
+# on the placed design by check-floorplan.
 PRE_ECO_DIR = $(LAYOUT_DIR)/pre_eco
 
 signoff:
@@ -68,5 +73,6 @@ signoff:
 	  || test -f $(BUILD)/signoff-pre-eco/parasitics/slow_1p08V_125C.spef
 	$(MAKE) eco ECO_SPEF_DIR=$(realpath $(BUILD))/signoff-pre-eco/parasitics
 	$(MAKE) gds LAYOUT_LAST=8_eco
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/correlator
-	$(MAKE) checks CHECK_NETLIST=$(LAYOUT_DIR)/8_eco.v CHECK_DEF=$(LAYOUT_DIR)/8_eco.def FIGURES_CLOCK_TREE=expected
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/correlator; status=$$?; \
+	  $(MAKE) checks CHECK_NETLIST=$(LAYOUT_DIR)/8_eco.v CHECK_DEF=$(LAYOUT_DIR)/8_eco.def \
+	    FIGURES_CLOCK_TREE=expected UTILIZATION_RANGE="50 60" && exit $$status

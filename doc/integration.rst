@@ -9,8 +9,8 @@ page gives what the chip needs to place, feed, clock and test it.
 Outline and pins
 ----------------
 
-The block is a 3:2 rectangle with the long edge north, 2,239.65 x 1,493.10
-um for the netlist of run r02. Every signal pin is on Metal4 on the north
+The block is a 3:2 rectangle with the long edge north, 2,256.66 x 1,504.44
+um (run r08). Every signal pin is on Metal4 on the north
 edge, in the order of the port table of the interface document, west to
 east: ring in, direct samples, reflected samples, epoch, core clock and test
 controls, waveform stream, ring out. The I and Q bits of each sample group

@@ -455,8 +455,11 @@ The outline follows from the netlist. With the standard-cell area A (scan
 flip-flops counted) and the macros' 1.965 mm2, the core is 1.965 mm2 + A /
 0.51, shaped 3:2 with the long edge north and rounded to whole rows and
 sites, and the die adds an inset of 10.08 um at the sides and 11.34 um at
-top and bottom. For the netlist of run r01 (A = 658,315 um2) that gives a
-core of 2,219.04 x 1,470.42 um in a die of 2,239.65 x 1,493.10 um.
+top and bottom. For the netlist of run r01 (A = 658,315 um2) that gave a
+core of 2,219.04 x 1,470.42 um in a die of 2,239.65 x 1,493.10 um. The
+frozen RTL's netlist gives a core of 2,236.32 x 1,481.76 um (3.3137 mm2) in
+a die of 2,256.66 x 1,504.44 um (3.3950 mm2), run r08. The RTL is frozen from
+the commit that records that run, and this outline with it.
 
 Floorplan
 ---------

@@ -17,4 +17,5 @@ r04   ECO after routing         width 12         -0.098    -0.28     +0.072    2
 r05   full sign-off             pipelined        -0.350    -2.50     +0.047    79         pass      757,525
 r06   ECO after routing         accumulator add  -0.185    -1.14     +0.030    65         not run   774,050
 r07   ECO with useful skew      accumulator add  +0.015    0.00      +0.026    65         not run   not read
+r08   whole sign-off            frozen RTL       +0.015    0.00      +0.026    65         pass      782,759
 ===== ========================= ================ ========= ========= ========= ========== ========= =================

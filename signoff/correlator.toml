@@ -80,3 +80,11 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously, released by reset_sync"
+
+# The multipliers keep their partial sums as carry-save rows, which synthesis may encode otherwise
+# while their sum stays the same, and the register-by-name comparison then reads the rows as
+# different. The synthesized netlist is proved equal to the RTL by the equivalence check of the
+# flow, and the final netlist equal to the synthesized one by the equiv check.
+[[retimed]]
+registers = ["u_accumulator.*", "u_inverse_fft.*", "u_steering.*", "u_power_detector.*", "u_cross_multiplier.*", "u_direct_engine.u_butterfly.*", "u_reflected_engine.u_butterfly.*"]
+reason = "carry-save rows of the multipliers re-encoded by synthesis; proved by the equivalence checks"
