@@ -75,3 +75,9 @@ max = 6144
 [[goal]]
 figure = "bench_inverse_cycles"
 max = 12288
+
+# Outline frozen with the RTL: die 2,256.66 x 1,504.44 um, from the base netlist at 51% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3395009
+max = 3395010
