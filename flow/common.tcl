@@ -46,11 +46,22 @@ set min_routing_layer Metal2
 set max_routing_layer Metal5
 set pin_layer Metal4
 
-# Floorplan targets
+# Outline
+# Frozen with the RTL: the base netlist at 51% utilization gave a 3:2 die of 2,256.66 x 1,504.44 um,
+# with a core of 4,659 sites by 392 rows. Revision B keeps it.
+set die_width 2256.66
+set die_height 1504.44
+set core_x 10.08
+set core_y 11.34
+set core_sites 4659
+set core_rows 392
+
+# Utilization targets
+# The placed netlist's cells over the core outside the macros: the base at 51%, revision B at about
+# 55%, and no netlist above 56%.
 set target_utilization 0.51
+set utilization_limit 0.56
 set macro_halo 10.0
-set die_inset_x 10.08
-set die_inset_y 11.34
 
 # Scan
 set scan_chain_count 8

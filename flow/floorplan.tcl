@@ -27,20 +27,8 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The die is 3:2 with the long edge north. The core holds the macros plus the cells at the target
-# utilization, rounded to whole rows and sites.
-set core_target [expr {$macro_area + $cell_area / $target_utilization}]
-set linear [expr {3.0 * $die_inset_y + 2.0 * $die_inset_x}]
-set constant [expr {4.0 * $die_inset_x * $die_inset_y - $core_target}]
-set die_height [expr {($linear + sqrt($linear * $linear - 6.0 * $constant)) / 3.0}]
-set rows [expr {round(($die_height - 2.0 * $die_inset_y) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2.0 * $die_inset_y}]
-set die_width [expr {round(150.0 * $die_height) / 100.0}]
-set sites [expr {int(($die_width - 2.0 * $die_inset_x) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set core_x [expr {$die_inset_x}]
-set core_y [expr {$die_inset_y}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -48,7 +36,7 @@ initialize_floorplan -site $site \
 
 set utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um (%d rows)" \
-  $die_width $die_height $core_width $core_height $rows]
+  $die_width $die_height $core_width $core_height $core_rows]
 puts [format "floorplan: cells %.0f um2 (scan flip-flops counted), macros %.0f um2, utilization %.2f%%" \
   $cell_area $macro_area [expr {100.0 * $utilization}]]
 

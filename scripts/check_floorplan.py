@@ -136,6 +136,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--interface", required=True)
     parser.add_argument("--tolerance", type=float, default=1.0, help="utilization tolerance in percent points")
+    parser.add_argument("--target", type=float, help="utilization target in percent, default from the settings")
     args = parser.parse_args()
 
     flow = settings(args.settings)
@@ -156,12 +157,18 @@ def main():
     cell_area = sum(cells[c["master"]]["size"][0] * cells[c["master"]]["size"][1]
                     for n, c in design["components"].items() if n not in macros)
     utilization = 100.0 * cell_area / (core_area - macro_area)
-    target = 100.0 * float(flow["target_utilization"])
+    target = args.target if args.target is not None else 100.0 * float(flow["target_utilization"])
+    limit = 100.0 * float(flow["utilization_limit"])
     print(f"die {(x1 - x0) / dbu:.2f} x {(y1 - y0) / dbu:.2f} um, core {(core[2] - core[0]) / dbu:.2f} x "
           f"{(core[3] - core[1]) / dbu:.2f} um, utilization {utilization:.2f}% (target {target:.0f} +- "
           f"{args.tolerance:g})")
     if abs(utilization - target) > args.tolerance:
         faults.append(f"utilization {utilization:.2f}% is outside {target:.0f} +- {args.tolerance:g}%")
+    if utilization > limit:
+        faults.append(f"utilization {utilization:.2f}% is over the limit of {limit:.0f}%")
+    outline = (round(float(flow["die_width"]) * dbu), round(float(flow["die_height"]) * dbu))
+    if (x1 - x0, y1 - y0) != outline:
+        faults.append(f"the die is not the frozen outline of {flow['die_width']} x {flow['die_height']} um")
     if abs(2 * (x1 - x0) - 3 * (y1 - y0)) > 2:
         faults.append("the die is not 3:2 with the long edge north")
 

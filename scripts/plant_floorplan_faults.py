@@ -27,6 +27,10 @@ def plant(fault, layout, chains, flow):
         layout = re.sub(r"\n\s*- PLACEMENT \+ SOFT RECT[^;]*;", "", layout)
     elif fault == "core_too_large":
         flow = re.sub(r"set target_utilization \S+", "set target_utilization 0.55", flow)
+    elif fault == "over_limit":
+        flow = re.sub(r"set utilization_limit \S+", "set utilization_limit 0.50", flow)
+    elif fault == "outline_moved":
+        flow = re.sub(r"set die_width \S+", "set die_width 2260.00", flow)
     elif fault == "ring_flop_in_chain_0":
         lines = chains.splitlines()
         ring = next(line for line in lines if line.startswith("7 "))
