@@ -118,3 +118,111 @@ named by their case (``+test=NAME``).
      - A sample in the epoch's cycle is sample 0, and the pairing window
        starts in that cycle.
      - ``epoch_phases``.
+
+Revision B
+----------
+
+The plan of revision B (Doppler removal) was reviewed in the same way
+before its RTL was written, by readers who had only the requirements and
+the plan, one on the data path and its timing and one on control, the
+crossing and the resets. The findings and their fixes are below. The runs
+named here are those of revision B's bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - NCO_FREQ gives half a turn a frame and a tracking loop applies its
+       new frequency every frame: each load sets the phase to NCO_PHASE,
+       the two frames of a period of 2 come out with opposite sign and
+       their coherent sum is 0.
+     - serious
+     - A frequency-only group (APPLY bit 2) changes F at a frame boundary
+       and lets P run on. A full group (bit 1) still sets an absolute
+       phase.
+     - ``doppler_loads`` (frequency-only and full groups in mid-period,
+       every dump equal to the model's).
+   * - D2
+     - A core reset, then an APPLY of the core group whose snapshot the
+       ring node loads before it sees the core's copy request: the core
+       counts it as its full copy, nco_load is 0, and the NCO stays at
+       P = F = 0 although nonzero values are committed.
+     - serious
+     - The first snapshot after a core reset is taken as a full Doppler
+       group whatever its flags, since every snapshot holds the whole
+       committed copy.
+     - ``doppler_resets`` (APPLY byte 5 in each of the first ring cycles
+       after the core reset ends, first frame checked).
+   * - D3
+     - "After APPLY bit 0 reads 0" is not the moment of delivery: a sample
+       0 can take the group while the bit still reads 1, and a model that
+       follows the text puts the load one frame late.
+     - moderate
+     - The interface bounds delivery at 16 ring cycles from APPLY byte 5,
+       and states which frame loads a group applied before and after that
+       window.
+     - ``doppler_loads`` (APPLY byte 5 at 16 ring cycles before a reflected
+       sample 0, and just after one).
+   * - D4
+     - APPLY bit 1 in the ring cycle in which a snapshot is loaded: the
+       apply flag is set and cleared in one cycle, and the group is lost or
+       the old one sent as new.
+     - moderate
+     - The set wins over the clear, the snapshot takes the copy as it was
+       before the write, and the group goes with the next snapshot.
+     - ``doppler_loads`` (bit 1 at each ring cycle around a pending core
+       group's load).
+   * - D5
+     - The NCO stepped per written sample while the frame counts pair
+       slots: a missing reflected sample shifts every later phase by F, and
+       a sample that breaks the spacing adds one step. "NCO_PHASE + n *
+       NCO_FREQ" then fails.
+     - moderate
+     - The NCO steps once per closed pair slot, so it keeps signal time;
+       both samples of one slot get the same phase.
+     - ``doppler_loads`` (a missing and a doubled reflected sample before a
+       checked frame).
+   * - D6
+     - A ring reset's zeros arrive between the direct and the reflected
+       sample 0 of the last frame before the stop: the general rule loads
+       them there, the reset text said after the next run.
+     - moderate
+     - The reset text follows the general rule: the zeros load at the
+       first reflected sample 0 after they arrive.
+     - ``doppler_resets`` (ring reset with the NCO running).
+   * - D7
+     - The two-cycle delay of the start pulse behind a clock gate opened
+       only by fill writes: start sticks in the first stage and leaves with
+       the next frame's sample 0, which lands in the set being transformed.
+     - moderate
+     - The unit's gate stays open until fill writes and start have left
+       both stages.
+     - ``workload`` and every other run on revision B (every frame's last
+       sample and start).
+   * - D8
+     - Area taken at 52,000 um2: the flip-flops alone are 30,500 um2, and
+       the multipliers without a full-adder cell take 11,000 to 19,000 um2,
+       so utilization is 55.2 to 55.8%, not 54.9%.
+     - minor
+     - The range is stated, and the first synthesis of the revision gives
+       the figure.
+     - Placed-design check of revision B (at most 56%).
+   * - D9
+     - The slack of the forward transform was quoted as 391 cycles from
+       the timeline, against 413 in the budgets, and the delay's effect on
+       it was not given.
+     - minor
+     - 411 cycles, because only frame_control's busy check sees the
+       engines two cycles later.
+     - ``workload`` (frame_cycles).
+   * - D10
+     - NCO_PHASE had no unit.
+     - minor
+     - 2**-32 of a turn, as NCO_FREQ.
+     - Interface register table.

@@ -327,3 +327,88 @@ wave_ready high with wave_valid low             ignored
 epoch in the same cycle as a sample             the sample is sample 0 of the new frame
 epoch and a pair window that is open            the window closes without an error
 =============================================== =======================================
+
+Revision B: Doppler registers
+-----------------------------
+
+Revision B has the same ports and the same register map, with the
+reserved addresses put to use. IDENTITY reads 0x44574302 (revision 2).
+
+======= ============= ====== ========== ===========================================
+Address Name          Access Reset      Fields
+======= ============= ====== ========== ===========================================
+0x0A    NCO_FREQ      RW     0          bits 31:0 phase step per reflected sample,
+                                        in units of 2**-32 of a turn
+0x0B    NCO_PHASE     RW     0          bits 31:0 phase of sample 0 of the frame
+                                        that loads the group, in units of 2**-32
+                                        of a turn
+0x0C    APPLY         RW     0          write: bit 0 applies the core group, bit 1
+                                        the Doppler group (frequency and phase),
+                                        bit 2 the Doppler frequency alone, in one
+                                        write if several are 1. Read: bit 0 is 1
+                                        while a
+                                        committed group of either kind has not
+                                        yet reached the core, or while the core
+                                        asks for a copy
+0x1A    NCO_FREQ      RO     0          committed copy of 0x0A
+0x1B    NCO_PHASE     RO     0          committed copy of 0x0B
+======= ============= ====== ========== ===========================================
+
+A write of 1 to APPLY bit 1 copies NCO_FREQ and NCO_PHASE into their
+committed copies in one ring cycle and sends them to the core as a full
+group. A write of 1 to bit 2 copies NCO_FREQ alone and sends a
+frequency-only group, and a write with both bits sends a full group. A
+Doppler group is never refused, and an apply of the core group that is
+refused (CONFIG_ERROR) in the same write does not stop it.
+
+The reflected sample n of every frame is rotated by ``exp(-j*2*pi*m/1024)``
+where m is the top ten bits of the NCO's phase, as the specification
+defines it (*Delay-waveform correlator: specification*, section *Revision
+B: Doppler removal*). The phase advances by NCO_FREQ once per sample slot
+of a frame, continuously across frames, whether or not the reflected
+sample of the slot arrived. A reflected sample that breaks the six-cycle
+spacing falls into the slot of the one before it and is rotated by the
+same phase.
+
+A Doppler group takes effect at the first reflected sample 0 that is
+written after the group has reached the core. After a full group that
+sample is rotated by NCO_PHASE, the next by NCO_PHASE + NCO_FREQ, and so
+on. After a frequency-only group the phase runs on and only its step
+changes. A group reaches the
+core within 16 ``ring_clk`` cycles of the ring cycle in which byte 5 of its
+APPLY packet arrives at ``ring_in_data``, when no reset is under way. So a
+group whose APPLY byte 5 arrives at least 16 ring cycles (533 ns) before
+the reflected sample 0 of a frame takes effect at that frame, and one whose
+byte 5 arrives after that sample takes effect at the next frame. In
+between, either frame may load it. The group takes effect in the same way
+while the core runs, while it is stopped, and in the middle of a coherent
+period. A second Doppler group that reaches the core before a sample 0 has
+used the first replaces it.
+
+Resets in revision B:
+
+- a core reset clears the NCO. The first settings transfer that the core
+  receives after the reset carries the committed Doppler group, so the
+  first frame after the reset starts at the committed NCO_PHASE with the
+  committed NCO_FREQ;
+- a ring reset returns NCO_FREQ, NCO_PHASE and their committed copies to 0
+  and sends the zeros to the core with the other reset values. The core
+  stops at its next frame boundary. The zeros are loaded at the first
+  reflected sample 0 after they arrive, which can be that of the last frame
+  before the stop, and otherwise that of the first frame after the core
+  runs again, unless a newer Doppler group has been applied.
+
+Requests that meet in revision B:
+
+=============================================== =======================================
+Case                                            Outcome
+=============================================== =======================================
+Doppler group reaching the core in the cycle of the group waits for the next frame's
+a reflected sample 0                            sample 0
+APPLY with bits 0 and 1 in one write            one transfer carries both groups
+APPLY bit 1 while the core group is on its way  both reach the core; neither is lost
+APPLY bit 1 in the ring cycle in which a        the Doppler group goes with the next
+transfer to the core is loaded                  transfer; it is never lost
+APPLY bit 0 in the first ring cycles after a    the core still starts its first frame at
+core reset ends                                 the committed Doppler group
+=============================================== =======================================

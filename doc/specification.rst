@@ -451,15 +451,19 @@ delays the clocks of the registers that take the accumulator's reads across
 the set mux into the inverse engine, and of the accumulator's sum registers
 (run r07).
 
-The outline follows from the netlist. With the standard-cell area A (scan
-flip-flops counted) and the macros' 1.965 mm2, the core is 1.965 mm2 + A /
-0.51, shaped 3:2 with the long edge north and rounded to whole rows and
-sites, and the die adds an inset of 10.08 um at the sides and 11.34 um at
-top and bottom. For the netlist of run r01 (A = 658,315 um2) that gave a
-core of 2,219.04 x 1,470.42 um in a die of 2,239.65 x 1,493.10 um. The
-frozen RTL's netlist gives a core of 2,236.32 x 1,481.76 um (3.3137 mm2) in
-a die of 2,256.66 x 1,504.44 um (3.3950 mm2), run r08. The RTL is frozen from
-the commit that records that run, and this outline with it.
+The outline was derived from the netlist until the RTL froze. With the
+standard-cell area A (scan flip-flops counted) and the macros' 1.965 mm2,
+the core is 1.965 mm2 + A / 0.51, shaped 3:2 with the long edge north and
+rounded to whole rows and sites, and the die adds an inset of 10.08 um at
+the sides and 11.34 um at top and bottom. For the netlist of run r01
+(A = 658,315 um2) that gave a core of 2,219.04 x 1,470.42 um. The frozen
+RTL's netlist gave a core of 2,236.32 x 1,481.76 um (4,659 sites by 392
+rows, 3.3137 mm2) in a die of 2,256.66 x 1,504.44 um (3.3950 mm2), run
+r08. These are now fixed figures of the floorplan's settings, so that a
+new synthesis of the same RTL, or revision B's larger netlist, keeps the
+outline. The floorplan reports the netlist's utilization, and the
+placed-design check holds the base at 51% (within one point) and fails
+any netlist above 56%.
 
 Floorplan
 ---------
@@ -506,3 +510,152 @@ output to a fan-out of eight, clocks included, and with the skew bounded at
 the root of its own branch. Timing is repaired at the slow and fast corners
 once the trees are built, with the constraints read again so that the port
 budgets count from the trees' mean arrival.
+
+Revision B: Doppler removal
+---------------------------
+
+Revision B removes the differential Doppler of the reflected channel before
+its forward transform. A 32-bit numerically controlled oscillator (NCO)
+steps once for every reflected sample that is written into a frame, and each
+such sample is rotated by the NCO's phase through 12-bit cosine and sine.
+The NCO's frequency and phase come from the ring as a second apply group
+and are loaded at a frame boundary, either both or the frequency alone. Everything else, including the ports,
+the pin order, the outline, the frame of 6,144 cycles and every target, is
+the base revision's. The revision is built from the frozen base by patches
+(*Verification of the delay-waveform correlator*, section *Revision B*).
+
+NCO
+~~~
+
+The NCO holds a phase P and a frequency F, both 32 bits and taken modulo
+2**32 (F read as signed gives Doppler of either sign, and
+``F = f_D / 20 MHz * 2**32`` for a Doppler f_D at 20 Msps). It keeps
+signal time: it steps once for every pair slot that frame_control closes,
+so the phase follows the sample number n of the frame and not the number
+of samples that arrived. frame_control writes every reflected sample that
+arrives while the core runs and framing has started (after the first
+epoch), with the slot's n. A slot closes when both samples are in or when
+its six-cycle window ends. A reflected sample that breaks the spacing is
+written into the same slot as the one before it, and a missing one is not
+written. For each slot n:
+
+- at the slot's reflected write with n = 0, if a Doppler group has reached
+  the core since the last load, the group is loaded and used up. A full
+  group sets ``P = NCO_PHASE`` and ``F = NCO_FREQ``, and a frequency-only
+  group sets ``F = NCO_FREQ`` and leaves P to run on;
+- every reflected write of the slot is rotated by the angle index
+  ``m = P >> 22`` (the top ten bits of P);
+- when the slot closes, ``P = (P + F) mod 2**32``.
+
+So sample n of a frame that starts with a full load is rotated by exactly
+``NCO_PHASE + n * NCO_FREQ``, and without a load P runs on from the
+previous frame, so the phase is continuous across frame boundaries. The NCO
+does not step while the core is stopped or before the first epoch. It does
+step for the slots of a frame that is later abandoned by an epoch or
+discarded, because those slots closed. A load is used by the first
+reflected write with n = 0 after the group arrives, even if that frame is
+abandoned later. A frame whose reflected sample 0 is missing is bad and
+loads nothing, and the group waits for the next frame.
+
+A tracking loop that updates its Doppler every frame uses the
+frequency-only group, so that the phase stays continuous and frames with
+the old and the new frequency add coherently within a period. A full group
+sets an absolute phase, which the loop does when it starts or after a
+gap. Either takes effect at the next frame boundary, in mid-period too.
+Nothing waits for a period boundary.
+
+Rotation
+~~~~~~~~
+
+The NCO has its own octant table of 129 entries with 12-bit cosine and
+sine at full scale, ``Cd[k] = floor(cos(2*pi*k/1024) * 2047 + 0.5)`` and
+``Sd[k] = floor(sin(2*pi*k/1024) * 2047 + 0.5)`` for k = 0 to 128 (Cd[0] is
+2047, Sd[128] and Cd[128] are 1447). The octant rule of the twiddle table
+maps m to ``(cd(m), sd(m))``. The reflected sample (i, q), 8 bits each, is
+rotated by ``exp(-j*2*pi*m/1024)``:
+
+- ``re = rshr(i*cd + q*sd, 11)``;
+- ``im = rshr(q*cd - i*sd, 11)``.
+
+A product is at most 128 * 2047, and ``|i*cd + q*sd|`` at most about
+128 * 2047 * 1.42, so the result lies within -182 to +182 and never
+saturates. It is sign-extended to W bits and written to the reflected
+forward set in place of the sample. With F = 0 and P = 0, m is 0, cd is
+2047 and sd is 0, so a sample x comes out as ``rshr(x * 2047, 11)``, which
+is x for every 8-bit x (2047/2048 rounds back). The phase error of the
+ten-bit angle is at most 2*pi/1024, which puts the largest spur near
+-60 dBc, below the 8-bit samples' own quantization.
+
+Pipeline and pairing
+~~~~~~~~~~~~~~~~~~~~
+
+The rotation sits on the reflected fill path between frame_control and the
+reflected engine, so pairing, the epoch and the six-cycle window see the
+samples exactly as in the base revision. It takes two cycles: the first
+registers the sample, the index and the table's cosine and sine, the
+second multiplies, adds and rounds into the fill register. The multiply
+and add stage is the longest path of the revision (about 7.1 to 7.6 ns at
+the slow corner as a carry-save tree and a prefix adder, so an array
+multiplier with ripple adders would not fit). The direct fill write and the
+engines' start pulse are delayed by the same two cycles in plain
+registers, so both engines see the base revision's order of fill writes
+and start, two cycles later. The start token needs no delay, since
+frame_control holds it from one handover to the next. The engines lose no
+slack, since fill and start move together. Only frame_control's busy check
+sees the engines two cycles later, which leaves 411 of its 413 cycles of
+margin, and the frame interval, the inverse time and every throughput
+figure are unchanged. The unit's clock gate opens with a fill write or a
+start and stays open until both have left the two stages.
+
+Settings and resets
+~~~~~~~~~~~~~~~~~~~
+
+NCO_FREQ and NCO_PHASE are shadow registers of the ring node. APPLY bit 1
+copies both into their committed copies (a full group), and APPLY bit 2
+copies NCO_FREQ alone (a frequency-only group). The committed copy crosses
+to the core in the same snapshot as the core group. settings_t gains
+nco_freq, nco_phase and two flags, nco_load and nco_phase_load. The ring
+node sets nco_load in a snapshot when a Doppler group of either kind was
+applied since the last snapshot, and nco_phase_load when a full one was.
+It sets both when the snapshot is the full copy that the core asks for
+after a core reset, and when it carries the reset values after a ring
+reset. A snapshot with nco_load at 0 leaves the NCO's waiting group alone.
+In the core, the NCO keeps the last group that arrived with nco_load set
+until a sample 0 uses it, and a newer one replaces it. The waiting group
+must be held in the core domain, because the snapshot may be loaded again
+before the sample 0 comes.
+
+A core reset clears P, F and the waiting group. The first snapshot that
+the core receives after a core reset is taken as a Doppler group whatever
+its nco_load flag, because every snapshot holds the whole committed copy.
+That snapshot is the full copy that the core asks for, or an apply that
+the ring node loaded before it saw the request, and either way the first
+frame after the reset starts at the committed NCO_PHASE with the committed
+NCO_FREQ. A ring reset returns both Doppler registers and their committed
+copies to 0 and sends the reset values with nco_load set. The core stops
+at its next frame boundary, as in the base revision. The group of zeros is
+loaded at the first reflected write with n = 0 after it arrives, which can
+be that of the last frame before the stop, unless a newer Doppler group
+replaces it first.
+
+In the ring node, the flags that mark a Doppler apply for the next
+snapshot are set by APPLY bits 1 and 2 and cleared when a snapshot is
+loaded. A
+write whose APPLY byte lands in the cycle of a snapshot load goes with the
+next snapshot, because the set wins over the clear and the snapshot takes
+the committed copy as it was before the write.
+
+Size and floorplan
+~~~~~~~~~~~~~~~~~~
+
+The revision adds about 480 flip-flops (the two Doppler registers with
+their committed copies, the snapshot and the core's waiting group, the NCO,
+the rotator's two stages, and the two-cycle delay of the direct fill) and
+four 8 x 12 multipliers with their adders and the octant table. From the
+slow library's cell areas that is 56,000 to 65,000 um2, 8.1 to 9.4% over
+the base netlist's cell area, which puts the utilization at 55.2 to 55.8%
+against the limit of 56%. The measured figure comes from the first
+synthesis of the revision. The NCO and the rotator are placed in the north
+strip between the reflected sample pins and the reflected engine's fill
+registers at the east edge. The outline, the pins, the macros, their
+keep-outs and the power grid are the base revision's.
