@@ -9,7 +9,8 @@ STAMPS := $(BUILD)/stamps
 LAYOUT_DIR ?= $(BUILD)/layout
 PYTHON ?= python3
 
-.PHONY: all ci model model-test cases-check synth bench early signoff tools-check clean FORCE
+.PHONY: all ci model model-test cases-check synth bench early signoff tools-check clean views views-bad \
+  check-pin-order check-pin-order-bad FORCE
 
 all: synth
 
@@ -27,6 +28,7 @@ endef
 include tools/tools.mk
 include tools/layout.mk
 include tools/checks.mk
+include tools/views.mk
 
 # Every check of a landing
 ci:
@@ -56,23 +58,76 @@ early: $(LAYOUT_DIR)/3_place.def
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/layout $(BUILD)/signoff* $(STAMPS) $(BUILD)/ci
 
-# Whole sign-off from a clean checkout, outside CI: the layout to the routed database, a first
-# extraction and antenna check of it by the sign-off command, the ECO stage on those parasitics, the
-# GDS, the whole sign-off run and the own checks of the final netlist and GDS. The final layout's
-# utilization counts the clock trees, the repair and hold buffers and the ECO's cells, about 7 points
-# over the placed netlist's, so its figure is only bounded loosely here. The specification's figure
-# (the netlist's cells with scan flip-flops over the core outside the macros) is held to its target
-# on the placed design by check-floorplan.
-PRE_ECO_DIR = $(LAYOUT_DIR)/pre_eco
+# Revision B: the base's sources with the patches of eco/doppler applied, in a copy under build/
+DOPPLER_CONFIG := signoff/correlator_doppler.toml
+DOPPLER_DIR := $(BUILD)/doppler
+DOPPLER_SRC := $(DOPPLER_DIR)/src
+DOPPLER_PATCHES := $(sort $(wildcard eco/doppler/*.patch))
+DOPPLER_RTL_FILES := $(patsubst rtl/%,$(DOPPLER_SRC)/rtl/%,$(RTL_FILES)) $(DOPPLER_SRC)/rtl/doppler_nco.sv
+DOPPLER_SYNTH_NETLIST := $(DOPPLER_DIR)/synth/correlator.v
+DOPPLER_LAYOUT_DIR := $(DOPPLER_DIR)/layout
+DOPPLER_LAYOUT = LAYOUT_DIR=$(DOPPLER_LAYOUT_DIR) LAYOUT_NETLIST=$(DOPPLER_SYNTH_NETLIST) \
+  LAYOUT_FLOORPLAN=flow/doppler_floorplan.tcl LAYOUT_BASE_DEF=$(LAYOUT_DIR)/1_floorplan.def \
+  LAYOUT_UTILIZATION_TARGET=55
+
+.PHONY: doppler-source doppler-synth doppler-place doppler-bench doppler-early signoff-base signoff-doppler
+
+include tools/doppler.mk
+
+$(eval $(call content_stamp,doppler_source,$(DOPPLER_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv model/*.py)))
+
+$(DOPPLER_SRC)/applied: $(STAMPS)/doppler_source.sha256
+	rm -rf $(DOPPLER_SRC)
+	mkdir -p $(DOPPLER_SRC)
+	cp -r rtl tb model $(DOPPLER_SRC)/
+	for patch in $(DOPPLER_PATCHES); do \
+	  patch -d $(DOPPLER_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
+	touch $@
+
+doppler-source: $(DOPPLER_SRC)/applied
+
+doppler-synth: $(DOPPLER_SYNTH_NETLIST)
+
+# Placement of revision B on the base's floorplan, with the placed-design checks
+doppler-place: $(DOPPLER_SYNTH_NETLIST) $(LAYOUT_DIR)/1_floorplan.odb
+	$(MAKE) place check-placed check-floorplan $(DOPPLER_LAYOUT)
+
+doppler-bench: $(DOPPLER_SRC)/applied
+	signoff run $(DOPPLER_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-doppler-bench
+
+doppler-early: doppler-place
+	signoff run $(DOPPLER_CONFIG) --early $(DOPPLER_LAYOUT_DIR)/3_place.def --out $(BUILD)/signoff-doppler-early
+
+# Whole sign-off from a clean checkout, outside CI, of both revisions: for each, the layout to the
+# routed database, a first extraction and antenna check of it by the sign-off command, the ECO stage
+# on those parasitics, the GDS, the whole sign-off run and the own checks of the final netlist and
+# GDS. The final layout's utilization counts the clock trees, the repair and hold buffers and the
+# ECO's cells, about 7 points over the placed netlist's, so its figure is only bounded loosely here.
+# The specification's figure (the netlist's cells with scan flip-flops over the core outside the
+# macros) is held to its target on the placed design by check-floorplan. Revision B is laid out
+# on the base's floorplan, so the base's layout runs first.
+define signoff_revision
+	$(MAKE) finish $(3)
+	mkdir -p $(2)/pre_eco
+	cp $(2)/7_final.def $(2)/pre_eco/final.def
+	signoff run $(1) -D layout=$(2)/pre_eco --only parasitics,antenna -j 8 --out $(BUILD)/signoff-pre-eco/$(4) \
+	  || test -f $(BUILD)/signoff-pre-eco/$(4)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) eco $(3) ECO_SPEF_DIR=$(realpath $(BUILD))/signoff-pre-eco/$(4)/parasitics
+	$(MAKE) gds $(3) LAYOUT_LAST=8_eco
+	$(MAKE) check-floorplan $(3)
+	signoff run $(1) -j 8 --out $(BUILD)/signoff/$(4); status=$$?; \
+	  $(MAKE) checks $(3) CHECKS_DIR=$(BUILD)/checks/$(4) CHECK_NETLIST=$(2)/8_eco.v CHECK_DEF=$(2)/8_eco.def \
+	    CHECK_CHAINS=$(2)/reports/scan_chains.rpt CHECK_GDS=$(2)/final.gds \
+	    FIGURES_CLOCK_TREE=expected UTILIZATION_RANGE="50 62" && exit $$status
+endef
+
+signoff-base:
+	$(call signoff_revision,$(SIGNOFF_CONFIG),$(LAYOUT_DIR),,correlator)
+
+signoff-doppler: $(DOPPLER_SYNTH_NETLIST)
+	$(MAKE) floorplan
+	$(call signoff_revision,$(DOPPLER_CONFIG),$(DOPPLER_LAYOUT_DIR),$(DOPPLER_LAYOUT),correlator_doppler)
 
 signoff:
-	$(MAKE) finish
-	mkdir -p $(PRE_ECO_DIR)
-	cp $(LAYOUT_DIR)/7_final.def $(PRE_ECO_DIR)/final.def
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(PRE_ECO_DIR) --only parasitics,antenna -j 8 --out $(BUILD)/signoff-pre-eco \
-	  || test -f $(BUILD)/signoff-pre-eco/parasitics/slow_1p08V_125C.spef
-	$(MAKE) eco ECO_SPEF_DIR=$(realpath $(BUILD))/signoff-pre-eco/parasitics
-	$(MAKE) gds LAYOUT_LAST=8_eco
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/correlator; status=$$?; \
-	  $(MAKE) checks CHECK_NETLIST=$(LAYOUT_DIR)/8_eco.v CHECK_DEF=$(LAYOUT_DIR)/8_eco.def \
-	    FIGURES_CLOCK_TREE=expected UTILIZATION_RANGE="50 60" && exit $$status
+	$(MAKE) signoff-base; base=$$?; $(MAKE) signoff-doppler; doppler=$$?; \
+	  echo "sign-off: base exit $$base, revision B exit $$doppler"; [ $$base -eq 0 ] && [ $$doppler -eq 0 ]

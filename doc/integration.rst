@@ -69,3 +69,58 @@ The block holds eight scan chains: chains 0 to 6 on ``clk`` from
 bypasses the reset synchronizers, and the SRAM enables are forced off while
 ``scan_en`` is high. The SRAMs' BIST ports are tied off, so memory test is
 not available through this block.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of one revision from its final layout into
+``build/views/correlator``. The layout folder (``LAYOUT_DIR``) and the
+output folder (``VIEWS_DIR``) are make variables, so revision B gets the
+same set from its own layout into a folder of its own.
+
+============================ ======================================= =================================
+View                         Files                                   Used for
+============================ ======================================= =================================
+abstract (LEF)               ``correlator.lef``                      floorplanning and chip routing
+timing (Liberty)             ``correlator_slow_1p08V_125C.lib``,     top-level timing
+                             ``correlator_fast_1p32V_m40C.lib``
+routed netlist               ``correlator.v``                        flat timing, LVS
+parasitics (SPEF)            ``correlator_slow_1p08V_125C.spef``,    chip extraction, flat timing
+                             ``correlator_fast_1p32V_m40C.spef``
+constraints (SDC)            ``correlator_func.sdc``,                block timing in each mode
+                             ``correlator_shift.sdc``
+layout (GDS)                 ``correlator.gds``                      GDS merge, DRC, LVS
+============================ ======================================= =================================
+
+The abstract closes Metal1 to TopMetal1 over the whole block and keeps the
+signal pins and the TopMetal1 supply straps as pins, so TopMetal2 is left
+to the chip. The pin positions are listed in *Pin order*, and
+``make check-pin-order`` holds a layout's final DEF to that page.
+
+Each corner's Liberty view is written in a session of its own, with only
+that corner's libraries loaded, because with both corners loaded the fast
+view can take the slow corner's clock-to-output and hide hold misses at
+the chip. The views are made from the functional constraints without the
+``set_driving_cell`` lines, so that the chip's real drivers are counted
+once, and from that corner's extracted parasitics. They keep the block's 5%
+on-chip variation, so the chip should not derate the block's arcs again.
+Exceptions written with ``-to`` are left out of the models. In these
+constraints they are the crossings between ``clk`` and ``ring_clk``, which
+run between registers inside the block.
+
+The kit's extraction rules hold one model, so the slow and fast SPEF carry
+the same wires. For the layout of run r08 they differ only in the sixth
+digit of some coupling capacitances, because the extraction runs on several
+threads. The SDC files are written by the timing tool from each mode's
+constraints on the routed layout. They hold plain commands, with the port
+budgets referred to the register clock pin that the constraints found at
+the mean clock arrival, so they need only the routed netlist.
+
+After writing, ``make views`` reads each view back in sessions of its own:
+the technology LEF with the abstract, both Liberty views with a wrapper
+netlist that instantiates the block, and the routed netlist linked against
+the kit's cell and memory Liberty with both SPEF files and each SDC file.
+A missing or unreadable view fails the target, and ``make views-bad``
+checks that a LEF or Liberty view cut to half its length fails. The
+read-back only loads the views: their timing has not been compared with
+the sign-off timing of the block.
