@@ -16,9 +16,13 @@ LAYOUT_ENV = RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR)/reports \
 LAYOUT_RUN = $(LAYOUT_ENV) taskset -c $(LAYOUT_CPUS) $(LAYOUT_TOOL) -exit -no_splash -threads 4
 LAYOUT_COMMON = flow/common.tcl
 
-$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST)
+# Revision B takes its floorplan from the base's database (LAYOUT_FLOORPLAN and LAYOUT_BASE_DEF).
+LAYOUT_FLOORPLAN ?= flow/floorplan.tcl
+LAYOUT_BASE_DEF ?=
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_FLOORPLAN) $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(LAYOUT_BASE_DEF)
 	mkdir -p $(LAYOUT_DIR)/logs
-	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/1_floorplan.log flow/floorplan.tcl
+	BASE_FLOORPLAN_DEF=$(LAYOUT_BASE_DEF) $(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/1_floorplan.log $(LAYOUT_FLOORPLAN)
 
 $(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/1_floorplan.odb
 	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/2_pdn.log flow/pdn.tcl
@@ -75,8 +79,9 @@ eco: $(LAYOUT_DIR)/8_eco.odb
 gds: $(LAYOUT_DIR)/final.gds
 layout-pictures: $(LAYOUT_DIR)/reports/congestion.png
 
+LAYOUT_UTILIZATION_TARGET ?=
 LAYOUT_CHECK = python3 scripts/check_floorplan.py --settings $(LAYOUT_COMMON) --interface doc/interface.rst \
-  --tolerance $(LAYOUT_UTILIZATION_TOLERANCE)
+  --tolerance $(LAYOUT_UTILIZATION_TOLERANCE) $(if $(LAYOUT_UTILIZATION_TARGET),--target $(LAYOUT_UTILIZATION_TARGET))
 
 check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	$(LAYOUT_CHECK) --def $(LAYOUT_DIR)/3_place.def --chains $(LAYOUT_DIR)/reports/scan_chains.rpt
