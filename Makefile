@@ -9,7 +9,7 @@ STAMPS := $(BUILD)/stamps
 LAYOUT_DIR ?= $(BUILD)/layout
 PYTHON ?= python3
 
-.PHONY: all ci model model-test cases-check synth bench early signoff tools-check clean views views-bad \
+.PHONY: all ci model model-test cases-check synth bench early signoff tools-check clean proof proof-bad views views-bad \
   check-pin-order check-pin-order-bad FORCE
 
 all: synth
@@ -54,6 +54,26 @@ bench:
 # Constraints and taps of the placed design in every mode and corner
 early: $(LAYOUT_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def --out $(BUILD)/signoff-early
+
+# Proof that an interval's copies of its settings equal the settings in force, so that taking a
+# pending DUMP_PERIODS in an interval's first period changes no output
+PROOF_DIR = $(BUILD)/proof
+
+proof:
+	rm -rf $(PROOF_DIR)/settings_first_period
+	sby -f tb/settings_first_period.sby -d $(PROOF_DIR)/settings_first_period > /dev/null \
+	  || { tail -20 $(PROOF_DIR)/settings_first_period/logfile.txt; exit 1; }
+	grep "DONE (PASS" $(PROOF_DIR)/settings_first_period/logfile.txt
+
+# The proof must fail on a copy of the RTL that takes the pending value early
+proof-bad:
+	rm -rf $(PROOF_DIR)/bad && mkdir -p $(PROOF_DIR)/bad
+	cp -r rtl tb $(PROOF_DIR)/bad/
+	patch -d $(PROOF_DIR)/bad -p1 --quiet < tests/cases/proof_bad/early_dump_periods.patch
+	cd $(PROOF_DIR)/bad && if sby -f tb/settings_first_period.sby -d run > /dev/null; then \
+	  echo "FAIL proof-bad: the proof passed an RTL that takes the pending value early"; exit 1; fi
+	grep -q "DONE (FAIL" $(PROOF_DIR)/bad/run/logfile.txt
+	@echo "PASS proof-bad: the proof failed on the planted change"
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/layout $(BUILD)/signoff* $(STAMPS) $(BUILD)/ci

@@ -246,8 +246,9 @@ The PERF figures are measured by the core. The frame interval is the number
 of cycles between the last accumulation writes of two consecutive
 accumulated frames. The inverse time is the number of cycles from the swap of a set
 (after the last bin of its period's last frame) to the last power write of
-its pass. Status,
-counts and PERF reach the ring domain within 64 ``ring_clk`` cycles.
+its pass. It is exactly 10,350 cycles for every accepted pass, and a
+dropped pass is not measured. Status, counts and PERF reach the ring
+domain within 64 ``ring_clk`` cycles.
 
 Applying settings
 -----------------

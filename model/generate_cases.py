@@ -17,6 +17,10 @@ CASES = os.path.join(ROOT, "tests", "cases")
 FRAME = cm.POINTS
 MIN_MARGIN = 2000
 
+# an inverse output inside the last 128 codes below the 16-bit limit
+LIMIT_PEAK = 32708
+LIMIT_LOW = 32640
+
 # a stop lands 384 cycles after the swap of the period before it, which the
 # specification bounds by its 6,000-cycle forward transform
 STOP_MARGIN = 300
@@ -162,7 +166,7 @@ def errors(width):
 
 def dropped_pass(width):
     delay, steer = 60, -640
-    direct, reflected = delayed_signal(14, 12 * FRAME, delay, noise_level(width))
+    direct, reflected = delayed_signal(14, 18 * FRAME, delay, noise_level(width))
     case = cm.Case("dropped_pass", direct, reflected, skew=3, epoch_offset=1)
     values = normal_settings(width, steer)
     setup_case(case, values)
@@ -174,9 +178,18 @@ def dropped_pass(width):
     case.ring_write(4500, cm.REG_PWR_SHIFT, 4)
     case.ring_write(4500, cm.REG_INV_SHIFT, values[cm.REG_INV_SHIFT] + 1)
     case.ring_write(4500, cm.REG_APPLY, 1)
-    case.peaks = {index: expected_lag(delay, steer) for index in range(3)}
-    case.expected_indices = [0, 1, 2]
-    case.expected_dropped = [0, 1, 0]
+
+    # DUMP_PERIODS 2 from period 6, then a group in the second frame of that
+    # interval's first period, which must wait for the next interval
+    case.ring_write(10640, cm.REG_DUMP_PERIODS, 2)
+    case.ring_write(10640, cm.REG_PWR_SHIFT, 3)
+    case.ring_write(10640, cm.REG_APPLY, 1)
+    case.ring_write(13700, cm.REG_DUMP_PERIODS, 1)
+    case.ring_write(13700, cm.REG_PWR_SHIFT, 1)
+    case.ring_write(13700, cm.REG_APPLY, 1)
+    case.peaks = {index: expected_lag(delay, steer) for index in range(5)}
+    case.expected_indices = [0, 1, 2, 3, 4]
+    case.expected_dropped = [0, 1, 0, 0, 0]
     return case
 
 
@@ -255,6 +268,12 @@ def saturation(width):
     signal = wave + noise
     direct = to_pairs(signal[delay:])
     reflected = to_pairs(signal[:length])
+
+    # then a period of a Nyquist tone on both channels, so that one bin holds
+    # the whole cross-spectrum and every inverse output is +-LIMIT_PEAK
+    tone = np.array([127, 15]) * np.where(np.arange(2 * FRAME) % 2 == 0, 1, -1)[:, None]
+    direct = np.concatenate([direct, tone])
+    reflected = np.concatenate([reflected, tone])
     case = cm.Case("saturation", direct, reflected, skew=0, epoch_offset=1)
     values = {
         cm.REG_PERIOD: 2,
@@ -268,8 +287,26 @@ def saturation(width):
         cm.REG_CONTROL: 1,
     }
     setup_case(case, values)
-    case.expected_indices = [0]
+
+    # The tone's bin is 1024 * (127, 15) / 2**halvings in the forward
+    # transform, so with 18 - W halvings its product is 16,354 * 4**(W - 8),
+    # and two frames cut by 2 * W - 16 give 32,708 exactly.
+    halvings = 18 - width
+    edge = {
+        cm.REG_PERIOD: 2,
+        cm.REG_DUMP_PERIODS: 1,
+        cm.REG_FWD_SCALE: (1 << halvings) - 1,
+        cm.REG_STEER_DELTA: 0,
+        cm.REG_PROD_SHIFT: 0,
+        cm.REG_INV_SHIFT: 2 * width - 16,
+        cm.REG_INV_SCALE: 0,
+        cm.REG_PWR_SHIFT: 0,
+        cm.REG_CONTROL: 1,
+    }
+    ring_group(case, 5550, edge)
+    case.expected_indices = [0, 1]
     case.saturating = {0}
+    case.inverse_peak = (1, LIMIT_PEAK)
     case.required_flags = ((1 << cm.FLAG_FWD_DIRECT) | (1 << cm.FLAG_FWD_REFLECTED)
                            | (1 << cm.FLAG_STEER) | (1 << cm.FLAG_INV_CUT)
                            | (1 << cm.FLAG_INVERSE) | (1 << cm.FLAG_POWER))
@@ -356,6 +393,11 @@ def check_case(case, model, dumps, width):
             lag = int(np.argmax(dump["words"][1:]))
             if lag != peaks[dump["index"]]:
                 problems.append("dump %d peaks at lag %d, not %d" % (number, lag, peaks[dump["index"]]))
+    if hasattr(case, "inverse_peak"):
+        number, peak = case.inverse_peak
+        words = dumps[number]["words"][1:]
+        if not (np.all(words == peak * peak) and LIMIT_LOW <= peak <= 32767):
+            problems.append("dump %d is not a flat waveform of %d squared" % (number, peak))
     required = getattr(case, "required_flags", 0)
     for number in saturating:
         flags = int(dumps[number]["words"][0]) & 0xFF

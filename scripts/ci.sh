@@ -30,6 +30,8 @@ step cases make cases-check
 
 # Bench, coverage and mutants on the RTL, through the sign-off command
 step bench make bench
+step proof make proof
+step proof-faults make proof-bad
 
 # Synthesis, and the layout through placement with its own checks
 step synthesis make synth

@@ -13,7 +13,7 @@ module correlator_tb;
   localparam int MAX_ERRORS = 20;
   localparam int FRAME_PAIRS = 1024;
   localparam int FRAME_GOAL = 6144;
-  localparam int INVERSE_GOAL = 12288;
+  localparam int INVERSE_CYCLES = 10350;
   localparam logic [31:0] UNREAD = 32'hA5C3_5A3C;
   localparam logic [31:0] END_OF_LIST = 32'hFFFF_FFFF;
   localparam logic [7:0] NODE_ADDRESS = 8'h10;
@@ -985,6 +985,10 @@ module correlator_tb;
     end
     if (test_name == "stall" && cut_dumps == 0)
       report_error("no dump was cut short by the core reset");
+    // every accepted pass takes the same inverse time, so PERF holds it or nothing
+    if (perf_value[31:16] != 16'd0 && perf_value[31:16] != 16'(INVERSE_CYCLES))
+      report_error($sformatf("PERF inverse time %0d, expected 0 or exactly %0d cycles", perf_value[31:16],
+                             INVERSE_CYCLES));
     if (test_name == "workload") report_figures(perf_value);
   endtask
 
@@ -1003,8 +1007,8 @@ module correlator_tb;
     $display("FIGURE inverse_cycles %0d", inverse_cycles);
     if (frame_cycles == 0 || inverse_cycles == 0) report_error("PERF holds no measurement");
     if (frame_cycles > FRAME_GOAL) report_error($sformatf("frame interval %0d over %0d cycles", frame_cycles, FRAME_GOAL));
-    if (inverse_cycles > INVERSE_GOAL)
-      report_error($sformatf("inverse time %0d over %0d cycles", inverse_cycles, INVERSE_GOAL));
+    if (inverse_cycles != INVERSE_CYCLES)
+      report_error($sformatf("inverse time %0d, expected exactly %0d cycles", inverse_cycles, INVERSE_CYCLES));
 
     for (int header = 0; header < header_count; header++) begin
       int last_pair = (header_index[header] + 1) * frames_per_dump * FRAME_PAIRS - 1;
