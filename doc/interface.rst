@@ -384,7 +384,8 @@ byte 5 arrives after that sample takes effect at the next frame. In
 between, either frame may load it. The group takes effect in the same way
 while the core runs, while it is stopped, and in the middle of a coherent
 period. A second Doppler group that reaches the core before a sample 0 has
-used the first replaces it.
+used the first replaces it, except that a frequency-only group keeps the
+phase of a waiting full group.
 
 Resets in revision B:
 

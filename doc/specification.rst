@@ -58,7 +58,12 @@ Arithmetic
 ----------
 
 The internal word width of the forward transforms is ``FFT_WIDTH`` (W,
-planned at 14, accepted from 12 to 16). All values are two's complement.
+planned at 14, accepted from 12 to 16). The block uses W = 12, chosen from
+the first synthesis (run r01: about 42,600 cells at 14 and 37,300 at 12),
+and its planned size is the measured count at that width, 35,331 cells
+from synthesis of the frozen RTL (run r08). The sign-off limits allow
+twice the specification's estimate of 32,000 cells, because synthesis
+settings alone move the count that far. All values are two's complement.
 Two operators are used throughout:
 
 - ``rshr(x, s)`` is ``floor((x + 2**(s-1)) / 2**s)`` for s > 0 and x for
@@ -535,7 +540,8 @@ so the phase follows the sample number n of the frame and not the number
 of samples that arrived. frame_control writes every reflected sample that
 arrives while the core runs and framing has started (after the first
 epoch), with the slot's n. A slot closes when both samples are in or when
-its six-cycle window ends. A reflected sample that breaks the spacing is
+its six-cycle window ends. A window that an epoch cuts short is not a
+closed slot, and neither is a pair cut by the core's stop. A reflected sample that breaks the spacing is
 written into the same slot as the one before it, and a missing one is not
 written. For each slot n:
 
@@ -596,7 +602,8 @@ registers the sample, the index and the table's cosine and sine, the
 second multiplies, adds and rounds into the fill register. The multiply
 and add stage is the longest path of the revision (about 7.1 to 7.6 ns at
 the slow corner as a carry-save tree and a prefix adder, so an array
-multiplier with ripple adders would not fit). The direct fill write and the
+multiplier with ripple adders would not fit), closely followed by the
+first stage's load decision, phase mux and table. The direct fill write and the
 engines' start pulse are delayed by the same two cycles in plain
 registers, so both engines see the base revision's order of fill writes
 and start, two cycles later. The start token needs no delay, since
@@ -621,7 +628,9 @@ It sets both when the snapshot is the full copy that the core asks for
 after a core reset, and when it carries the reset values after a ring
 reset. A snapshot with nco_load at 0 leaves the NCO's waiting group alone.
 In the core, the NCO keeps the last group that arrived with nco_load set
-until a sample 0 uses it, and a newer one replaces it. The waiting group
+until a sample 0 uses it, and a newer one replaces it. A frequency-only
+group that replaces a waiting full group keeps that group's phase load,
+because the committed phase that it carries is the same. The waiting group
 must be held in the core domain, because the snapshot may be loaded again
 before the sample 0 comes.
 
@@ -648,14 +657,14 @@ the committed copy as it was before the write.
 Size and floorplan
 ~~~~~~~~~~~~~~~~~~
 
-The revision adds about 480 flip-flops (the two Doppler registers with
+The revision adds about 480 flip-flops (514 in its first synthesis) (the two Doppler registers with
 their committed copies, the snapshot and the core's waiting group, the NCO,
 the rotator's two stages, and the two-cycle delay of the direct fill) and
 four 8 x 12 multipliers with their adders and the octant table. From the
 slow library's cell areas that is 56,000 to 65,000 um2, 8.1 to 9.4% over
 the base netlist's cell area, which puts the utilization at 55.2 to 55.8%
-against the limit of 56%. The measured figure comes from the first
-synthesis of the revision. The NCO and the rotator are placed in the north
+against the limit of 56%. The first synthesis of the revision measured
+60,500 um2 more than the base (scan flip-flops counted), which is 55.6%. The NCO and the rotator are placed in the north
 strip between the reflected sample pins and the reflected engine's fill
 registers at the east edge. The outline, the pins, the macros, their
 keep-outs and the power grid are the base revision's.
