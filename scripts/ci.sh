@@ -50,8 +50,10 @@ step figures make block-figures
 step figures-faults make block-figures-bad
 step topmetal2-faults make check-topmetal2-bad
 
-# Equivalence with the RTL is not run here: at this size the proof ends undecided (see the pending
-# list), and an undecided proof is no pass. make equiv runs it on demand.
+# Equivalence of the synthesized and placed netlists with the RTL
+step equivalence-synthesis make equiv-synth
+step equivalence make equiv
+step equivalence-faults make equiv-bad
 
 # Constraints and taps on the placed design, through the sign-off command
 step early make early

@@ -57,6 +57,42 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 
 [power]
 workload = "test=workload"
+# Feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps, taken at a
+# 300 um pitch from y = 150 um on every strap (see the integration notes)
+sources.VDD = [
+  ["TopMetal1", 99.28, 150.0], ["TopMetal1", 99.28, 450.0], ["TopMetal1", 99.28, 750.0], ["TopMetal1", 99.28, 1050.0], ["TopMetal1", 99.28, 1350.0],
+  ["TopMetal1", 250.48, 150.0], ["TopMetal1", 250.48, 450.0], ["TopMetal1", 250.48, 750.0], ["TopMetal1", 250.48, 1050.0], ["TopMetal1", 250.48, 1350.0],
+  ["TopMetal1", 401.68, 150.0], ["TopMetal1", 401.68, 450.0], ["TopMetal1", 401.68, 750.0], ["TopMetal1", 401.68, 1050.0], ["TopMetal1", 401.68, 1350.0],
+  ["TopMetal1", 552.88, 150.0], ["TopMetal1", 552.88, 450.0], ["TopMetal1", 552.88, 750.0], ["TopMetal1", 552.88, 1050.0], ["TopMetal1", 552.88, 1350.0],
+  ["TopMetal1", 704.08, 150.0], ["TopMetal1", 704.08, 450.0], ["TopMetal1", 704.08, 750.0], ["TopMetal1", 704.08, 1050.0], ["TopMetal1", 704.08, 1350.0],
+  ["TopMetal1", 855.28, 150.0], ["TopMetal1", 855.28, 450.0], ["TopMetal1", 855.28, 750.0], ["TopMetal1", 855.28, 1050.0], ["TopMetal1", 855.28, 1350.0],
+  ["TopMetal1", 1006.48, 150.0], ["TopMetal1", 1006.48, 450.0], ["TopMetal1", 1006.48, 750.0], ["TopMetal1", 1006.48, 1050.0], ["TopMetal1", 1006.48, 1350.0],
+  ["TopMetal1", 1157.68, 150.0], ["TopMetal1", 1157.68, 450.0], ["TopMetal1", 1157.68, 750.0], ["TopMetal1", 1157.68, 1050.0], ["TopMetal1", 1157.68, 1350.0],
+  ["TopMetal1", 1308.88, 150.0], ["TopMetal1", 1308.88, 450.0], ["TopMetal1", 1308.88, 750.0], ["TopMetal1", 1308.88, 1050.0], ["TopMetal1", 1308.88, 1350.0],
+  ["TopMetal1", 1460.08, 150.0], ["TopMetal1", 1460.08, 450.0], ["TopMetal1", 1460.08, 750.0], ["TopMetal1", 1460.08, 1050.0], ["TopMetal1", 1460.08, 1350.0],
+  ["TopMetal1", 1611.28, 150.0], ["TopMetal1", 1611.28, 450.0], ["TopMetal1", 1611.28, 750.0], ["TopMetal1", 1611.28, 1050.0], ["TopMetal1", 1611.28, 1350.0],
+  ["TopMetal1", 1762.48, 150.0], ["TopMetal1", 1762.48, 450.0], ["TopMetal1", 1762.48, 750.0], ["TopMetal1", 1762.48, 1050.0], ["TopMetal1", 1762.48, 1350.0],
+  ["TopMetal1", 1913.68, 150.0], ["TopMetal1", 1913.68, 450.0], ["TopMetal1", 1913.68, 750.0], ["TopMetal1", 1913.68, 1050.0], ["TopMetal1", 1913.68, 1350.0],
+  ["TopMetal1", 2064.88, 150.0], ["TopMetal1", 2064.88, 450.0], ["TopMetal1", 2064.88, 750.0], ["TopMetal1", 2064.88, 1050.0], ["TopMetal1", 2064.88, 1350.0],
+  ["TopMetal1", 2216.08, 150.0], ["TopMetal1", 2216.08, 450.0], ["TopMetal1", 2216.08, 750.0], ["TopMetal1", 2216.08, 1050.0], ["TopMetal1", 2216.08, 1350.0],
+]
+sources.VSS = [
+  ["TopMetal1", 23.68, 150.0], ["TopMetal1", 23.68, 450.0], ["TopMetal1", 23.68, 750.0], ["TopMetal1", 23.68, 1050.0], ["TopMetal1", 23.68, 1350.0],
+  ["TopMetal1", 174.88, 150.0], ["TopMetal1", 174.88, 450.0], ["TopMetal1", 174.88, 750.0], ["TopMetal1", 174.88, 1050.0], ["TopMetal1", 174.88, 1350.0],
+  ["TopMetal1", 326.08, 150.0], ["TopMetal1", 326.08, 450.0], ["TopMetal1", 326.08, 750.0], ["TopMetal1", 326.08, 1050.0], ["TopMetal1", 326.08, 1350.0],
+  ["TopMetal1", 477.28, 150.0], ["TopMetal1", 477.28, 450.0], ["TopMetal1", 477.28, 750.0], ["TopMetal1", 477.28, 1050.0], ["TopMetal1", 477.28, 1350.0],
+  ["TopMetal1", 628.48, 150.0], ["TopMetal1", 628.48, 450.0], ["TopMetal1", 628.48, 750.0], ["TopMetal1", 628.48, 1050.0], ["TopMetal1", 628.48, 1350.0],
+  ["TopMetal1", 779.68, 150.0], ["TopMetal1", 779.68, 450.0], ["TopMetal1", 779.68, 750.0], ["TopMetal1", 779.68, 1050.0], ["TopMetal1", 779.68, 1350.0],
+  ["TopMetal1", 930.88, 150.0], ["TopMetal1", 930.88, 450.0], ["TopMetal1", 930.88, 750.0], ["TopMetal1", 930.88, 1050.0], ["TopMetal1", 930.88, 1350.0],
+  ["TopMetal1", 1082.08, 150.0], ["TopMetal1", 1082.08, 450.0], ["TopMetal1", 1082.08, 750.0], ["TopMetal1", 1082.08, 1050.0], ["TopMetal1", 1082.08, 1350.0],
+  ["TopMetal1", 1233.28, 150.0], ["TopMetal1", 1233.28, 450.0], ["TopMetal1", 1233.28, 750.0], ["TopMetal1", 1233.28, 1050.0], ["TopMetal1", 1233.28, 1350.0],
+  ["TopMetal1", 1384.48, 150.0], ["TopMetal1", 1384.48, 450.0], ["TopMetal1", 1384.48, 750.0], ["TopMetal1", 1384.48, 1050.0], ["TopMetal1", 1384.48, 1350.0],
+  ["TopMetal1", 1535.68, 150.0], ["TopMetal1", 1535.68, 450.0], ["TopMetal1", 1535.68, 750.0], ["TopMetal1", 1535.68, 1050.0], ["TopMetal1", 1535.68, 1350.0],
+  ["TopMetal1", 1686.88, 150.0], ["TopMetal1", 1686.88, 450.0], ["TopMetal1", 1686.88, 750.0], ["TopMetal1", 1686.88, 1050.0], ["TopMetal1", 1686.88, 1350.0],
+  ["TopMetal1", 1838.08, 150.0], ["TopMetal1", 1838.08, 450.0], ["TopMetal1", 1838.08, 750.0], ["TopMetal1", 1838.08, 1050.0], ["TopMetal1", 1838.08, 1350.0],
+  ["TopMetal1", 1989.28, 150.0], ["TopMetal1", 1989.28, 450.0], ["TopMetal1", 1989.28, 750.0], ["TopMetal1", 1989.28, 1050.0], ["TopMetal1", 1989.28, 1350.0],
+  ["TopMetal1", 2140.48, 150.0], ["TopMetal1", 2140.48, 450.0], ["TopMetal1", 2140.48, 750.0], ["TopMetal1", 2140.48, 1050.0], ["TopMetal1", 2140.48, 1350.0],
+]
 
 # Settings from the ring to the core: request, acknowledge and copy request by synchronizers,
 # the snapshot held still by the handshake
@@ -88,10 +124,3 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously, released by reset_sync"
 
-# The multipliers keep their partial sums as carry-save rows, which synthesis may encode otherwise
-# while their sum stays the same, and the register-by-name comparison then reads the rows as
-# different. The synthesized netlist is proved equal to the RTL by the equivalence check of the
-# flow, and the final netlist equal to the synthesized one by the equiv check.
-[[retimed]]
-registers = ["u_accumulator.*", "u_inverse_fft.*", "u_steering.*", "u_power_detector.*", "u_cross_multiplier.*", "u_direct_engine.u_butterfly.*", "u_reflected_engine.u_butterfly.*"]
-reason = "carry-save rows of the multipliers re-encoded by synthesis; proved by the equivalence checks"
