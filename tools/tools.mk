@@ -17,22 +17,30 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha256 | $(BUILD)/synth
 	  || { tail -40 $(BUILD)/synth/synth.log; exit 1; }
 	grep -E "^(Chip area|Number of cells|wns|tns)" $(BUILD)/synth/synth.log || true
 
-# Equivalence of the placed netlist, scan stitched, against the RTL. The checker refuses paths through
-# links and inputs in its own folder, so it runs in the real build folder with its inputs one below.
+# Equivalence with the RTL: the placed, scan-stitched netlist (equiv), the synthesized one
+# (equiv-synth), and the placed one with two registers' inputs swapped, which must be found
+# (equiv-bad). eqcheck refuses paths through links and inputs in its own folder, so each job runs in
+# the real build folder with its inputs one below.
 EQUIV_NETLIST ?= $(LAYOUT_DIR)/3_place.v
-EQUIV_DIR = $(realpath $(BUILD))/equiv
+EQUIV_ROOT = $(realpath $(BUILD))/equiv
+EQUIV_WALL_S := 420
+EQUIV_SWAP := u_ring_node.ring_out_data[0] u_ring_node.ring_out_data[1]
 comma := ,
 empty :=
 space := $(empty) $(empty)
 EQUIV_LIBS = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)))
 
-equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) | $(BUILD)/equiv
-	rm -rf $(EQUIV_DIR)/in && mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH_TOOL) ref --top correlator --lib $(STD_LIB_SLOW) $(foreach l,$(SRAM_LIBS_SLOW),--lib $(l)) \
-	  --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
-	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
-	$(PYTHON) scripts/drop_output_port.py scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
-	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+# The reference names array bits as the netlist does (--names slang), which pairs the registers at
+# once. The RTL leaves a value free where the power detector reads its three-entry ring past the end
+# (an index that the reset never lets it reach), and synthesis picks one there, so the reference's
+# x is taken as don't care.
+define equiv_job
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTH_TOOL) ref --top correlator --names slang --lib $(STD_LIB_SLOW) $(foreach l,$(SRAM_LIBS_SLOW),--lib $(l)) \
+	  --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_FILES) \
+	  > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	$(PYTHON) scripts/drop_output_port.py scan_out $(2) $(1)/in/net.v
+	cp -r $(BUILD)/synth/stages $(1)/in/stages
 	printf '%s\n' "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	  "  - ['in/net.v', 'in/ref.v.boxes']" \
@@ -40,15 +48,40 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) | $(BUILD)/equiv
 	  "verilog_design2_top: 'correlator'" \
 	  "liberty_files: [$(EQUIV_LIBS)]" \
 	  "mode: replace" \
-	  "golden_x: free" \
+	  "golden_x: dont_care" \
 	  "coarse_cells: true" \
 	  "clock: ['clk', 'ring_clk']" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0, test_mode: 0}" \
 	  "hints: ['in/stages']" \
-	  "budget_wall_s: 900" > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  "threads: 4" \
+	  "budget_wall_s: $(EQUIV_WALL_S)" > $(1)/job.yaml
+endef
+
+# Only exit 0 passes: 1 is a difference, 2 an undecided proof.
+define equiv_run
+	cd $(1) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
 	  grep -E "Verdict|difference" equiv.log; exit $$status
+endef
+
+.PHONY: equiv equiv-synth equiv-bad
+
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) | $(BUILD)/equiv
+	$(call equiv_job,$(EQUIV_ROOT)/placed,$(EQUIV_NETLIST))
+	$(call equiv_run,$(EQUIV_ROOT)/placed)
+
+equiv-synth: $(SYNTH_NETLIST) | $(BUILD)/equiv
+	$(call equiv_job,$(EQUIV_ROOT)/synth,$(SYNTH_NETLIST))
+	$(call equiv_run,$(EQUIV_ROOT)/synth)
+
+equiv-bad: $(EQUIV_NETLIST) $(SYNTH_NETLIST) | $(BUILD)/equiv
+	$(call equiv_job,$(EQUIV_ROOT)/bad,$(EQUIV_NETLIST))
+	$(PYTHON) scripts/swap_register_inputs.py $(patsubst %,'%',$(EQUIV_SWAP)) $(EQUIV_ROOT)/bad/in/net.v $(EQUIV_ROOT)/bad/in/swapped.v
+	mv $(EQUIV_ROOT)/bad/in/swapped.v $(EQUIV_ROOT)/bad/in/net.v
+	cd $(EQUIV_ROOT)/bad && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  grep -E "Verdict|difference" equiv.log; \
+	  if [ $$status -eq 1 ]; then echo "caught the swapped inputs of $(EQUIV_SWAP)"; \
+	  else echo "FAIL equiv-bad: exit $$status, where the swapped inputs should give 1"; exit 1; fi
 
 # The tools that the project needs
 tools-check:
