@@ -90,7 +90,8 @@ DOPPLER_LAYOUT = LAYOUT_DIR=$(DOPPLER_LAYOUT_DIR) LAYOUT_NETLIST=$(DOPPLER_SYNTH
   LAYOUT_FLOORPLAN=flow/doppler_floorplan.tcl LAYOUT_BASE_DEF=$(LAYOUT_DIR)/1_floorplan.def \
   LAYOUT_UTILIZATION_TARGET=55
 
-.PHONY: doppler-source doppler-synth doppler-place doppler-bench doppler-early signoff-base signoff-doppler
+.PHONY: doppler-source doppler-synth doppler-place doppler-bench doppler-early signoff-base signoff-doppler \
+  doppler-model-test doppler-cases-check
 
 include tools/doppler.mk
 
@@ -111,6 +112,15 @@ doppler-synth: $(DOPPLER_SYNTH_NETLIST)
 # Placement of revision B on the base's floorplan, with the placed-design checks
 doppler-place: $(DOPPLER_SYNTH_NETLIST) $(LAYOUT_DIR)/1_floorplan.odb
 	$(MAKE) place check-placed check-floorplan $(DOPPLER_LAYOUT)
+
+# Revision B's model self-checks, and its committed cases against what its model generates now
+doppler-model-test: $(DOPPLER_SRC)/applied
+	$(PYTHON) $(DOPPLER_SRC)/model/test_doppler_model.py
+
+doppler-cases-check: $(DOPPLER_SRC)/applied
+	$(PYTHON) $(DOPPLER_SRC)/model/doppler_cases.py tests/cases/doppler
+	git diff --exit-code --stat -- tests/cases/doppler
+	test -z "$$(git status --porcelain -- tests/cases/doppler)"
 
 doppler-bench: $(DOPPLER_SRC)/applied
 	signoff run $(DOPPLER_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-doppler-bench

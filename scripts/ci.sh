@@ -33,6 +33,11 @@ step bench make bench
 step proof make proof
 step proof-faults make proof-bad
 
+# Revision B: its sources from the patches, its model and cases, bench, coverage and mutants
+step doppler-model make doppler-model-test
+step doppler-cases make doppler-cases-check
+step doppler-bench make doppler-bench
+
 # Synthesis, and the layout through placement with its own checks
 step synthesis make synth
 step placement make place
@@ -57,6 +62,11 @@ step equivalence-faults make equiv-bad
 
 # Constraints and taps on the placed design, through the sign-off command
 step early make early
+
+# Revision B synthesized and placed on the base's floorplan, its placed design checked (utilization
+# at most 56%), and its constraints and taps
+step doppler-place make doppler-place
+step doppler-early make doppler-early
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
