@@ -56,12 +56,72 @@ def read_chains(path):
 
 
 def netlist_instances(path):
+    """Each instance's cell and its pin connections, by instance name without the escape."""
+    text = open(path).read()
     instances = {}
-    for line in open(path):
-        match = re.match(r"\s*(\w+)\s+(\\\S+|\w+)\s*\(", line)
-        if match and match.group(1) != "module":
-            instances[match.group(2).lstrip("\\")] = match.group(1)
+    for cell, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        if cell in ("module", "input", "output", "wire", "assign"):
+            continue
+        pins = {pin: net.strip().lstrip("\\") for pin, net in re.findall(r"\.(\w+)\(\s*(\\\S+ |[^()\s]*)\s*\)", body)}
+        instances[name.lstrip("\\")] = (cell, pins)
+    # continuous assignments act as buffers
+    for number, (target, source) in enumerate(re.findall(r"^\s*assign\s+(\\\S+ |[^=\s]+)\s*=\s*(\\\S+ |[^;\s]+)\s*;",
+                                                         text, re.M)):
+        instances[f"assign {number}"] = ("sg13g2_buf_assign", {"A": source.strip().lstrip("\\"),
+                                                              "X": target.strip().lstrip("\\")})
     return instances
+
+
+def trace_chains(instances):
+    """Each chain from scan_in[k] to scan_out[k] through the flip-flops' SCD and Q pins, with the
+    buffers and inverters between them. The router's timing repair may reorder a chain or take an
+    inverted copy of a Q for the next SCD, so the order is read from the netlist itself."""
+    sinks = {}
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if net:
+                sinks.setdefault(net, []).append((name, pin))
+    chains = []
+    for chain in range(CHAIN_COUNT):
+        members = []
+        parity = 0
+        net = f"scan_in[{chain}]"
+        target = f"scan_out[{chain}]"
+        visited = set()
+        while True:
+            # nets reached from this one through buffers and inverters, with their inversion
+            frontier = [(net, 0)]
+            reached = []
+            seen = {net}
+            while frontier:
+                current, inverted = frontier.pop()
+                if current == target:
+                    reached.append(("port", inverted))
+                for sink, pin in sinks.get(current, []):
+                    cell, pins = instances[sink]
+                    if pin == "SCD" and "SCE" in pins:
+                        reached.append((sink, inverted))
+                    elif pin == "A" and len(pins) == 2 and re.match(r"sg13g2_(buf|inv|dlygate)", cell):
+                        output = pins.get("X", pins.get("Y"))
+                        if output and output not in seen:
+                            seen.add(output)
+                            frontier.append((output, inverted ^ cell.startswith("sg13g2_inv")))
+            if len(reached) != 1:
+                fail(f"chain {chain}: after {len(members)} flip-flops the chain reaches {len(reached)} scan inputs "
+                     f"or outputs from {net}")
+            sink, inverted = reached[0]
+            parity ^= inverted
+            if sink == "port":
+                chains.append((members, parity))
+                break
+            if sink in visited:
+                fail(f"chain {chain}: {sink} is reached twice")
+            visited.add(sink)
+            members.append((sink, parity))
+            net = instances[sink][1].get("Q")
+            if not net:
+                fail(f"chain {chain}: {sink} has no Q net")
+    return chains
 
 
 def main():
@@ -88,19 +148,29 @@ def main():
         if shutil.which(tool) is None:
             fail(f"missing tool {tool}")
 
-    chains = read_chains(args.chains)
+    # Chains as stitched in the netlist, each flip-flop on the clock that the scan report gives it
+    reported = read_chains(args.chains)
+    domain = {name: (RING_CHAIN if chain == RING_CHAIN else 0) for chain, members in enumerate(reported)
+              for name in members}
     instances = netlist_instances(args.netlist)
+    traced = trace_chains(instances)
+    chains = [[name for name, _ in members] for members, _ in traced]
     for chain, members in enumerate(chains):
         for name in members:
-            if name not in instances:
-                fail(f"chain {chain}: {name} is not in {args.netlist}")
+            if name not in domain:
+                fail(f"chain {chain}: {name} is in no chain of the scan report")
+            if domain[name] != (RING_CHAIN if chain == RING_CHAIN else 0):
+                fail(f"chain {chain}: {name} belongs to the other clock's chains")
     stitched = {name for members in chains for name in members}
-    if len(stitched) != sum(len(m) for m in chains):
-        fail("a flip-flop appears twice in the scan report")
-    scan_masters = {instances[name] for name in stitched}
-    unstitched = sorted(name for name, master in instances.items() if master in scan_masters and name not in stitched)
+    if stitched != set(domain):
+        fail(f"{len(set(domain) - stitched)} flip-flops of the scan report are in no chain of the netlist")
+    scan_masters = {instances[name][0] for name in stitched}
+    unstitched = sorted(name for name, (cell, _) in instances.items() if cell in scan_masters and name not in stitched)
     if unstitched:
         fail(f"{len(unstitched)} scan flip-flops in no chain, {unstitched[0]} first")
+    moved = sum(1 for chain, members in enumerate(chains) if members != reported[chain])
+    inverted = sum(parity for members, _ in traced for _, parity in members)
+    print(f"scan: {moved} chains reordered since placement, {inverted} positions inverted")
 
     shutil.rmtree(args.build, ignore_errors=True)
     os.makedirs(args.build)
@@ -114,7 +184,7 @@ def main():
     with open(cells, "a") as models:
         models.write(CLOCK_GATE_MODELS)
     modelled = set(re.findall(r"^module (\w+)", open(cells).read(), re.M)) | set(SRAM_MACROS)
-    missing = sorted(set(instances.values()) - modelled)
+    missing = sorted({cell for cell, _ in instances.values() if cell != "sg13g2_buf_assign"} - modelled)
     if missing:
         fail(f"no model for {', '.join(missing)}")
 
@@ -126,11 +196,13 @@ def main():
         taps.write(f"localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{{{lengths}}};\n")
         taps.write(f"localparam int LONGEST = {longest};\n")
         taps.write("wire chain_state [CHAIN_COUNT][LONGEST];\n")
-        for chain, members in enumerate(chains):
-            for position, name in enumerate(members):
-                taps.write(f"assign chain_state[{chain}][{position}] = dut.\\{name} .Q;\n")
+        taps.write("wire chain_out_inverted [CHAIN_COUNT];\n")
+        for chain, (members, out_parity) in enumerate(traced):
+            for position, (name, parity) in enumerate(members):
+                taps.write(f"assign chain_state[{chain}][{position}] = dut.\\{name} .Q ^ 1'b{parity};\n")
             for position in range(len(members), longest):
                 taps.write(f"assign chain_state[{chain}][{position}] = 1'b0;\n")
+            taps.write(f"assign chain_out_inverted[{chain}] = 1'b{out_parity};\n")
 
     # Build and run
     command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "--top-module", "scan_shift_tb",

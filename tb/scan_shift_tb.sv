@@ -51,7 +51,8 @@ module scan_shift_tb;
     .ring_out_data   (ring_out_data)
   );
 
-  // Chain lengths and the Q pin of every chain position, from the scan report
+  // Chain lengths and the Q pin of every chain position, traced in the netlist, with the inversions
+  // that the stitching passes
   `include "scan_chains.svh"
 
   localparam int SHIFT_CYCLES = 2 * LONGEST + 96;
@@ -98,7 +99,7 @@ module scan_shift_tb;
       end
       if (shifts >= CHAIN_LENGTH[k]) begin
         out_checked[k]++;
-        if (scan_out[k] !== pattern[k][shifts - CHAIN_LENGTH[k]]) begin
+        if ((scan_out[k] ^ chain_out_inverted[k]) !== pattern[k][shifts - CHAIN_LENGTH[k]]) begin
           out_errors[k]++;
           if (reported < 20) begin
             reported++;

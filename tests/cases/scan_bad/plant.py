@@ -34,7 +34,7 @@ def connect(netlist, name, pin, net):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["cut", "swap"])
+    parser.add_argument("fault", choices=["cut", "no_shift"])
     parser.add_argument("chain", type=int)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True)
@@ -47,17 +47,10 @@ def main():
     if args.fault == "cut":
         netlist = connect(netlist, chain[len(chain) // 2], "SCD", "1'b0")
 
-    # Swap: two flip-flops exchange places in the chain, which keeps its length
+    # No shift: a flip-flop in the middle of the chain has its scan enable tied off, so that it
+    # keeps loading its functional input while the chain shifts
     else:
-        first, second = len(chain) // 4, len(chain) // 2
-        a, b = chain[first], chain[second]
-        after_a, after_b = chain[first + 1], chain[second + 1]
-        scd_a, scd_b = pin_net(netlist, a, "SCD"), pin_net(netlist, b, "SCD")
-        q_a, q_b = pin_net(netlist, a, "Q"), pin_net(netlist, b, "Q")
-        netlist = connect(netlist, a, "SCD", scd_b)
-        netlist = connect(netlist, b, "SCD", scd_a)
-        netlist = connect(netlist, after_a, "SCD", q_b)
-        netlist = connect(netlist, after_b, "SCD", q_a)
+        netlist = connect(netlist, chain[len(chain) // 2], "SCE", "1'b0")
 
     open(args.out, "w").write(netlist)
 
