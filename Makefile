@@ -136,6 +136,9 @@ doppler-early: doppler-place
 # The specification's figure (the netlist's cells with scan flip-flops over the core outside the
 # macros) is held to its target on the placed design by check-floorplan. Revision B is laid out
 # on the base's floorplan, so the base's layout runs first.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from a run that decides the figures.
+SIGNOFF_RECORD ?=
+
 define signoff_revision
 	$(MAKE) finish $(3)
 	mkdir -p $(2)/pre_eco
@@ -145,7 +148,7 @@ define signoff_revision
 	$(MAKE) eco $(3) ECO_SPEF_DIR=$(realpath $(BUILD))/signoff-pre-eco/$(4)/parasitics
 	$(MAKE) gds $(3) LAYOUT_LAST=8_eco
 	$(MAKE) check-floorplan $(3)
-	signoff run $(1) -j 8 --out $(BUILD)/signoff/$(4); status=$$?; \
+	signoff run $(1) $(SIGNOFF_RECORD) -j 8 --out $(BUILD)/signoff/$(4); status=$$?; \
 	  $(MAKE) checks $(3) CHECKS_DIR=$(BUILD)/checks/$(4) CHECK_NETLIST=$(2)/8_eco.v CHECK_DEF=$(2)/8_eco.def \
 	    CHECK_CHAINS=$(2)/reports/scan_chains.rpt CHECK_GDS=$(2)/final.gds \
 	    FIGURES_CLOCK_TREE=expected UTILIZATION_RANGE="50 62" && exit $$status

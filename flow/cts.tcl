@@ -17,6 +17,45 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
   {*}$cts_options
 detailed_placement
 
+# Useful skew
+# The accumulator macros' clocks arrive about 0.2 ns after those of the registers that capture their
+# reads for the inverse engine, and the read takes 6.8 ns with 0.8 ns of wire. The accumulator's
+# 33-bit add then follows the selected word. A chain of clock buffers goes in front of the clock
+# pins of these registers, one chain for each leaf net, before the repairs, so that hold repair and
+# routing see the offset: four buffers (about 0.45 ns) for the read captures and three for the sum
+# registers (runs r10 and r11).
+set block [ord::get_db_block]
+set capture_pins [dict create]
+set capture_chains [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  if {[string match {u_inverse_fft.read_capture*} $name]} {
+    set chain {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}
+  } elseif {[string match {u_accumulator.total_*} $name]} {
+    set chain {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}
+  } else {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  dict set capture_chains [$clock_net getName] $chain
+  dict lappend capture_pins [$clock_net getName] [get_pins "$name/CLK"]
+}
+set skew_chains 0
+dict for {net_name pins} $capture_pins {
+  set stage 0
+  foreach cell [dict get $capture_chains $net_name] {
+    insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name skew_buffer_${skew_chains}_$stage \
+      -net_name skew_net_${skew_chains}_$stage
+    incr stage
+  }
+  incr skew_chains
+}
+puts "cts: $skew_chains delayed clock nets before [llength [join [dict values $capture_pins]]] clock pins"
+detailed_placement
+
 # Port budgets follow the tree, so the constraints are read again with the tree's latencies.
 set ::clock_tree_built 1
 read_sdc $sdc_file

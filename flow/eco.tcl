@@ -54,31 +54,6 @@ if {[file exists $antenna_report]} {
 }
 puts "eco: $diodes antenna diodes from $antenna_report"
 
-# Useful skew
-# The accumulator macros' clocks arrive up to 0.4 ns after those of the registers that capture their
-# reads for the inverse engine, and the read itself takes 6.8 ns (run r06: -0.185 ns). The same
-# accumulator's 33-bit add from the selected word then read -0.044 ns (run r07). A delay cell in front
-# of these registers' clock pins, one for each clock net, moves their edge later, and a buffer after
-# it keeps the clock slew sharp. The paths that leave these registers have the slack to spare.
-set capture_pins [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {([string match {u_inverse_fft.read_capture*} $name] || [string match {u_accumulator.total_*} $name])
-      && [$inst findITerm CLK] ne "NULL"} {
-    set clock_net [[$inst findITerm CLK] getNet]
-    dict lappend capture_pins [$clock_net getName] [get_pins "$name/CLK"]
-  }
-}
-set skew_buffers 0
-dict for {net_name pins} $capture_pins {
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pins -buffer_name eco_skew_delay_$skew_buffers \
-    -net_name eco_skew_delay_net_$skew_buffers
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name eco_skew_buffer_$skew_buffers \
-    -net_name eco_skew_net_$skew_buffers
-  incr skew_buffers
-}
-puts "eco: $skew_buffers delayed clock nets before [llength [join [dict values $capture_pins]]] clock pins"
-
 repair_hold_margins
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin $hold_margin

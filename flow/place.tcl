@@ -14,6 +14,158 @@ set dbu [$block getDbUnitsPerMicron]
 set place_density 0.70
 global_placement -density $place_density
 
+# SRAM read captures
+# Every flip-flop whose D input a macro output drives, directly or through at most two gates (the
+# set selection of a bank's two macros), is placed at that pin in the first free site just outside the
+# halo on the pin's side, and held there for the rest of the flow. The read leaves about 1 ns for
+# wire, and the placer alone left some of these registers in the wrong channel of the center
+# column (run r12).
+proc pin_side {inst iterm} {
+  set box [$inst getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set distances [list \
+    north [expr {abs([$box yMax] - $y)}] south [expr {abs($y - [$box yMin])}] \
+    east [expr {abs([$box xMax] - $x)}] west [expr {abs($x - [$box xMin])}]]
+  set side north
+  foreach {name distance} $distances {
+    if {$distance < [dict get $distances $side]} {
+      set side $name
+    }
+  }
+  return [list $side $x $y]
+}
+
+# First free site of a row at or beyond x, walking east or west, between west and east and within
+# 200 um of x, or -1
+proc free_site {row x width direction west east} {
+  set box [$row getBBox]
+  set pitch [$row getSpacing]
+  set west [expr {max($west, [$box xMin])}]
+  set east [expr {min($east, [$box xMax])}]
+  if {$direction eq "east"} {
+    set start [expr {[$box xMin] + int(ceil(double(max($x, $west) - [$box xMin]) / $pitch)) * $pitch}]
+    set step $pitch
+  } else {
+    set start [expr {[$box xMin] + int(floor(double(min($x, $east - $width) - [$box xMin]) / $pitch)) * $pitch}]
+    set step [expr {-$pitch}]
+  }
+  set limit [expr {200 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  for {set x $start} {$x >= $west && $x + $width <= $east && abs($x - $start) <= $limit} {incr x $step} {
+    set taken 0
+    foreach span [dict get $::capture_taken [$row getName]] {
+      lassign $span from to
+      if {$x < $to && $x + $width > $from} {
+        set taken 1
+        break
+      }
+    }
+    if {!$taken} {
+      return $x
+    }
+  }
+  return -1
+}
+
+proc place_capture {flop macro iterm} {
+  lassign [pin_side $macro $iterm] side pin_x pin_y
+  set box [$macro getBBox]
+  set width [[$flop getMaster] getWidth]
+  set pitch $::row_height_dbu
+  set origin $::core_y_dbu
+  set north [expr {$origin + int(ceil(double([$box yMax] + $::halo_dbu - $origin) / $pitch)) * $pitch}]
+  set south [expr {$origin + int(floor(double([$box yMin] - $::halo_dbu - $origin) / $pitch)) * $pitch - $pitch}]
+  set level [expr {$origin + (($pin_y - $origin) / $pitch) * $pitch}]
+  for {set tier 0} {$tier < 12} {incr tier} {
+    switch $side {
+      north { set ys [list [expr {$north + $tier * $pitch}]] }
+      south { set ys [list [expr {$south - $tier * $pitch}]] }
+      default { set ys [lsort -unique [list [expr {$level + $tier * $pitch}] [expr {$level - $tier * $pitch}]]] }
+    }
+    foreach y $ys {
+      if {![dict exists $::capture_rows $y]} {
+        continue
+      }
+      foreach row [dict get $::capture_rows $y] {
+        switch $side {
+          east {
+            set x [free_site $row [expr {[$box xMax] + $::halo_dbu}] $width east 0 [[$row getBBox] xMax]]
+          }
+          west {
+            set x [free_site $row [expr {[$box xMin] - $::halo_dbu - $width}] $width west 0 [[$row getBBox] xMax]]
+          }
+          default {
+            set x [free_site $row [expr {$pin_x - $width / 2}] $width east [$box xMin] [$box xMax]]
+            if {$x < 0} {
+              set x [free_site $row [expr {$pin_x - $width / 2}] $width west [$box xMin] [$box xMax]]
+            }
+          }
+        }
+        if {$x < 0} {
+          continue
+        }
+        $flop setOrient [$row getOrient]
+        $flop setLocation $x [[$row getBBox] yMin]
+        $flop setPlacementStatus FIRM
+        dict lappend ::capture_taken [$row getName] [list $x [expr {$x + $width}]]
+        return
+      }
+    }
+  }
+  error "place: no site near [$macro getName]/[[$iterm getMTerm] getName] for [$flop getName]"
+}
+
+# Flip-flops whose D input the net reaches through at most depth gates
+proc capture_flops {net depth} {
+  set flops {}
+  foreach sink [$net getITerms] {
+    set inst [$sink getInst]
+    if {[$inst isBlock] || [$sink isOutputSignal]} {
+      continue
+    }
+    if {[$inst findITerm CLK] ne "NULL"} {
+      if {[[$sink getMTerm] getName] eq "D"} {
+        lappend flops $inst
+      }
+    } elseif {$depth > 0} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend flops {*}[capture_flops [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+set halo_dbu [expr {round($macro_halo * $dbu)}]
+set row_height_dbu [expr {round($row_height * $dbu)}]
+set core_y_dbu [expr {round($core_y * $dbu)}]
+set capture_taken [dict create]
+set capture_rows [dict create]
+foreach row [$block getRows] {
+  dict set capture_taken [$row getName] {}
+  dict lappend capture_rows [[$row getBBox] yMin] $row
+}
+set captures [dict create]
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach flop [capture_flops $net 2] {
+      if {![dict exists $captures [$flop getName]]} {
+        place_capture $flop $macro $iterm
+        dict set captures [$flop getName] [$macro getName]
+      }
+    }
+  }
+}
+puts "place: [dict size $captures] read capture flip-flops placed at their macro pins"
+
 # Scan chains
 # A flip-flop's domain is the clock port that its CLK pin reaches through buffers, inverters and
 # clock gates.

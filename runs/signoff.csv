@@ -1,16 +1,16 @@
 name,figure,value
 correlator,bench_frame_cycles,6144
 correlator,bench_inverse_cycles,10350
-correlator,cell_area_um2,782759
+correlator,cell_area_um2,790824
 correlator,core_area_um2,3.31369e+06
 correlator,die_area_um2,3.39501e+06
 correlator,excepted_endpoints,716
 correlator,exceptions,18
-correlator,hold_slack_ns,0.026098
+correlator,hold_slack_ns,0.032936
 correlator,max_delays_ns,81.63
 correlator,period_ns,8.33
-correlator,power_mw,35.9394
-correlator,setup_slack_ns,0.014716
-correlator,synth_cells,35331
+correlator,power_mw,36.2762
+correlator,setup_slack_ns,0.118299
+correlator,synth_cells,35649
 correlator,timed_endpoints,27799
-correlator,wire_length_um,3.25084e+06
+correlator,wire_length_um,3.34257e+06
