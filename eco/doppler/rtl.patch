@@ -126,8 +126,8 @@ diff -ruN a/rtl/correlator_pkg.sv b/rtl/correlator_pkg.sv
    // bank of an index: parity of its ten bits
 diff -ruN a/rtl/doppler_nco.sv b/rtl/doppler_nco.sv
 --- a/rtl/doppler_nco.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/doppler_nco.sv	2026-12-25 19:48:02.302108907 +0000
-@@ -0,0 +1,287 @@
++++ b/rtl/doppler_nco.sv	2026-12-25 21:02:06.498857779 +0000
+@@ -0,0 +1,318 @@
 +// Doppler removal on the reflected fill path (revision B).
 +// A 32-bit NCO steps once for every pair slot that frame_control closes, and
 +// each reflected fill write is rotated by the top ten bits of its phase through
@@ -198,30 +198,43 @@ diff -ruN a/rtl/doppler_nco.sv b/rtl/doppler_nco.sv
 +    assign sin_rom[k] = magnitude_t'(table_value(k, 1'b1));
 +  end
 +
-+  // clock
++  // clocks
++  // The direct fill and the start pulse pass on their own gate, because their registers sit by
++  // the direct engine at the west edge while the rest of the unit sits by the reflected engine.
++  // One gate for both spread its tree across the die.
 +  logic gated_clk;
++  logic direct_gated_clk;
 +  logic stage_direct_valid;
 +  logic stage_reflected_valid;
 +  logic stage_start;
 +  logic enable;
++  logic direct_enable;
 +
 +  assign enable = settings_valid
 +                | slot_closed
-+                | direct_in_valid
 +                | reflected_in_valid
-+                | start_in
-+                | stage_direct_valid
 +                | stage_reflected_valid
-+                | stage_start
-+                | direct_fill_valid
-+                | reflected_fill_valid
-+                | start;
++                | reflected_fill_valid;
++
++  assign direct_enable = direct_in_valid
++                       | start_in
++                       | stage_direct_valid
++                       | stage_start
++                       | direct_fill_valid
++                       | start;
 +
 +  clock_gate u_clock_gate (
 +    .clk         (clk),
 +    .enable      (enable),
 +    .test_enable (scan_en),
 +    .gated_clk   (gated_clk)
++  );
++
++  clock_gate u_direct_clock_gate (
++    .clk         (clk),
++    .enable      (direct_enable),
++    .test_enable (scan_en),
++    .gated_clk   (direct_gated_clk)
 +  );
 +
 +  // waiting Doppler group
@@ -320,22 +333,31 @@ diff -ruN a/rtl/doppler_nco.sv b/rtl/doppler_nco.sv
 +  logic signed [11:0] stage_cos;
 +  logic signed [11:0] stage_sin;
 +
-+  always_ff @(posedge gated_clk or negedge rst_n) begin
++  always_ff @(posedge direct_gated_clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      stage_direct_valid <= 1'b0;
-+      stage_reflected_valid <= 1'b0;
 +      stage_start <= 1'b0;
 +    end else begin
 +      stage_direct_valid <= direct_in_valid;
-+      stage_reflected_valid <= reflected_in_valid;
 +      stage_start <= start_in;
 +    end
 +  end
 +
-+  always_ff @(posedge gated_clk) begin
++  always_ff @(posedge direct_gated_clk) begin
 +    stage_direct_index <= direct_in_index;
 +    stage_direct_re <= direct_in_re[7:0];
 +    stage_direct_im <= direct_in_im[7:0];
++  end
++
++  always_ff @(posedge gated_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      stage_reflected_valid <= 1'b0;
++    end else begin
++      stage_reflected_valid <= reflected_in_valid;
++    end
++  end
++
++  always_ff @(posedge gated_clk) begin
 +    stage_reflected_index <= reflected_in_index;
 +    stage_i <= reflected_in_re[7:0];
 +    stage_q <= reflected_in_im[7:0];
@@ -367,22 +389,31 @@ diff -ruN a/rtl/doppler_nco.sv b/rtl/doppler_nco.sv
 +  logic signed [ROTATED_WIDTH-1:0] rotated_re;
 +  logic signed [ROTATED_WIDTH-1:0] rotated_im;
 +
-+  always_ff @(posedge gated_clk or negedge rst_n) begin
++  always_ff @(posedge direct_gated_clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      direct_fill_valid <= 1'b0;
-+      reflected_fill_valid <= 1'b0;
 +      start <= 1'b0;
 +    end else begin
 +      direct_fill_valid <= stage_direct_valid;
-+      reflected_fill_valid <= stage_reflected_valid;
 +      start <= stage_start;
 +    end
 +  end
 +
-+  always_ff @(posedge gated_clk) begin
++  always_ff @(posedge direct_gated_clk) begin
 +    direct_fill_index <= stage_direct_index;
 +    direct_re <= stage_direct_re;
 +    direct_im <= stage_direct_im;
++  end
++
++  always_ff @(posedge gated_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      reflected_fill_valid <= 1'b0;
++    end else begin
++      reflected_fill_valid <= stage_reflected_valid;
++    end
++  end
++
++  always_ff @(posedge gated_clk) begin
 +    reflected_fill_index <= stage_reflected_index;
 +    rotated_re <= rounded_re;
 +    rotated_im <= rounded_im;
