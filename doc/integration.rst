@@ -24,13 +24,21 @@ supply straps, and TopMetal2 is free for the chip over the whole block.
 Power
 -----
 
-The supply pins are the vertical TopMetal1 straps of VDD and VSS. The chip
-feeds the block where its TopMetal2 straps cross these straps, through
-TopVia2. The block's static drop limit is 3% of the supply on each rail, and
+The supply pins are the vertical TopMetal1 straps of VDD and VSS, 2.2 um
+wide, 151.2 um apart for each net, over the whole height of the die. Their
+centres lie at x = 99.28 + 151.2 k um for VDD and x = 23.68 + 151.2 k um
+for VSS (k = 0 to 14). The chip feeds the block where its TopMetal2 straps
+cross these straps, through TopVia2. The block's drop figures assume a
+feed at every crossing with chip straps running east to west at a pitch
+of 300 um, from y = 150 um, and the chip should feed the block at least
+that densely. The static drop limit is 3% of the supply on each rail, and
 the chip's own drop adds to it, so the chip's grid must keep its share
-within the chip's budget. The drop figures in the runs are computed with
-feed points at every crossing of the TopMetal1 straps with TopMetal2 straps
-at the chip's pitch.
+within the chip's budget.
+
+TopMetal2 is free for the chip over the whole block. Its straps there must
+keep the kit's rule TM2.bR, 5 um between lines of which one is wider than
+5 um where they run side by side for more than 50 um. The block draws
+nothing on TopMetal2, which ``make checks`` measures.
 
 Clocks and resets
 -----------------
@@ -124,3 +132,18 @@ A missing or unreadable view fails the target, and ``make views-bad``
 checks that a LEF or Liberty view cut to half its length fails. The
 read-back only loads the views: their timing has not been compared with
 the sign-off timing of the block.
+
+Revision B
+----------
+
+Revision B (Doppler removal) is delivered beside the base in the same
+outline, with the same pins in the same order, the same supply straps and
+the same clocks, resets, port budgets and scan chains. Its views are made
+the same way into ``build/views/correlator_doppler``. Nothing changes at
+the ports. In the register map, NCO_FREQ (0x0A), NCO_PHASE (0x0B), their
+committed copies (0x1A and 0x1B) and APPLY bits 1 and 2 come into use, and
+IDENTITY reads revision 2. A write to 0x0A or 0x0B, which the base ignores,
+sets the NCO in revision B, so ring software should write them only where
+it means to. The reflected samples reach their transform two cycles later,
+which moves no figure at the ports: the frame interval and the inverse
+time are the same, and each dump leaves two cycles later.

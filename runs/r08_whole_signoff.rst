@@ -16,16 +16,13 @@ Verdict of the whole run::
     FAIL  rtl  558 of 6246 registers' next states differ from the RTL: u_accumulator.stored_q[0] ...
     SIGNOFF FAIL correlator (not signed off): 29 passed; failed: rtl
 
-The registers that differ are the carry-save rows of the hand-written
-multipliers (``rotation_carry_q``, ``sum_rows``, ``high_rows``) and the
-words next to them, which synthesis encodes otherwise while their sums stay
-the same. The equivalence check of the flow proves the synthesized netlist
-equal to the RTL, and the equiv check of this run proves the final netlist
-equal to the synthesized one. Listing those modules under ``[[retimed]]``
-in the sign-off configuration, ``signoff run --only rtl`` on the same layout
-passed (7 of 7 items, 18 of 23,419 compare points resting on 20,000 random
-cycles). A whole run with that configuration has not been made, so the
-block is not signed off.
+At the time the registers that differ were read as the carry-save rows of
+the hand-written multipliers, re-encoded by synthesis, and whole units were
+listed under ``[[retimed]]``, with which ``signoff run --only rtl`` passed on
+the same layout. That diagnosis was wrong, and the claim that the flow's
+equivalence check proved those units was not true: that proof had ended
+undecided. Run r09 found the cause in the names synthesis gave to the bits
+of unpacked arrays, and removed the retimed entry.
 
 =========================== =============================
 Figure                      Value
