@@ -148,6 +148,7 @@ define signoff_revision
 	$(MAKE) eco $(3) ECO_SPEF_DIR=$(realpath $(BUILD))/signoff-pre-eco/$(4)/parasitics
 	$(MAKE) gds $(3) LAYOUT_LAST=8_eco
 	$(MAKE) check-floorplan $(3)
+	$(MAKE) check-pin-order PIN_ORDER_DEF=$(2)/final.def VIEWS_WORK=$(BUILD)/views-work/$(4)
 	signoff run $(1) $(SIGNOFF_RECORD) -j 8 --out $(BUILD)/signoff/$(4); status=$$?; \
 	  $(MAKE) checks $(3) CHECKS_DIR=$(BUILD)/checks/$(4) CHECK_NETLIST=$(2)/8_eco.v CHECK_DEF=$(2)/8_eco.def \
 	    CHECK_CHAINS=$(2)/reports/scan_chains.rpt CHECK_GDS=$(2)/final.gds \

@@ -449,12 +449,13 @@ The SRAM read sets the core clock's hardest path. The macros give read data
 6.4 to 6.7 ns after the clock at the slow corner, so of the 8.33 ns period
 with 0.25 ns of uncertainty and about 0.2 ns of setup only about 1 ns is
 left for wire. Every read is therefore captured by a register placed at the
-macro, with nothing in front of it. The plan taps the macro clocks about
-0.5 ns early. The tree builder does not offer such taps, so the macro clocks
-are balanced with their registers instead, and after routing the ECO stage
-delays the clocks of the registers that take the accumulator's reads across
-the set mux into the inverse engine, and of the accumulator's sum registers
-(run r07).
+macro, with nothing in front of it, and the placement stage puts each such
+register in the first free site at its macro pin and holds it there (run
+r12). The plan taps the macro clocks about 0.5 ns early. The tree builder
+does not offer such taps, so the macro clocks are balanced with their
+registers, and the registers that take the accumulator's reads across the
+set mux into the inverse engine, and the accumulator's sum registers, are
+clocked later instead (see *Clock trees*).
 
 The outline was derived from the netlist until the RTL froze. With the
 standard-cell area A (scan flip-flops counted) and the macros' 1.965 mm2,
@@ -510,11 +511,33 @@ Clock trees
 Both clocks enter at their pins on the north edge. The trees are built in
 clusters of at most eight sinks, because the kit's Liberty limits every
 output to a fan-out of eight, clocks included, and with the skew bounded at
-0.15 ns. The core clock tree has about 1,600 buffers and latencies of about
-2.0 to 2.2 ns. The ring clock tree is small. Each unit's clock gate sits at
-the root of its own branch. Timing is repaired at the slow and fast corners
-once the trees are built, with the constraints read again so that the port
-budgets count from the trees' mean arrival.
+0.15 ns. The core clock tree has about 1,700 buffers, and in run r12 its
+insertion delay at the slow corner reaches 3.62 ns. The ring clock tree is
+small (insertion 1.15 ns). Each unit's clock gate sits at the root of its
+own branch.
+
+The offsets that the plan wanted at the SRAM clock pins are built in the
+tree stage, at the other end of the paths. Once the trees are built, and
+before any timing repair, each leaf net of the inverse engine's read
+captures gets a chain of four clock buffers (three sg13g2_buf_2 and one
+sg13g2_buf_4, about 0.45 ns at the slow corner) and each leaf net of the
+accumulator's sum registers a chain of three (about 0.33 ns), 88 chains in
+all. The read then has the later capture edge, and the paths that leave
+these registers have the slack to give. Because the chains are clock
+buffers placed before the repairs, hold repair and routing see the offsets,
+and their variation is that of the tree, which the 5% derate covers. In run
+r12 the worst hold slack stayed on scan paths (+0.033 ns at the fast
+corner), and the worst clock slew at a register was 67 ps. The tree
+builder's own means (latencies set on pins, or the SRAM clock pins moved up
+their branch) were tried first and did not serve: it ignores pin latencies,
+and the moved pins hung far macros on upper nets whose wire slowed whole
+branches by up to 1.4 ns (run r04).
+
+Timing is repaired at the slow and fast corners once the trees are built,
+with the constraints read again so that the port budgets count from the
+trees' mean arrival. The layout tool's repair reorders the scan chains
+within a clock domain, so the scan shift simulation traces the chains in
+the netlist that it simulates (run r11).
 
 Revision B: Doppler removal
 ---------------------------
