@@ -14,11 +14,18 @@ VIEWS_ENV = RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(VIEWS_WORK)/reports VIEWS_DI
   VIEWS_DESIGN=$(VIEWS_DESIGN) VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_WRAPPER=$(VIEWS_WORK)/wrapper.v LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 VIEWS_RUN = taskset -c $(VIEWS_CPUS) $(LAYOUT_TOOL) -exit -no_splash -threads 4
 
-.PHONY: views views-check views-bad
+.PHONY: views views-revision views-check views-bad
 
 # The final layout is only read here: no rule of the layout stages is a prerequisite, so that a
 # newer flow script never rebuilds another revision's database from this target.
+# Both revisions, each from its own final layout
 views:
+	$(MAKE) --no-print-directory views-revision LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DESIGN=correlator \
+	  VIEWS_DIR=$(BUILD)/views/correlator
+	$(MAKE) --no-print-directory views-revision LAYOUT_DIR=$(DOPPLER_LAYOUT_DIR) VIEWS_DESIGN=correlator \
+	  VIEWS_DIR=$(BUILD)/views/correlator_doppler
+
+views-revision:
 	@for file in $(VIEWS_STAGE).odb $(VIEWS_STAGE).v final.gds; do \
 	  test -s $(LAYOUT_DIR)/$$file || { echo "FAIL views: $(LAYOUT_DIR)/$$file is missing"; exit 1; }; done
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)/logs
