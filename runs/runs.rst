@@ -18,4 +18,10 @@ r05   full sign-off             pipelined        -0.350    -2.50     +0.047    7
 r06   ECO after routing         accumulator add  -0.185    -1.14     +0.030    65         not run   774,050
 r07   ECO with useful skew      accumulator add  +0.015    0.00      +0.026    65         not run   not read
 r08   whole sign-off            frozen RTL       +0.015    0.00      +0.026    65         pass      782,759
+r09   rtl and equiv checks      naming fixed     not read  not read  not read  not read   not run   not read
+r10   ECO, tree-stage offsets   speed synthesis  +0.245    0.00      +0.013    not read   not run   not read
+r11   whole sign-off            speed synthesis  +0.205    0.00      +0.035    not read   pass      790,610
+r12   whole sign-off (PASS)     captures placed  +0.118    0.00      +0.033    56         pass      790,824
+r13   revision B, routed        revision B       not read  not read  not read  164        not run   not read
+r14   revision B whole run      revision B       -0.614    -2.02     -0.010    164        pass      856,241
 ===== ========================= ================ ========= ========= ========= ========== ========= =================
