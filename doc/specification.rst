@@ -687,7 +687,13 @@ four 8 x 12 multipliers with their adders and the octant table. From the
 slow library's cell areas that is 56,000 to 65,000 um2, 8.1 to 9.4% over
 the base netlist's cell area, which puts the utilization at 55.2 to 55.8%
 against the limit of 56%. The first synthesis of the revision measured
-60,500 um2 more than the base (scan flip-flops counted), which is 55.6%. The NCO and the rotator are placed in the north
+60,500 um2 more than the base (scan flip-flops counted), which is 55.6%. The plan put the NCO and the rotator in the north
 strip between the reflected sample pins and the reflected engine's fill
-registers at the east edge. The outline, the pins, the macros, their
-keep-outs and the power grid are the base revision's.
+registers at the east edge. The strip had no room for them, so they are
+left to the placer, which spreads the NCO's registers from the north strip
+into the center column (x 545 to 1,738 um, y 828 to 1,482 um, run r13) and
+puts the direct fill's delay by the direct engine. The outline, the pins,
+the macros, their keep-outs and the power grid are the base revision's,
+taken from the base's floorplan database. The revision's cells need 0.805
+of the free rows, against 0.74 for the base, and its layout is not signed
+off (runs r13 and r14).
