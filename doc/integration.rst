@@ -50,6 +50,12 @@ active low, and must both be asserted at power-up. Their minimum length is
 two cycles of their own clock. The interface document gives what a reset of
 one domain alone does.
 
+The clock trees are inside the block. At the slow corner the insertion
+delay of ``clk`` reaches 3.62 ns and that of ``ring_clk`` 1.15 ns (run
+r12), and the port budgets count from the trees' mean arrival, so the chip
+balances its own clock against the block's clock pins with these figures
+(1.48 ns and 0.47 ns at the fast corner).
+
 Port budgets
 ------------
 
@@ -81,10 +87,11 @@ not available through this block.
 Hand-off views
 --------------
 
-``make views`` writes the views of one revision from its final layout into
-``build/views/correlator``. The layout folder (``LAYOUT_DIR``) and the
-output folder (``VIEWS_DIR``) are make variables, so revision B gets the
-same set from its own layout into a folder of its own.
+``make views`` writes the views of each revision from its final layout,
+the base's into ``build/views/correlator`` and revision B's into
+``build/views/correlator_doppler``. Revision B's are not written yet: the
+extraction stops at a short that its layout still has (run r14), so the
+target fails there.
 
 ============================ ======================================= =================================
 View                         Files                                   Used for
