@@ -130,7 +130,8 @@ doppler-early: doppler-place
 
 # Whole sign-off from a clean checkout, outside CI, of both revisions: for each, the layout to the
 # routed database, a first extraction and antenna check of it by the sign-off command, the ECO stage
-# on those parasitics, the GDS, the whole sign-off run and the own checks of the final netlist and
+# on those parasitics, for revision B a stage that routes again the nets of any violation that the
+# ECO's router left, the GDS, the whole sign-off run and the own checks of the final netlist and
 # GDS. The final layout's utilization counts the clock trees, the repair and hold buffers and the
 # ECO's cells, about 7 points over the placed netlist's, so its figure is only bounded loosely here.
 # The specification's figure (the netlist's cells with scan flip-flops over the core outside the
@@ -146,21 +147,22 @@ define signoff_revision
 	signoff run $(1) -D layout=$(2)/pre_eco --only parasitics,antenna -j 8 --out $(BUILD)/signoff-pre-eco/$(4) \
 	  || test -f $(BUILD)/signoff-pre-eco/$(4)/parasitics/slow_1p08V_125C.spef
 	$(MAKE) eco $(3) ECO_SPEF_DIR=$(realpath $(BUILD))/signoff-pre-eco/$(4)/parasitics
-	$(MAKE) gds $(3) LAYOUT_LAST=8_eco
+	$(MAKE) $(2)/$(5).odb $(3)
+	$(MAKE) gds $(3) LAYOUT_LAST=$(5)
 	$(MAKE) check-floorplan $(3)
 	$(MAKE) check-pin-order PIN_ORDER_DEF=$(2)/final.def VIEWS_WORK=$(BUILD)/views-work/$(4)
 	signoff run $(1) $(SIGNOFF_RECORD) -j 8 --out $(BUILD)/signoff/$(4); status=$$?; \
-	  $(MAKE) checks $(3) CHECKS_DIR=$(BUILD)/checks/$(4) CHECK_NETLIST=$(2)/8_eco.v CHECK_DEF=$(2)/8_eco.def \
+	  $(MAKE) checks $(3) CHECKS_DIR=$(BUILD)/checks/$(4) CHECK_NETLIST=$(2)/$(5).v CHECK_DEF=$(2)/$(5).def \
 	    CHECK_CHAINS=$(2)/reports/scan_chains.rpt CHECK_GDS=$(2)/final.gds \
 	    FIGURES_CLOCK_TREE=expected UTILIZATION_RANGE="50 62" && exit $$status
 endef
 
 signoff-base:
-	$(call signoff_revision,$(SIGNOFF_CONFIG),$(LAYOUT_DIR),,correlator)
+	$(call signoff_revision,$(SIGNOFF_CONFIG),$(LAYOUT_DIR),,correlator,8_eco)
 
 signoff-doppler: $(DOPPLER_SYNTH_NETLIST)
 	$(MAKE) floorplan
-	$(call signoff_revision,$(DOPPLER_CONFIG),$(DOPPLER_LAYOUT_DIR),$(DOPPLER_LAYOUT),correlator_doppler)
+	$(call signoff_revision,$(DOPPLER_CONFIG),$(DOPPLER_LAYOUT_DIR),$(DOPPLER_LAYOUT),correlator_doppler,9_fix)
 
 signoff:
 	$(MAKE) signoff-base; base=$$?; $(MAKE) signoff-doppler; doppler=$$?; \
