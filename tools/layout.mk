@@ -47,6 +47,10 @@ ECO_SPEF_DIR ?= build/signoff/correlator/parasitics
 $(LAYOUT_DIR)/8_eco.odb: flow/eco.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/7_final.odb
 	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/8_eco.log flow/eco.tcl
 
+# Last routing violations that the ECO left, routed again by name
+$(LAYOUT_DIR)/9_fix.odb: flow/fix_routes.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/8_eco.odb
+	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/9_fix.log flow/fix_routes.tcl
+
 # GDS of the last stage's DEF with the kit's layouts of the cells and memories; final.def and
 # final.gds are what sign-off reads. LAYOUT_LAST=8_eco takes the ECO's database.
 LAYOUT_LAST ?= 7_final
@@ -66,9 +70,10 @@ $(LAYOUT_DIR)/reports/congestion.png: flow/picture.tcl $(LAYOUT_DIR)/4_groute.od
 	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen taskset -c $(LAYOUT_CPUS) $(LAYOUT_VIEWER) -exit -no_splash \
 	  -threads 4 -log $(LAYOUT_DIR)/logs/picture.log flow/picture.tcl
 
-.PHONY: floorplan pdn place groute cts route finish eco gds layout-pictures check-floorplan check-floorplan-bad
+.PHONY: floorplan pdn place groute cts route finish eco fix gds layout-pictures check-floorplan check-floorplan-bad
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+fix: $(LAYOUT_DIR)/9_fix.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
 place: $(LAYOUT_DIR)/3_place.odb
 groute: $(LAYOUT_DIR)/4_groute.odb
