@@ -89,9 +89,9 @@ Hand-off views
 
 ``make views`` writes the views of each revision from its final layout,
 the base's into ``build/views/correlator`` and revision B's into
-``build/views/correlator_doppler``. Revision B's are not written yet: the
-extraction stops at a short that its layout still has (run r14), so the
-target fails there.
+``build/views/correlator_doppler``. Revision B's layout is not signed off
+(see the README), so its views describe a layout with open timing and clock
+slew misses.
 
 ============================ ======================================= =================================
 View                         Files                                   Used for

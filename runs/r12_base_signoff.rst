@@ -34,6 +34,10 @@ cell area, final                782,759 um2    790,824 um2
 clk insertion, skew             up to 2.85 ns  up to 3.62 ns, 0.61 ns
 =============================== ============== ==============
 
+``signoff run --release`` on the same layout then gave ``SIGNOFF PASS
+correlator: 30 passed`` (14 minutes), with the record check comparing the
+figures just written.
+
 The drop is computed with feed points where the chip's TopMetal2 straps
 cross the block's TopMetal1 straps at a 300 um pitch. The clock skew
 figure counts the deliberate offsets of the delayed capture registers.

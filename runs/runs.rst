@@ -24,4 +24,5 @@ r11   whole sign-off            speed synthesis  +0.205    0.00      +0.035    n
 r12   whole sign-off (PASS)     captures placed  +0.118    0.00      +0.033    56         pass      790,824
 r13   revision B, routed        revision B       not read  not read  not read  164        not run   not read
 r14   revision B whole run      revision B       -0.614    -2.02     -0.010    164        pass      856,241
+r15   revision B, route fixed   revision B       -0.614    -2.34     -0.028    164        pass      856,241
 ===== ========================= ================ ========= ========= ========= ========== ========= =================

@@ -21,11 +21,11 @@ correlator_doppler,core_area_um2,3.31369e+06
 correlator_doppler,die_area_um2,3.39501e+06
 correlator_doppler,excepted_endpoints,980
 correlator_doppler,exceptions,18
-correlator_doppler,hold_slack_ns,-0.009594
+correlator_doppler,hold_slack_ns,-0.02786
 correlator_doppler,max_delays_ns,81.63
 correlator_doppler,period_ns,8.33
-correlator_doppler,power_mw,37.851
+correlator_doppler,power_mw,37.8513
 correlator_doppler,setup_slack_ns,-0.614468
 correlator_doppler,synth_cells,39072
 correlator_doppler,timed_endpoints,30129
-correlator_doppler,wire_length_um,4.56169e+06
+correlator_doppler,wire_length_um,4.56183e+06
