@@ -30,11 +30,15 @@ $(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/1_floorplan
 $(LAYOUT_DIR)/3_place.odb: flow/place.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_pdn.odb $(wildcard $(LAYOUT_SDC))
 	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/3_place.log flow/place.tcl
 
-$(LAYOUT_DIR)/4_groute.odb: flow/groute.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_place.odb
-	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/4_groute.log flow/groute.tcl
+# Revision B builds its clock trees in the global-route stage (LAYOUT_GROUTE and LAYOUT_CTS).
+LAYOUT_GROUTE ?= flow/groute.tcl
+LAYOUT_CTS ?= flow/cts.tcl
 
-$(LAYOUT_DIR)/5_cts.odb: flow/cts.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/4_groute.odb
-	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/5_cts.log flow/cts.tcl
+$(LAYOUT_DIR)/4_groute.odb: $(LAYOUT_GROUTE) $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_place.odb
+	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/4_groute.log $(LAYOUT_GROUTE)
+
+$(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_CTS) $(LAYOUT_COMMON) $(LAYOUT_DIR)/4_groute.odb
+	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/5_cts.log $(LAYOUT_CTS)
 
 $(LAYOUT_DIR)/6_route.odb: flow/route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/5_cts.odb
 	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/6_route.log flow/route.tcl
