@@ -1,0 +1,30 @@
+# Timing repair of revision B behind the clock trees of its global-route stage
+source [file dirname [info script]]/common.tcl
+
+set ::clock_tree_built 1
+read_stage 4_groute {slow fast}
+set_propagated_clock [all_clocks]
+set_route_adjustments
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+estimate_parasitics -placement
+repair_hold_margins
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+clear_hold_margins
+
+# Slew with 10% in hand, as in the base
+repair_design -slew_margin 10
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  report_checks -corner $corner -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -digits 3 > $reports_dir/cts_setup_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -digits 3 > $reports_dir/cts_hold_$corner.rpt
+}
+report_corner_slack $reports_dir/cts_slack.rpt
+
+write_stage 5_cts
