@@ -7,6 +7,12 @@ set_propagated_clock [all_clocks]
 set_route_adjustments
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
+# Settings of the repairs that only the installed place-and-route tool takes come from its hook
+# file (run r17).
+if {[info procs revision_repair_settings] ne ""} {
+  revision_repair_settings
+}
+
 estimate_parasitics -placement
 repair_hold_margins
 repair_timing -setup -setup_margin $setup_margin

@@ -10,11 +10,14 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # base, the tree found the bank channels full and moved 153 registers up to 580 um from the leaf
 # buffers that it had placed for them, which left 0.46 ns of clock slew over the power memories.
 # On the placed netlist it moves one register and the worst slew is 86 ps (run r16).
+# The tree's nets take no non-default rule here. Their double spacing left the routes across the
+# crowded mouths of bank channel 1 longer, and without it the global-route setup slack was 0.10
+# and 0.15 ns better in two pairs of trials (run r17).
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 150 \
-  {*}$cts_options
+  -apply_ndr none {*}$cts_options
 detailed_placement
 
 # Clock offsets of the inverse engine's read captures and the accumulator's sum registers, as
