@@ -30,14 +30,18 @@ $(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/1_floorplan
 $(LAYOUT_DIR)/3_place.odb: flow/place.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_pdn.odb $(wildcard $(LAYOUT_SDC))
 	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/3_place.log flow/place.tcl
 
-# Revision B builds its clock trees in the global-route stage (LAYOUT_GROUTE and LAYOUT_CTS).
+# Revision B builds its clock trees in the global-route stage and again behind the repairs, and
+# its ECO keeps the repair settings of that stage (LAYOUT_GROUTE, LAYOUT_CTS, LAYOUT_ECO, with their
+# shared procedures in LAYOUT_STAGE_DEPS).
 LAYOUT_GROUTE ?= flow/groute.tcl
 LAYOUT_CTS ?= flow/cts.tcl
+LAYOUT_ECO ?= flow/eco.tcl
+LAYOUT_STAGE_DEPS ?=
 
-$(LAYOUT_DIR)/4_groute.odb: $(LAYOUT_GROUTE) $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_place.odb
+$(LAYOUT_DIR)/4_groute.odb: $(LAYOUT_GROUTE) $(LAYOUT_STAGE_DEPS) $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_place.odb
 	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/4_groute.log $(LAYOUT_GROUTE)
 
-$(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_CTS) $(LAYOUT_COMMON) $(LAYOUT_DIR)/4_groute.odb
+$(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_CTS) $(LAYOUT_STAGE_DEPS) $(LAYOUT_COMMON) $(LAYOUT_DIR)/4_groute.odb
 	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/5_cts.log $(LAYOUT_CTS)
 
 $(LAYOUT_DIR)/6_route.odb: flow/route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/5_cts.odb
@@ -48,8 +52,8 @@ $(LAYOUT_DIR)/7_final.odb: flow/finish.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/6_rout
 
 # Timing ECO on the parasitics of a sign-off run of the final database
 ECO_SPEF_DIR ?= build/signoff/correlator/parasitics
-$(LAYOUT_DIR)/8_eco.odb: flow/eco.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/7_final.odb
-	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/8_eco.log flow/eco.tcl
+$(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_ECO) $(LAYOUT_COMMON) $(LAYOUT_DIR)/7_final.odb
+	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/8_eco.log $(LAYOUT_ECO)
 
 # Last routing violations that the ECO left, routed again by name
 $(LAYOUT_DIR)/9_fix.odb: flow/fix_routes.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/8_eco.odb

@@ -4,10 +4,13 @@
 # checks of port skew want a balanced tree.
 set cts_options {-max_skew 0.15}
 
-# Revision B's timing repair behind the tree (flow/doppler_cts.tcl). laypnr weighs area against
-# period, and at its default price setup repair stopped 0.3 ns short of its margin with 14% of the
-# rows free (RSZ-9933). With set_opt_config -area_per_period 20 the global-route setup slack went
-# from -0.53 to -0.08 ns in a trial (run r17).
+# Revision B's timing repair (flow/doppler_cts.tcl and flow/doppler_eco.tcl). laypnr weighs area
+# against period, and at its default price setup repair stopped 0.3 ns short of its margin with
+# 14% of the rows free (RSZ-9933). With set_opt_config -area_per_period 20 the global-route setup
+# slack went from -0.53 to -0.08 ns in a trial (run r17). Its repairs also move cells along late
+# paths and off sagging rails, registers too, away from their leaf buffers: -skip_cell_moves
+# keeps them (run r18).
 proc revision_repair_settings {} {
   set_opt_config -area_per_period 20
+  set ::repair_options {-skip_cell_moves}
 }
