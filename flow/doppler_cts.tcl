@@ -1,5 +1,6 @@
-# Timing repair of revision B behind the clock trees of its global-route stage
+# Timing repair of revision B, with its clock trees built once more behind the repairs
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/doppler_clock.tcl
 
 set ::clock_tree_built 1
 read_stage 4_groute {slow fast}
@@ -8,18 +9,31 @@ set_route_adjustments
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
 # Settings of the repairs that only the installed place-and-route tool takes come from its hook
-# file (run r17).
+# file (runs r17 and r18).
+set repair_options {}
 if {[info procs revision_repair_settings] ne ""} {
   revision_repair_settings
 }
 
 estimate_parasitics -placement
 repair_hold_margins
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin {*}$repair_options
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 clear_hold_margins
+repair_design -slew_margin 10
+detailed_placement
 
-# Slew with 10% in hand, as in the base
+# Tree behind the repairs
+# Hold repair makes room for its cells by moving others, registers too (56 in run r18), away from
+# their leaf buffers. The tree is built again where they stand, with the offsets after it, and
+# hold and slew are repaired once more.
+remove_clock_offsets
+build_clock_trees
+insert_clock_offsets final
+estimate_parasitics -placement
+repair_hold_margins
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+clear_hold_margins
 repair_design -slew_margin 10
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,65 @@
+# Clock trees and clock offsets of revision B, built more than once in its stages
+
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# The tree's nets take no non-default rule. Their double spacing left the routes across the
+# crowded mouths of bank channel 1 longer, and without it the global-route setup slack was 0.10
+# and 0.15 ns better in two pairs of trials (run r17).
+proc build_clock_trees {} {
+  estimate_parasitics -placement
+  clock_tree_synthesis -buf_list $::clock_buffers -root_buf sg13g2_buf_16 \
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 150 \
+    -apply_ndr none {*}$::cts_options
+  detailed_placement
+}
+
+# Clock offsets of the inverse engine's read captures and the accumulator's sum registers, as in
+# the base: a chain of clock buffers on each of their leaf nets
+proc insert_clock_offsets {suffix} {
+  set capture_pins [dict create]
+  set capture_chains [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    if {[string match {u_inverse_fft.read_capture*} $name]} {
+      set chain {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}
+    } elseif {[string match {u_accumulator.total_*} $name]} {
+      set chain {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}
+    } else {
+      continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    dict set capture_chains [$clock_net getName] $chain
+    dict lappend capture_pins [$clock_net getName] [get_pins "$name/CLK"]
+  }
+  set chains 0
+  dict for {net_name pins} $capture_pins {
+    set stage 0
+    foreach cell [dict get $capture_chains $net_name] {
+      insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name skew_buffer_${suffix}_${chains}_$stage \
+        -net_name skew_net_${suffix}_${chains}_$stage
+      incr stage
+    }
+    incr chains
+  }
+  puts "clock: $chains delayed clock nets before [llength [join [dict values $capture_pins]]] clock pins"
+  detailed_placement
+}
+
+# A tree built again would count the chains' delay as the sinks' own and take the offset back, so
+# the chains come out first.
+proc remove_clock_offsets {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match skew_buffer_* [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names] == 0} {
+    error "clock: no chain of clock offsets to remove"
+  }
+  remove_buffers {*}$names
+  puts "clock: [llength $names] offset buffers removed"
+}

@@ -1,0 +1,103 @@
+# Timing ECO of revision B on the sign-off parasitics, with the repair settings of its clock-tree stage
+source [file dirname [info script]]/common.tcl
+
+set spef_dir $::env(ECO_SPEF_DIR)
+set ::clock_tree_built 1
+read_stage 7_final {slow fast}
+set_propagated_clock [all_clocks]
+set_route_adjustments
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+  read_spef -corner $corner $spef_dir/$name.spef
+}
+report_corner_slack $reports_dir/eco_before_slack.rpt
+
+set repair_options {}
+if {[info procs revision_repair_settings] ne ""} {
+  revision_repair_settings
+}
+
+# Cells that stay in place keep their wires; cells that the repair adds or resizes are placed
+# among them, and only the nets whose pins changed or moved are routed again.
+remove_fillers
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+}
+
+global_route -start_incremental
+
+# Antenna diodes where sign-off's check found a violation that the router's own check passes (two
+# SRAM address pins in run r06). Each goes beside the pin it protects.
+set antenna_report [file dirname $spef_dir]/antenna/antenna.rpt
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+if {[file exists $antenna_report]} {
+  set net_name ""
+  foreach line [split [read [set file [open $antenna_report]]] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} {
+      continue
+    }
+    if {$net_name ne "" && [regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst_name pin_name]} {
+      set net [$block findNet $net_name]
+      set inst [$block findInst $inst_name]
+      if {$net eq "NULL" || $inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+        error "eco: antenna report names $net_name at $inst_name/$pin_name, which the design lacks"
+      }
+      set iterm [$inst findITerm $pin_name]
+      lassign [$iterm getAvgXY] found x y
+      set diode [odb::dbInst_create $block $diode_master eco_antenna_$diodes]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr diodes
+      set net_name ""
+    }
+  }
+  close $file
+}
+puts "eco: $diodes antenna diodes from $antenna_report"
+
+repair_hold_margins
+repair_timing -setup -setup_margin 0.05 {*}$repair_options
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+clear_hold_margins
+repair_design -slew_margin 10
+detailed_placement
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
+
+# The router's passes are capped. In run r16 it still had 8 spacing violations on Metal5 after an
+# hour; the next stage routes the nets of any that are left again by name.
+repair_antennas sg13g2_antennanp -ratio_margin 30
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_routing_layer \
+  -droute_end_iter 10 -output_drc $reports_dir/eco_drc.rpt -verbose 1
+repair_routed_antennas eco
+check_antennas -report_file $reports_dir/eco_antenna.rpt
+
+# Fill
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+write_stage 8_eco
