@@ -185,6 +185,15 @@ dict for {net_name sinks} $clock_groups {
   }
 }
 puts "last: $clock_buffers_added clock buffers beside register clock pins"
+
+# The later clock edges at those registers and at the delayed captures are checked for hold
+set repair_options {}
+if {[info procs revision_repair_settings] ne ""} {
+  revision_repair_settings
+}
+repair_hold_margins
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+clear_hold_margins
 report_corner_slack $reports_dir/last_sized_slack.rpt
 
 detailed_placement
