@@ -14,7 +14,9 @@ report_corner_slack $reports_dir/last_before_slack.rpt
 # The tool's timing repair takes back every step on these paths (RSZ-9933, run r18), so the cells
 # are changed here by rule: the clock of a failing read capture is delayed, since the paths that
 # leave the captures have 0.9 ns to spare, and cells on the other failing paths get the next
-# drive strength, or a buffer where the library has none and the net is long.
+# drive strength, or a buffer where the library has none and the net is long. Clock buffers beside
+# slow register clock pins and buffers at memory inputs were tried here as well and broke hold by
+# 0.37 ns (run r19).
 remove_fillers
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -117,76 +119,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "last: $delayed read captures delayed, $resized cells resized, $buffered buffers added"
 
-# Memory inputs over the slew limit (0.595 ns at the slow corner) get a buffer beside the pin.
-set memory_buffers 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {[get_property $pin slew_max] < 0.55} {
-      continue
-    }
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name last_memory_$memory_buffers \
-      -net_name last_memory_net_$memory_buffers
-    lassign [$iterm getAvgXY] found x y
-    [driving_inst $iterm] setLocation $x $y
-    incr memory_buffers
-  }
-}
-puts "last: $memory_buffers memory inputs buffered"
-
-# Register clock pins with a slow edge get a clock buffer beside them, one for each group of
-# neighbours on the same leaf net. The sign-off limit is 150 ps at the typical corner, and 0.25 ns
-# at the slow corner stays under it.
-set clock_groups [dict create]
-foreach inst [$block getInsts] {
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-    continue
-  }
-  if {[get_property [get_pins "[$inst getName]/CLK"] slew_max] < 0.25} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  dict lappend clock_groups [[$clock_pin getNet] getName] [list $x $y [$inst getName]]
-}
-set clock_buffers_added 0
-set dbu [$block getDbUnitsPerMicron]
-dict for {net_name sinks} $clock_groups {
-  set sinks [lsort -integer -index 0 $sinks]
-  set group {}
-  foreach sink [concat $sinks [list {}]] {
-    if {[llength $group] > 0 && ($sink eq {} || [lindex $sink 0] - [lindex $group 0 0] > 60 * $dbu
-        || [llength $group] == 8)} {
-      set pins {}
-      set sum_x 0
-      set sum_y 0
-      foreach member $group {
-        lappend pins [get_pins "[lindex $member 2]/CLK"]
-        incr sum_x [lindex $member 0]
-        incr sum_y [lindex $member 1]
-      }
-      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name last_clock_$clock_buffers_added \
-        -net_name last_clock_net_$clock_buffers_added
-      set member [$block findInst [lindex $group 0 2]]
-      [driving_inst [$member findITerm CLK]] setLocation [expr {$sum_x / [llength $group]}] \
-        [expr {$sum_y / [llength $group]}]
-      incr clock_buffers_added
-      set group {}
-    }
-    if {$sink ne {}} {
-      lappend group $sink
-    }
-  }
-}
-puts "last: $clock_buffers_added clock buffers beside register clock pins"
-
-# The later clock edges at those registers and at the delayed captures are checked for hold
+# The delayed captures and the changed paths are checked for hold
 set repair_options {}
 if {[info procs revision_repair_settings] ne ""} {
   revision_repair_settings
