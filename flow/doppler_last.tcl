@@ -25,17 +25,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
 }
 
-# Cell that drives an instance pin's net, such as a buffer that insert_buffer has just put in
-# front of it (the tool adds a number to the name that it is given)
-proc driving_inst {iterm} {
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-  error "last: no driver on [[$iterm getNet] getName]"
-}
-
 # Half the perimeter of a net's pins, in microns
 proc net_span {net} {
   set xs {}
