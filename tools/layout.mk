@@ -59,12 +59,6 @@ $(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_ECO) $(LAYOUT_COMMON) $(LAYOUT_DIR)/7_final.od
 $(LAYOUT_DIR)/9_fix.odb: flow/fix_routes.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/8_eco.odb
 	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/9_fix.log flow/fix_routes.tcl
 
-# Revision B's last setup, slew and clock-slew misses, mended on the sign-off parasitics of the
-# route-fix stage's database (LAYOUT_LAST_SPEF, made by the Makefile)
-LAYOUT_LAST_SPEF ?=
-$(LAYOUT_DIR)/10_last.odb: flow/doppler_last.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/9_fix.odb $(LAYOUT_LAST_SPEF)
-	LAST_SPEF_DIR=$(dir $(LAYOUT_LAST_SPEF)) $(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/10_last.log flow/doppler_last.tcl
-
 # GDS of the last stage's DEF with the kit's layouts of the cells and memories; final.def and
 # final.gds are what sign-off reads. LAYOUT_LAST=8_eco takes the ECO's database.
 LAYOUT_LAST ?= 7_final

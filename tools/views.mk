@@ -23,7 +23,7 @@ views:
 	$(MAKE) --no-print-directory views-revision LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DESIGN=correlator \
 	  VIEWS_DIR=$(BUILD)/views/correlator
 	$(MAKE) --no-print-directory views-revision LAYOUT_DIR=$(DOPPLER_LAYOUT_DIR) VIEWS_DESIGN=correlator \
-	  VIEWS_DIR=$(BUILD)/views/correlator_doppler VIEWS_STAGE=10_last
+	  VIEWS_DIR=$(BUILD)/views/correlator_doppler VIEWS_STAGE=9_fix
 
 views-revision:
 	@for file in $(VIEWS_STAGE).odb $(VIEWS_STAGE).v final.gds; do \
