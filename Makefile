@@ -89,8 +89,7 @@ DOPPLER_LAYOUT_DIR := $(DOPPLER_DIR)/layout
 DOPPLER_LAYOUT = LAYOUT_DIR=$(DOPPLER_LAYOUT_DIR) LAYOUT_NETLIST=$(DOPPLER_SYNTH_NETLIST) \
   LAYOUT_FLOORPLAN=flow/doppler_floorplan.tcl LAYOUT_BASE_DEF=$(LAYOUT_DIR)/1_floorplan.def \
   LAYOUT_UTILIZATION_TARGET=55 LAYOUT_GROUTE=flow/doppler_groute.tcl LAYOUT_CTS=flow/doppler_cts.tcl \
-  LAYOUT_ECO=flow/doppler_eco.tcl LAYOUT_STAGE_DEPS=flow/doppler_clock.tcl \
-  LAYOUT_LAST_SPEF=$(DOPPLER_LAST_SPEF)
+  LAYOUT_ECO=flow/doppler_eco.tcl LAYOUT_STAGE_DEPS=flow/doppler_clock.tcl
 
 .PHONY: doppler-source doppler-synth doppler-place doppler-bench doppler-early signoff-base signoff-doppler \
   doppler-model-test doppler-cases-check
@@ -162,17 +161,9 @@ endef
 signoff-base:
 	$(call signoff_revision,$(SIGNOFF_CONFIG),$(LAYOUT_DIR),,correlator,8_eco)
 
-# Revision B's last stage works on the sign-off parasitics of the route-fix stage's database.
-DOPPLER_LAST_SPEF := $(BUILD)/signoff-pre-last/correlator_doppler/parasitics/slow_1p08V_125C.spef
-$(DOPPLER_LAST_SPEF): $(DOPPLER_LAYOUT_DIR)/9_fix.odb
-	mkdir -p $(DOPPLER_LAYOUT_DIR)/pre_last
-	cp $(DOPPLER_LAYOUT_DIR)/9_fix.def $(DOPPLER_LAYOUT_DIR)/pre_last/final.def
-	signoff run $(DOPPLER_CONFIG) -D layout=$(DOPPLER_LAYOUT_DIR)/pre_last --only parasitics -j 8 \
-	  --out $(BUILD)/signoff-pre-last/correlator_doppler || test -f $@
-
 signoff-doppler: $(DOPPLER_SYNTH_NETLIST)
 	$(MAKE) floorplan
-	$(call signoff_revision,$(DOPPLER_CONFIG),$(DOPPLER_LAYOUT_DIR),$(DOPPLER_LAYOUT),correlator_doppler,10_last)
+	$(call signoff_revision,$(DOPPLER_CONFIG),$(DOPPLER_LAYOUT_DIR),$(DOPPLER_LAYOUT),correlator_doppler,9_fix)
 
 signoff:
 	$(MAKE) signoff-base; base=$$?; $(MAKE) signoff-doppler; doppler=$$?; \

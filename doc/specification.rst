@@ -695,5 +695,32 @@ into the center column (x 545 to 1,738 um, y 828 to 1,482 um, run r13) and
 puts the direct fill's delay by the direct engine. The outline, the pins,
 the macros, their keep-outs and the power grid are the base revision's,
 taken from the base's floorplan database. The revision's cells need 0.805
-of the free rows, against 0.74 for the base, and its layout is not signed
-off (runs r13 and r14).
+of the free rows, against 0.74 for the base.
+
+Layout
+~~~~~~
+
+Revision B keeps the base's stage scripts from floorplan to placement and
+from routing to fill. Its clock trees, timing repair and ECO have stages of
+their own, and a last stage follows the route fix. With the cells on 0.81
+of the free rows, the layout tool's repairs move registers that a clock
+tree already serves, towards the memory pins that they drive or to make
+room for hold cells, and the tree builder moved 153 registers away from
+the leaf buffers that it had placed for them (runs r16 and r17). The trees
+are therefore built three times. A first tree holds room while the
+electrical repair runs, the tree is built again where the registers then
+stand, and once more behind the timing repairs. The clock offsets of the
+read captures and sum registers come out before each build and go back
+after it, because a rebuilt tree counts their delay as the sinks' own and
+balances it away. The timing repairs move no cells, and the trees' nets
+have no non-default rules.
+
+The ECO on the sign-off parasitics leaves setup, the slew at a few memory
+inputs and the clock slew at a few read captures open (run r18), because
+the tool's setup repair takes back every step on extracted wires. A last
+stage that changed cells by rule on the routed database (delayed clocks at
+the failing read captures, stronger cells and buffers on the failing
+paths, buffers at the memory inputs and beside slow clock pins) made setup,
+hold and clock slew worse once routed (runs r19 and r20), and is not part
+of the flow. Revision B's layout is not signed off, and its misses are
+listed in the README.

@@ -25,4 +25,9 @@ r12   whole sign-off (PASS)     captures placed  +0.118    0.00      +0.033    5
 r13   revision B, routed        revision B       not read  not read  not read  164        not run   not read
 r14   revision B whole run      revision B       -0.614    -2.02     -0.010    164        pass      856,241
 r15   revision B, route fixed   revision B       -0.614    -2.34     -0.028    164        pass      856,241
+r16   revision B, first extr.   tree first       -0.452    -5.24     -0.277    not read   not run   not read
+r17   trials at global route    revision B       -0.078    -0.12     -0.266    8,416      not run   not read
+r18   revision B whole run      trees rebuilt    -0.342    -1.85     +0.026    not read   pass      856,157
+r19   revision B, last stage    trees rebuilt    -0.411    not read  -0.371    not read   not run   not read
+r20   revision B, last stage    trees rebuilt    -1.138    not read  -0.276    not read   not run   not read
 ===== ========================= ================ ========= ========= ========= ========== ========= =================
