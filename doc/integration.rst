@@ -50,11 +50,11 @@ active low, and must both be asserted at power-up. Their minimum length is
 two cycles of their own clock. The interface document gives what a reset of
 one domain alone does.
 
-The clock trees are inside the block. At the slow corner the insertion
-delay of ``clk`` reaches 3.62 ns and that of ``ring_clk`` 1.15 ns (run
-r12), and the port budgets count from the trees' mean arrival, so the chip
-balances its own clock against the block's clock pins with these figures
-(1.48 ns and 0.47 ns at the fast corner).
+The clock trees are inside the block. At the slow corner the mean
+insertion delay of ``clk`` is 3.62 ns and that of ``ring_clk`` 1.15 ns
+(run r12), and the port budgets count from the trees' mean arrival, so the
+chip balances its own clock against the block's clock pins with these
+figures (1.48 ns and 0.47 ns at the fast corner).
 
 Port budgets
 ------------
@@ -90,8 +90,8 @@ Hand-off views
 ``make views`` writes the views of each revision from its final layout,
 the base's into ``build/views/correlator`` and revision B's into
 ``build/views/correlator_doppler``. Revision B's layout is not signed off
-(see the README), so its views describe a layout with open timing and clock
-slew misses.
+(see the README), so its views describe the layout of run r18, with open
+setup, clock slew and memory-input slew misses.
 
 ============================ ======================================= =================================
 View                         Files                                   Used for
@@ -154,3 +154,8 @@ sets the NCO in revision B, so ring software should write them only where
 it means to. The reflected samples reach their transform two cycles later,
 which moves no figure at the ports: the frame interval and the inverse
 time are the same, and each dump leaves two cycles later.
+
+Revision B's clock trees are deeper than the base's. The mean insertion
+delay of ``clk`` is 4.10 ns at the slow corner and 1.66 ns at the fast
+corner, and that of ``ring_clk`` 1.16 and 0.48 ns (run r18), so the chip
+must balance its clock to the revision that it carries.

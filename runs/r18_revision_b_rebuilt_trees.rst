@@ -48,3 +48,9 @@ across bank channel 1. The memory inputs over the limit are all on the
 accumulator's set 0, bank 1, and the slow register clock pins are read
 captures at that bank's pins whose leaf buffers stand farther off. These
 misses led to the last stage of run r19.
+
+The congestion picture of this layout's global-route stage
+(``doc/images/congestion_doppler.png``, drawn by ``flow/picture.tcl``)
+shows the overflow at the mouths of both bank channels and in the west
+strip beside bank channel 1. A fresh clone of commit d028e82 ran ``make
+signoff`` and gave the same figures to the last digit.
