@@ -702,7 +702,8 @@ Layout
 
 Revision B keeps the base's stage scripts from floorplan to placement and
 from routing to fill. Its clock trees, timing repair and ECO have stages of
-their own, and a last stage follows the route fix. With the cells on 0.81
+their own, and a stage after the ECO routes again the nets of any routing
+violation that the ECO leaves. With the cells on 0.81
 of the free rows, the layout tool's repairs move registers that a clock
 tree already serves, towards the memory pins that they drive or to make
 room for hold cells, and the tree builder moved 153 registers away from
