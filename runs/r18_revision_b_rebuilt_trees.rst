@@ -53,4 +53,6 @@ The congestion picture of this layout's global-route stage
 (``doc/images/congestion_doppler.png``, drawn by ``flow/picture.tcl``)
 shows the overflow at the mouths of both bank channels and in the west
 strip beside bank channel 1. A fresh clone of commit d028e82 ran ``make
-signoff`` and gave the same figures to the last digit.
+signoff`` and gave the same figures to the last digit. ``signoff run
+--release`` on this layout failed on slack, clocks and electrical (28
+passed).
