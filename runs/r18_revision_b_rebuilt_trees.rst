@@ -52,7 +52,8 @@ misses led to the last stage of run r19.
 The congestion picture of this layout's global-route stage
 (``doc/images/congestion_doppler.png``, drawn by ``flow/picture.tcl``)
 shows the overflow at the mouths of both bank channels and in the west
-strip beside bank channel 1. A fresh clone of commit d028e82 ran ``make
-signoff`` and gave the same figures to the last digit. ``signoff run
+strip beside bank channel 1. Fresh clones of commits d028e82 and 49b3456
+(the same flow) ran ``make signoff`` and gave the same figures to the last
+digit. ``signoff run
 --release`` on this layout failed on slack, clocks and electrical (28
 passed).
