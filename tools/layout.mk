@@ -27,8 +27,11 @@ $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_FLOORPLAN) $(LAYOUT_COMMON) $(LAYOUT_NET
 $(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/1_floorplan.odb
 	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/2_pdn.log flow/pdn.tcl
 
-$(LAYOUT_DIR)/3_place.odb: flow/place.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_pdn.odb $(wildcard $(LAYOUT_SDC))
-	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/3_place.log flow/place.tcl
+# Revision B's placement stage (LAYOUT_PLACE) runs the base's and then gives back the room that its
+# floorplan held.
+LAYOUT_PLACE ?= flow/place.tcl
+$(LAYOUT_DIR)/3_place.odb: flow/place.tcl $(LAYOUT_PLACE) $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_pdn.odb $(wildcard $(LAYOUT_SDC))
+	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/3_place.log $(LAYOUT_PLACE)
 
 # Revision B builds its clock trees in the global-route stage and again behind the repairs, and
 # its ECO keeps the repair settings of that stage (LAYOUT_GROUTE, LAYOUT_CTS, LAYOUT_ECO, with their
