@@ -132,4 +132,45 @@ puts $report [format "utilization_pct %.2f" [expr {100.0 * $utilization}]]
 puts $report "scan_flops $swapped"
 close $report
 
+# Room held in the bank channels during placement
+# Revision B's cells leave bank channel 1 at 77% after placement (run r18), against 71% in the base.
+# The clock trees, repairs and hold buffers then filled its rows, and legalization moved some 340 cells
+# 200 to 600 um, across the memories into the engine channels and the north strip, among them the
+# leaf buffers of the read captures and the cells of the late paths (runs r18 and r21). Fixed filler
+# cells, spread evenly over the inner rows of the bank channels (the rows of the read captures at the
+# memories' pins are left free), keep that share of the rows out of placement. The placement stage
+# takes them out again, so that the repairs and the trees find the room where they need it.
+set room_master [$db findMaster sg13g2_fill_8]
+set room_width [$room_master getWidth]
+set room_cells 0
+foreach {channel y_low y_high room_share} {1 828.0 978.0 16 0 231.0 381.0 10} {
+  set x_low [expr {round(746.32 * $dbu)}]
+  set x_high [expr {round(1510.80 * $dbu)}]
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    if {$row_y < round($y_low * $dbu) || $row_y > round($y_high * $dbu)} {
+      continue
+    }
+    set box [$row getBBox]
+    set x0 [expr {max([$box xMin], $x_low)}]
+    set x1 [expr {min([$box xMax], $x_high)}]
+    if {$x1 - $x0 < 10 * $room_width} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set pitch [expr {int(100.0 * $room_width / $room_share / $site) * $site}]
+    # Each row starts a third of a pitch further on, so that the cells do not stand in columns.
+    set phase [expr {($room_cells % 3) * $pitch / 3}]
+    set x [expr {$row_x + (($x0 - $row_x + $site - 1) / $site) * $site + $phase}]
+    for {} {$x + $room_width <= $x1} {incr x $pitch} {
+      set cell [odb::dbInst_create $block $room_master room_$room_cells]
+      $cell setOrient [$row getOrient]
+      $cell setLocation [expr {$row_x + (($x - $row_x) / $site) * $site}] $row_y
+      $cell setPlacementStatus FIRM
+      incr room_cells
+    }
+  }
+}
+puts "floorplan: $room_cells room cells in the inner rows of the bank channels"
+
 write_stage 1_floorplan
