@@ -14,3 +14,13 @@ proc revision_repair_settings {} {
   set_opt_config -area_per_period 20
   set ::repair_options {-skip_cell_moves}
 }
+
+# Revision B's ECO (flow/doppler_eco.tcl). laypnr's repairs also cure nets into memory pins that
+# switching neighbours could slow, which no limit of the sign-off asks for. In run r22 the ECO's
+# repair_design upsized the driver of A_DIN[47] of the accumulator's set 0, bank 1 for that, found
+# no site near by, placed it 190 um off, and left the pin at 0.612 ns against a limit of 0.595 ns
+# (RSZ-9430). With set_signoff_parts -noise_cures 0 the same ECO left every pin within its limit
+# (run r23).
+proc revision_eco_settings {} {
+  set_signoff_parts -noise_cures 0
+}
