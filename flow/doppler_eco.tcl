@@ -16,6 +16,10 @@ set repair_options {}
 if {[info procs revision_repair_settings] ne ""} {
   revision_repair_settings
 }
+# Settings that only the installed tool takes and only this stage uses (run r23)
+if {[info procs revision_eco_settings] ne ""} {
+  revision_eco_settings
+}
 
 # Cells that stay in place keep their wires; cells that the repair adds or resizes are placed
 # among them, and only the nets whose pins changed or moved are routed again.
