@@ -30,4 +30,8 @@ r17   trials at global route    revision B       -0.078    -0.12     -0.266    8
 r18   revision B whole run      trees rebuilt    -0.342    -1.85     +0.026    not read   pass      856,157
 r19   revision B, last stage    trees rebuilt    -0.411    not read  -0.371    not read   not run   not read
 r20   revision B, last stage    trees rebuilt    -1.138    not read  -0.276    not read   not run   not read
+r21   trials at tree stage      room held        -0.004    -0.01     +0.035    not read   not run   not read
+r22   revision B whole run      room held        +0.048    0.00      +0.033    not read   pass      861,405
+r23   ECO trial, no cures       room held        +0.027    0.00      +0.009    not read   not run   not read
+r24   revision B (PASS)         room held        +0.027    0.00      +0.009    not read   pass      861,219
 ===== ========================= ================ ========= ========= ========= ========== ========= =================
