@@ -64,7 +64,10 @@ if {[file exists $antenna_report]} {
 puts "eco: $diodes antenna diodes from $antenna_report"
 
 repair_hold_margins
-repair_timing -setup -setup_margin 0.05 {*}$repair_options
+# The hold buffers and the routing after the repairs took up to 0.06 ns from the read captures'
+# setup (trial r25, -0.009 ns from +0.049 ns on the first extraction), so setup repair aims at
+# 0.1 ns.
+repair_timing -setup -setup_margin 0.1 {*}$repair_options
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 clear_hold_margins
 repair_design -slew_margin 10
