@@ -89,9 +89,8 @@ Hand-off views
 
 ``make views`` writes the views of each revision from its final layout,
 the base's into ``build/views/correlator`` and revision B's into
-``build/views/correlator_doppler``. Revision B's layout is not signed off
-(see the README), so its views describe the layout of run r18, with open
-setup, clock slew and memory-input slew misses.
+``build/views/correlator_doppler``. Revision B's views describe the layout
+of run r26, which is signed off.
 
 ============================ ======================================= =================================
 View                         Files                                   Used for
@@ -155,7 +154,8 @@ it means to. The reflected samples reach their transform two cycles later,
 which moves no figure at the ports: the frame interval and the inverse
 time are the same, and each dump leaves two cycles later.
 
-Revision B's clock trees are deeper than the base's. The mean insertion
-delay of ``clk`` is 4.10 ns at the slow corner and 1.66 ns at the fast
-corner, and that of ``ring_clk`` 1.16 and 0.48 ns (run r18), so the chip
-must balance its clock to the revision that it carries.
+Revision B's clock trees differ a little from the base's. The mean
+insertion delay of ``clk`` is 3.85 ns at the slow corner and 1.49 ns at the
+fast corner, 0.23 and 0.01 ns more than the base's, and that of
+``ring_clk`` 1.19 and 0.49 ns (run r26), so the chip must balance its clock
+to the revision that it carries.

@@ -701,27 +701,51 @@ Layout
 ~~~~~~
 
 Revision B keeps the base's stage scripts from floorplan to placement and
-from routing to fill. Its clock trees, timing repair and ECO have stages of
-their own, and a stage after the ECO routes again the nets of any routing
-violation that the ECO leaves. With the cells on 0.81
-of the free rows, the layout tool's repairs move registers that a clock
-tree already serves, towards the memory pins that they drive or to make
-room for hold cells, and the tree builder moved 153 registers away from
-the leaf buffers that it had placed for them (runs r16 and r17). The trees
-are therefore built three times. A first tree holds room while the
-electrical repair runs, the tree is built again where the registers then
-stand, and once more behind the timing repairs. The clock offsets of the
-read captures and sum registers come out before each build and go back
-after it, because a rebuilt tree counts their delay as the sinks' own and
-balances it away. The timing repairs move no cells, and the trees' nets
-have no non-default rules.
+from routing to fill. Its floorplan, placement, clock trees, timing repair
+and ECO have stages of their own, and a stage after the ECO routes again the
+nets of any routing violation that the ECO leaves.
 
-The ECO on the sign-off parasitics leaves setup, the slew at a few memory
-inputs and the clock slew at a few read captures open (run r18), because
-the tool's setup repair takes back every step on extracted wires. A last
-stage that changed cells by rule on the routed database (delayed clocks at
-the failing read captures, stronger cells and buffers on the failing
-paths, buffers at the memory inputs and beside slow clock pins) made setup,
-hold and clock slew worse once routed (runs r19 and r20), and is not part
-of the flow. Revision B's layout is not signed off, and its misses are
-listed in the README.
+Room in the bank channels. The revision's cells need 0.805 of the free rows
+against 0.74 for the base, and placement left bank channel 1 at 77% of its
+rows against 71% in the base (run r18). The clock trees, repairs and hold
+buffers then filled its rows, and legalization moved some 340 cells 200 to
+600 um, across the memories into the engine channels and the north strip:
+leaf buffers of the read captures, drivers of memory inputs and cells of
+the late paths among them. The revision's floorplan therefore puts fixed
+filler cells on 16% of bank channel 1's inner rows and 10% of bank channel
+0's, evenly spread; the rows of the read captures at the memories' pins
+stay free. Placement works around them, and the revision's placement stage
+takes them out again, so that the trees and repairs find room where they
+need it (run r21). Far moves fell to about 60 cells, and the worst register
+clock slew on estimates at the tree stage from 635 to 93 ps.
+
+Clock trees. With the cells on 0.81 of the free rows, the layout tool's
+repairs move registers that a clock tree already serves, and the tree
+builder moved 153 registers away from the leaf buffers that it had placed
+for them (runs r16 and r17). The trees are therefore built three times. A
+first tree holds room while the electrical repair runs, the tree is built
+again where the registers then stand, and once more behind the timing
+repairs. The clock offsets of the read captures and sum registers come out
+before each build and go back after it, because a rebuilt tree counts
+their delay as the sinks' own and balances it away. The timing repairs
+move no cells, and the trees' nets have no non-default rules.
+
+Tie cells. Synthesis ties every constant input to one tie-high and one
+tie-low cell, and the tree builder gave each memory pin a tie cell of its
+own: 3,842 tie cells, 27,900 um2 or 2.1% of the free area (run r22), which
+took the final utilization over the bound of 62%. Revision B's global-route
+stage gives each tie cell at most 16 loads within a 40 um tile and keeps its
+net whole, which leaves 1,069 tie cells (run r25).
+
+ECO. The ECO repairs on the parasitics of sign-off's first extraction, as
+the base's does. The layout tool also cures nets into memory pins that
+switching neighbours could slow, which no limit here asks for: in run r22
+such a cure moved the driver of a memory input 190 um and left the pin over
+its slew limit. Revision B's ECO takes these cures off (trial r23).
+Crosstalk is not analysed in this project. The hold buffers and the routing
+behind the ECO's repairs took up to 0.06 ns from a read capture's setup
+(run r25), so the ECO's setup repair aims at 0.1 ns.
+
+Run r26 signed revision B off on this flow (``SIGNOFF PASS``, every check
+that applies) with a final utilization of 61.76%; run r24, on the flow
+without shared tie cells, had also passed sign-off, at 63.86%.

@@ -34,4 +34,6 @@ r21   trials at tree stage      room held        -0.004    -0.01     +0.035    n
 r22   revision B whole run      room held        +0.048    0.00      +0.033    not read   pass      861,405
 r23   ECO trial, no cures       room held        +0.027    0.00      +0.009    not read   not run   not read
 r24   revision B (PASS)         room held        +0.027    0.00      +0.009    not read   pass      861,219
+r25   revision B, shared ties   shared ties      -0.009    -0.01     not read  not read   not run   832,821
+r26   revision B (PASS), final  shared ties      +0.082    0.00      +0.035    172        pass      832,869
 ===== ========================= ================ ========= ========= ========= ========== ========= =================

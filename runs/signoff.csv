@@ -16,16 +16,16 @@ correlator,timed_endpoints,27799
 correlator,wire_length_um,3.34257e+06
 correlator_doppler,bench_frame_cycles,6144
 correlator_doppler,bench_inverse_cycles,10350
-correlator_doppler,cell_area_um2,861219
+correlator_doppler,cell_area_um2,832869
 correlator_doppler,core_area_um2,3.31369e+06
 correlator_doppler,die_area_um2,3.39501e+06
 correlator_doppler,excepted_endpoints,980
 correlator_doppler,exceptions,18
-correlator_doppler,hold_slack_ns,0.008792
+correlator_doppler,hold_slack_ns,0.034783
 correlator_doppler,max_delays_ns,81.63
 correlator_doppler,period_ns,8.33
-correlator_doppler,power_mw,37.2106
-correlator_doppler,setup_slack_ns,0.027006
+correlator_doppler,power_mw,36.6619
+correlator_doppler,setup_slack_ns,0.081944
 correlator_doppler,synth_cells,39072
 correlator_doppler,timed_endpoints,30129
-correlator_doppler,wire_length_um,3.93711e+06
+correlator_doppler,wire_length_um,3.72182e+06
