@@ -1,5 +1,5 @@
-Run r27: release run of revision B
-==================================
+Run r27: release runs of both revisions
+=======================================
 
 ``signoff run signoff/correlator_doppler.toml --release -j 8`` in the
 project's own tree, on run r26's layout (the clone's revision B layout
@@ -14,5 +14,10 @@ revision B, written by run r26, equal this run's. Its figures: setup
 +0.082 ns, hold +0.035 ns, power 36.662 mW, cell area 832,870 um2, wire
 length 3.72 m.
 
-The base's release run is run r12's (30 passed); the base's design and
-flow have not changed since.
+The base's release run was repeated in the same tree at commit 752ef03,
+on run r12's layout, in 13 minutes::
+
+    SIGNOFF PASS correlator: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its lock and record checks passed too; the base's design and flow have not
+changed since run r12.
