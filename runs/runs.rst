@@ -37,4 +37,5 @@ r24   revision B (PASS)         room held        +0.027    0.00      +0.009    n
 r25   revision B, shared ties   shared ties      -0.009    -0.01     not read  not read   not run   832,821
 r26   revision B (PASS), final  shared ties      +0.082    0.00      +0.035    172        pass      832,869
 r27   release runs, both        shared ties      +0.082    0.00      +0.035    172        pass      832,869
+r28   fresh clone, both         shared ties      +0.082    0.00      +0.035    172        pass      832,869
 ===== ========================= ================ ========= ========= ========= ========== ========= =================
