@@ -19,7 +19,7 @@ memories from leaf buffers in the bank channel under them, 450 um away,
 with up to 0.5 ns of clock slew; the repairs then added 104,000 um2 and
 filled the bank channels to 97 to 98% of their rows::
 
-    [INFO CTS-0901]  Latency 2602.1 - 2920.8 ps, skew 318.7 ps, largest slew at a register 460.2 ps
+    tree of clk: latency 2602.1 to 2920.8 ps, skew 318.7 ps, largest slew at a register 460.2 ps
     slew 0.463154 u_power_detector.pass_row[0][8]$_DFF_P_/CLK at 1063680 1417500,
          driver clkbuf_leaf_93__00917_ sg13g2_buf_8 at 1084800 975240
 

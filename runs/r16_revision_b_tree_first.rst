@@ -12,7 +12,7 @@ showed the cause: the tree builder moved 153 registers by more than 50 um,
 some by 580 um, after it had clustered them under their leaf buffers::
 
     u_power_detector.energy[4]   placed (1115.0, 986.6)   after the tree (1125.6, 1413.7)
-    [INFO CTS-0901]  Latency 2602.1 - 2920.8 ps, skew 318.7 ps, largest slew at a register 460.2 ps
+    tree of clk: latency 2602.1 to 2920.8 ps, skew 318.7 ps, largest slew at a register 460.2 ps
 
 Built on the placed netlist, before the electrical repair, the same tree
 moved one register, and its largest slew at a register was 86 ps. Revision B
@@ -35,6 +35,6 @@ The run did not reach sign-off. On the first extraction, 515 clock pins
 corner, up to 1.01 ns, against 35 and 288 ps for the base on the same
 measure. The electrical repair that followed the tree had moved the
 registers instead (run r17). The ECO's setup repair changed nothing
-(RSZ-9933, further steps cost more area than the tool's price allows), its
+(further steps cost more area than the tool's price allows), its
 hold repair added 810 cells, and its detailed routing still had 8 Metal5
 spacing violations after an hour, when the run was stopped.

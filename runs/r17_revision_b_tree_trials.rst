@@ -12,7 +12,7 @@ layout, has 35 such pins, the worst at 288 ps.
 The first two changes came from the logs of run r16. The clock nets'
 non-default rules take double spacing in the mouths of bank channel 1,
 where the overflow sits. The repair's report said that it stopped because
-further steps cost more area than its price allows (RSZ-9933), with 14% of
+further steps cost more area than its price allows, with 14% of
 the rows free, so the repair price was raised for revision B. Both went
 into the flow (commit 3f66d32).
 

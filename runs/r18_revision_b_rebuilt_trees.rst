@@ -40,8 +40,8 @@ power, workload                   37.9 mW      37.6 mW
 cell area, final                  856,241 um2  856,157 um2
 ================================= ============ ============
 
-The ECO's setup repair changed nothing on the extracted wires (RSZ-9933,
-every step taken back). The paths that miss run through cells far apart,
+The ECO's setup repair changed nothing on the extracted wires (every step
+taken back). The paths that miss run through cells far apart,
 with single gates of the smallest drive on nets of 80 to 170 fF, and the
 read captures of the inverse engine wait for the accumulator's bank 1
 across bank channel 1. The memory inputs over the limit are all on the

@@ -14,7 +14,7 @@ setup slack from -0.343 to +0.015 ns::
     last: 7 read captures delayed, 62 cells resized, 16 buffers added
     last: 4 memory inputs buffered
     last: 8 clock buffers beside register clock pins
-    [INFO RSZ-0032] Inserted 93 hold buffers.
+    hold repair: 93 hold buffers
 
 The clock buffers beside the slow register clock pins and the buffers at
 the memory inputs did harm. One clock buffer drove 291 fF with 0.5 ns of

@@ -26,7 +26,8 @@ buffers fill the channel's rows, and legalization then moves whatever finds
 no site near by to the nearest free site of the row, beyond the memory.
 These figures come from the DEF files of run r18's stages, read by a short
 script; the timing paths from a session on run r18's routed database with
-sign-off's parasitics, through ``report_failing_paths`` of the layout tool.
+sign-off's parasitics, through the layout tool's report of failing paths by
+register (its command is named in ``tools/README.rst``).
 
 Before this, the layout tool's own routed repair was tried on run r18's
 final database (three rounds of repair, routing and extraction): on its

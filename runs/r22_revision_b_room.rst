@@ -47,6 +47,6 @@ The one memory input over its limit had been at 0.399 ns before the ECO.
 In a session on the ECO's steps, its driver (``_33260_``, a 2-input NAND)
 stayed where it was through setup and hold repair; ``repair_design`` then
 upsized it, placed it 190 um away in bank channel 1 and reported that the
-slew limit at its load was still not met (RSZ-9430). The layout tool's
+slew limit at its load was still not met. The layout tool's
 repairs also cure nets into memories that neighbours could slow, and this
-was such a cure (RSZ-9972 and RSZ-9973 in the log). That led to trial r23.
+was such a cure, as its log said. That led to trial r23.

@@ -2,8 +2,9 @@ Run r23: revision B's ECO without cures for crosstalk
 =====================================================
 
 A trial of the ECO stage on run r22's final database and its first
-extraction: the ECO script of run r22 with ``set_signoff_parts
--noise_cures 0`` before its repairs, then the sign-off command with
+extraction: the ECO script of run r22 with the layout tool's cures for
+crosstalk turned off before its repairs (the setting is in the tool hook,
+``tools/layout_hooks.tcl``), then the sign-off command with
 ``--only parasitics,electrical,slack,clocks`` on the resulting DEF.
 
 The driver of ``A_DIN[47]`` was no longer touched; the electrical repair
