@@ -19,8 +19,9 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha256 | $(BUILD)/synth
 
 # Equivalence with the RTL: the placed, scan-stitched netlist (equiv), the synthesized one
 # (equiv-synth), and the placed one with two registers' inputs swapped, which must be found
-# (equiv-bad). eqcheck refuses paths through links and inputs in its own folder, so each job runs in
-# the real build folder with its inputs one below.
+# (equiv-bad). Revision B's rules in doppler.mk use the same jobs. eqcheck refuses paths through
+# links and inputs in its own folder, so each job runs in the real build folder with its inputs one
+# below.
 EQUIV_NETLIST ?= $(LAYOUT_DIR)/3_place.v
 EQUIV_ROOT = $(realpath $(BUILD))/equiv
 EQUIV_WALL_S := 420
@@ -30,6 +31,7 @@ empty :=
 space := $(empty) $(empty)
 EQUIV_LIBS = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)))
 
+# Job in folder $(1) for netlist $(2) against RTL $(3), with synthesis stages $(4) as hints
 # The reference names array bits as the netlist does (--names slang), which pairs the registers at
 # once. The RTL leaves a value free where the power detector reads its three-entry ring past the end
 # (an index that the reset never lets it reach), and synthesis picks one there, so the reference's
@@ -37,10 +39,10 @@ EQUIV_LIBS = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(STD_LIB_SLOW) 
 define equiv_job
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(SYNTH_TOOL) ref --top correlator --names slang --lib $(STD_LIB_SLOW) $(foreach l,$(SRAM_LIBS_SLOW),--lib $(l)) \
-	  --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_FILES) \
+	  --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(3) \
 	  > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 	$(PYTHON) scripts/drop_output_port.py scan_out $(2) $(1)/in/net.v
-	cp -r $(BUILD)/synth/stages $(1)/in/stages
+	cp -r $(4) $(1)/in/stages
 	printf '%s\n' "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	  "  - ['in/net.v', 'in/ref.v.boxes']" \
@@ -64,24 +66,29 @@ define equiv_run
 	  grep -E "Verdict|difference" equiv.log; exit $$status
 endef
 
+# The job in $(1) with the data inputs of registers $(2) swapped passes only on exit 1
+define equiv_swapped_run
+	$(PYTHON) scripts/swap_register_inputs.py $(patsubst %,'%',$(2)) $(1)/in/net.v $(1)/in/swapped.v
+	mv $(1)/in/swapped.v $(1)/in/net.v
+	cd $(1) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  grep -E "Verdict|difference" equiv.log; \
+	  if [ $$status -eq 1 ]; then echo "caught the swapped inputs of $(2)"; \
+	  else echo "FAIL $@: exit $$status, where the swapped inputs should give 1"; exit 1; fi
+endef
+
 .PHONY: equiv equiv-synth equiv-bad
 
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) | $(BUILD)/equiv
-	$(call equiv_job,$(EQUIV_ROOT)/placed,$(EQUIV_NETLIST))
+	$(call equiv_job,$(EQUIV_ROOT)/placed,$(EQUIV_NETLIST),$(RTL_FILES),$(BUILD)/synth/stages)
 	$(call equiv_run,$(EQUIV_ROOT)/placed)
 
 equiv-synth: $(SYNTH_NETLIST) | $(BUILD)/equiv
-	$(call equiv_job,$(EQUIV_ROOT)/synth,$(SYNTH_NETLIST))
+	$(call equiv_job,$(EQUIV_ROOT)/synth,$(SYNTH_NETLIST),$(RTL_FILES),$(BUILD)/synth/stages)
 	$(call equiv_run,$(EQUIV_ROOT)/synth)
 
 equiv-bad: $(EQUIV_NETLIST) $(SYNTH_NETLIST) | $(BUILD)/equiv
-	$(call equiv_job,$(EQUIV_ROOT)/bad,$(EQUIV_NETLIST))
-	$(PYTHON) scripts/swap_register_inputs.py $(patsubst %,'%',$(EQUIV_SWAP)) $(EQUIV_ROOT)/bad/in/net.v $(EQUIV_ROOT)/bad/in/swapped.v
-	mv $(EQUIV_ROOT)/bad/in/swapped.v $(EQUIV_ROOT)/bad/in/net.v
-	cd $(EQUIV_ROOT)/bad && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
-	  grep -E "Verdict|difference" equiv.log; \
-	  if [ $$status -eq 1 ]; then echo "caught the swapped inputs of $(EQUIV_SWAP)"; \
-	  else echo "FAIL equiv-bad: exit $$status, where the swapped inputs should give 1"; exit 1; fi
+	$(call equiv_job,$(EQUIV_ROOT)/bad,$(EQUIV_NETLIST),$(RTL_FILES),$(BUILD)/synth/stages)
+	$(call equiv_swapped_run,$(EQUIV_ROOT)/bad,$(EQUIV_SWAP))
 
 # The tools that the project needs
 tools-check:

@@ -7,8 +7,9 @@ VIEWS_STAGE ?= 8_eco
 VIEWS_CPUS ?= $(LAYOUT_CPUS)
 
 VIEWS_CORNERS := slow_1p08V_125C fast_1p32V_m40C
-VIEWS_FILES := $(addprefix $(VIEWS_DIR)/$(VIEWS_DESIGN), .gds .lef .v _func.sdc _shift.sdc \
+VIEWS_FILES := $(addprefix $(VIEWS_DIR)/$(VIEWS_DESIGN), .gds .lef .v _func.sdc _shift.sdc _spares.csv \
   $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef))
+SPARE_LIST = $(PYTHON) scripts/spare_list.py --settings flow/common.tcl
 
 VIEWS_ENV = RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(VIEWS_WORK)/reports VIEWS_DIR=$(VIEWS_DIR) \
   VIEWS_DESIGN=$(VIEWS_DESIGN) VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_WRAPPER=$(VIEWS_WORK)/wrapper.v LAYOUT_HOOKS=$(LAYOUT_HOOKS)
@@ -32,6 +33,7 @@ views-revision:
 	rm -f $(VIEWS_FILES) $(VIEWS_WORK)/wrapper.v
 	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/$(VIEWS_DESIGN).gds
 	cp $(LAYOUT_DIR)/$(VIEWS_STAGE).v $(VIEWS_DIR)/$(VIEWS_DESIGN).v
+	$(SPARE_LIST) --def $(LAYOUT_DIR)/final.def --out $(VIEWS_DIR)/$(VIEWS_DESIGN)_spares.csv
 	$(VIEWS_ENV) $(VIEWS_RUN) -log $(VIEWS_WORK)/logs/abstract.log flow/views_abstract.tcl
 	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEWS_WORK)/func_without_drivers.sdc
 	! grep -n set_driving_cell $(VIEWS_WORK)/func_without_drivers.sdc
@@ -73,6 +75,11 @@ views-bad:
 	    || { echo "FAIL views-bad: no error names the truncated $$file, see $$bad/check_abstract.log"; exit 1; }; \
 	done
 	@echo "PASS views-bad: the read-back failed on every truncated view"
+	@sed -e '/^ *- spare_north_2_11 /d' -e 's/( spare_north_2_11 [^)]*) //g' $(LAYOUT_DIR)/final.def > $(VIEWS_WORK)/bad/no_spare.def
+	@if $(SPARE_LIST) --def $(VIEWS_WORK)/bad/no_spare.def --out $(VIEWS_WORK)/bad/spares.csv > $(VIEWS_WORK)/bad/spares.log; then \
+	  echo "FAIL views-bad: the spare list passed a layout without spare_north_2_11"; exit 1; fi
+	@grep "spare_north_2_11 is missing" $(VIEWS_WORK)/bad/spares.log
+	@echo "PASS views-bad: the spare list failed on a layout without a spare"
 
 # Pin order page against a layout's final DEF
 PIN_ORDER_DEF ?= $(LAYOUT_DIR)/final.def
