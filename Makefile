@@ -10,7 +10,7 @@ LAYOUT_DIR ?= $(BUILD)/layout
 PYTHON ?= python3
 
 .PHONY: all ci model model-test cases-check synth bench early signoff tools-check clean proof proof-bad views views-bad \
-  check-pin-order check-pin-order-bad FORCE
+  check-pin-order check-pin-order-bad decap-capacitance decap-capacitance-bad FORCE
 
 all: synth
 
@@ -74,6 +74,17 @@ proof-bad:
 	  echo "FAIL proof-bad: the proof passed an RTL that takes the pending value early"; exit 1; fi
 	grep -q "DONE (FAIL" $(PROOF_DIR)/bad/run/logfile.txt
 	@echo "PASS proof-bad: the proof failed on the planted change"
+
+# Capacitance of the kit's decap cells between the supplies, from the kit's transistor netlists
+# (an estimate for the specification), and a cell name that the kit lacks, which must fail
+decap-capacitance:
+	$(PYTHON) scripts/decap_capacitance.py $(BUILD)/decap
+
+decap-capacitance-bad:
+	@if $(PYTHON) scripts/decap_capacitance.py $(BUILD)/decap-bad sg13g2_decap_16 > $(BUILD)/decap-bad.log 2>&1; then \
+	  echo "FAIL decap-capacitance-bad: a cell that the kit lacks gave a figure"; exit 1; fi
+	@grep "no two-pin subcircuit sg13g2_decap_16" $(BUILD)/decap-bad.log
+	@echo "PASS decap-capacitance-bad: the unknown cell failed"
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/layout $(BUILD)/signoff* $(STAMPS) $(BUILD)/ci

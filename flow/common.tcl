@@ -76,6 +76,47 @@ set scan_map {
 # never end one.
 set scan_sync_patterns {*.first *.first$*}
 
+# Spare cells
+# Each group stands in one row, centred on its site (x, y in um), and ties its inputs to its two
+# tie-low cells. The count follows the logic area of each region, and groups stand by the ring
+# node, the settings, the frame control and the power detector's FIFO.
+set spare_cells {
+  sg13g2_dfrbp_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xor2_1 sg13g2_tielo sg13g2_mux2_1
+  sg13g2_inv_1 sg13g2_inv_4 sg13g2_buf_1 sg13g2_buf_4 sg13g2_tielo sg13g2_dfrbp_1
+}
+set spare_sites {
+  west_1   315.0  130.0
+  west_2   315.0  370.0
+  west_3   315.0  610.0
+  west_4   315.0  830.0
+  west_5   315.0 1060.0
+  west_6   315.0 1240.0
+  east_1  1941.0  130.0
+  east_2  1941.0  370.0
+  east_3  1941.0  610.0
+  east_4  1941.0  850.0
+  east_5  1941.0 1090.0
+  east_6  1941.0 1300.0
+  north_1  320.0 1450.0
+  north_2  800.0 1450.0
+  north_3 1200.0 1450.0
+  north_4 1550.0 1450.0
+  north_5 2000.0 1450.0
+  bank0_1  830.0  305.0
+  bank0_2 1030.0  305.0
+  bank0_3 1230.0  305.0
+  bank0_4 1430.0  305.0
+  bank1_1  800.0  900.0
+  bank1_2  960.0  900.0
+  bank1_3 1120.0  900.0
+  bank1_4 1280.0  900.0
+  bank1_5 1440.0  900.0
+}
+
+# Decap cells stay out of the spares' own rows for this distance beyond each group, and out of
+# the rows above and below, so that a later fix finds plain fill beside its spares.
+set spare_keepout 10.0
+
 # Global route capacity
 # Crowded Metal2 and Metal3 slow detailed routing, so the global router leaves part of them to the
 # cells' pins and the memories' pin rows.
@@ -162,6 +203,117 @@ proc clear_hold_margins {} {
   unset_clock_uncertainty -hold $::sram_clock_pins
 }
 
+# Decap cells
+# The kit's decap cells fill the free sites before detailed routing, so that the router sees them:
+# put in after routing, beside the wires, they broke the Metal1 spacing rule M1.b. Gaps of one to
+# three sites take plain fill, since the filler placement stops on a gap that it cannot fill, and
+# the spares' rows keep plain fill near each group.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+
+proc spare_keepouts {} {
+  set block [ord::get_db_block]
+  set margin [expr {round($::spare_keepout * [$block getDbUnitsPerMicron])}]
+  set row [expr {round($::row_height * [$block getDbUnitsPerMicron])}]
+  set boxes [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_(.+)_[0-9]+$} [$inst getName] -> group]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set grown [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $row}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $row}]]
+    if {[dict exists $boxes $group]} {
+      lassign [dict get $boxes $group] x0 y0 x1 y1
+      set grown [list [expr {min($x0, [lindex $grown 0])}] [expr {min($y0, [lindex $grown 1])}] \
+        [expr {max($x1, [lindex $grown 2])}] [expr {max($y1, [lindex $grown 3])}]]
+    }
+    dict set boxes $group $grown
+  }
+  return [dict values $boxes]
+}
+
+proc insert_decaps {} {
+  filler_placement [concat $::decap_cells {sg13g2_fill_2 sg13g2_fill_1}]
+  set keepouts [spare_keepouts]
+  set removed 0
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::decap_cells} {
+      continue
+    }
+    set box [$inst getBBox]
+    set near_spare 0
+    foreach keepout $keepouts {
+      lassign $keepout x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        set near_spare 1
+        break
+      }
+    }
+    if {$near_spare} {
+      odb::dbInst_destroy $inst
+      incr removed
+    } else {
+      incr kept
+    }
+  }
+  global_connect
+  puts "decaps: $kept decap cells, $removed left out beside the spares"
+}
+
+# Stages that place cells after routing (antenna diodes, the ECO's buffers) take the decap cells
+# out, and put back each one whose sites are still free once the new cells stand, so that no decap
+# cell comes new beside a routed wire.
+proc save_decaps {} {
+  set saved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] in $::decap_cells} {
+      lappend saved [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+      odb::dbInst_destroy $inst
+    }
+  }
+  return $saved
+}
+
+proc restore_decaps {saved} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set spans [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set restored 0
+  foreach decap $saved {
+    lassign $decap name master_name x y orient
+    set master [$db findMaster $master_name]
+    set x_end [expr {$x + [$master getWidth]}]
+    set free 1
+    if {[dict exists $spans $y]} {
+      foreach span [dict get $spans $y] {
+        if {$x < [lindex $span 1] && $x_end > [lindex $span 0]} {
+          set free 0
+          break
+        }
+      }
+    }
+    if {$free} {
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr restored
+    }
+  }
+  global_connect
+  puts "decaps: $restored of [llength $saved] decap cells put back"
+  return $restored
+}
+
 # Antennas after detailed routing
 # Detailed routing leaves antenna violations where the global route's diodes no longer fit the
 # wires (137 nets in run r06), so the routed nets get diodes and are routed again, twice at most.
@@ -170,7 +322,9 @@ proc repair_routed_antennas {stage} {
     if {[check_antennas] == 0} {
       return
     }
+    set decaps [save_decaps]
     repair_antennas sg13g2_antennanp -ratio_margin 30
+    restore_decaps $decaps
     detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::max_routing_layer \
       -output_drc $::reports_dir/${stage}_drc.rpt -verbose 1
   }

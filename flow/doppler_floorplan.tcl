@@ -123,12 +123,23 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: $swapped flip-flops swapped to scan flip-flops"
 
+source [file dirname [info script]]/spares.tcl
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+
 set report [open $reports_dir/floorplan.rpt w]
 puts $report [format "die_um %.2f %.2f" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
 puts $report [format "core_um %.2f %.2f" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
 puts $report [format "utilization_pct %.2f" [expr {100.0 * $utilization}]]
+puts $report [format "spare_area_um2 %.1f" $spare_area]
+puts $report [format "utilization_with_spares_pct %.2f" [expr {100.0 * ($cell_area + $spare_area) / ($core_area - $macro_area)}]]
 puts $report "scan_flops $swapped"
 close $report
 
@@ -143,6 +154,13 @@ close $report
 set room_master [$db findMaster sg13g2_fill_8]
 set room_width [$room_master getWidth]
 set room_cells 0
+set spare_spans [dict create]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set box [$inst getBBox]
+    dict lappend spare_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
 foreach {channel y_low y_high room_share} {1 828.0 978.0 16 0 231.0 381.0 10} {
   set x_low [expr {round(746.32 * $dbu)}]
   set x_high [expr {round(1510.80 * $dbu)}]
@@ -163,9 +181,21 @@ foreach {channel y_low y_high room_share} {1 828.0 978.0 16 0 231.0 381.0 10} {
     set phase [expr {($room_cells % 3) * $pitch / 3}]
     set x [expr {$row_x + (($x0 - $row_x + $site - 1) / $site) * $site + $phase}]
     for {} {$x + $room_width <= $x1} {incr x $pitch} {
+      set cell_x [expr {$row_x + (($x - $row_x) / $site) * $site}]
+      set on_spare 0
+      if {[dict exists $spare_spans $row_y]} {
+        foreach span [dict get $spare_spans $row_y] {
+          if {$cell_x < [lindex $span 1] && $cell_x + $room_width > [lindex $span 0]} {
+            set on_spare 1
+          }
+        }
+      }
+      if {$on_spare} {
+        continue
+      }
       set cell [odb::dbInst_create $block $room_master room_$room_cells]
       $cell setOrient [$row getOrient]
-      $cell setLocation [expr {$row_x + (($x - $row_x) / $site) * $site}] $row_y
+      $cell setLocation $cell_x $row_y
       $cell setPlacementStatus FIRM
       incr room_cells
     }

@@ -25,7 +25,7 @@ proc share_tie_cells {group_size tile} {
     }
     set out [$tie_inst findITerm [expr {[$master getName] eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]]
     set net [$out getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] != 0} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 0 || [$net isDoNotTouch]} {
       continue
     }
     set tiles [dict create]

@@ -13,7 +13,9 @@ foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
 report_corner_slack $reports_dir/eco_before_slack.rpt
 
 # Cells that stay in place keep their wires; cells that the repair adds or resizes are placed
-# among them, and only the nets whose pins changed or moved are routed again.
+# among them, and only the nets whose pins changed or moved are routed again. The decap cells
+# come out with the fill, and go back where the new cells left their sites free.
+set decaps [save_decaps]
 remove_fillers
 set block [ord::get_db_block]
 set before [dict create]
@@ -80,6 +82,7 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets routed again"
+restore_decaps $decaps
 global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
 
 repair_antennas sg13g2_antennanp -ratio_margin 30

@@ -6,7 +6,7 @@ read_stage 6_route {slow fast}
 set_propagated_clock [all_clocks]
 
 # Fill
-# Plain fill cells only: the kit's decap cells break its Metal1 spacing rule (M1.b).
+# The decap cells went in before detailed routing, so what is left gets plain fill.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose

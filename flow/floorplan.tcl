@@ -354,12 +354,23 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: $swapped flip-flops swapped to scan flip-flops"
 
+source [file dirname [info script]]/spares.tcl
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+
 set report [open $reports_dir/floorplan.rpt w]
 puts $report [format "die_um %.2f %.2f" $die_width $die_height]
 puts $report [format "core_um %.2f %.2f" $core_width $core_height]
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
 puts $report [format "utilization_pct %.2f" [expr {100.0 * $utilization}]]
+puts $report [format "spare_area_um2 %.1f" $spare_area]
+puts $report [format "utilization_with_spares_pct %.2f" [expr {100.0 * ($cell_area + $spare_area) / ($core_width * $core_height - $macro_area)}]]
 puts $report [format "engine_channel_um %.1f" $engine_channel]
 puts $report [format "strip_um %.1f" $strip]
 puts $report [format "bank_channel_um %.1f" $bank_channel]

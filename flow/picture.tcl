@@ -27,6 +27,12 @@ gui::show {
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -width $::picture_width $::picture_dir/layout.png
 
+  # Spare groups, highlighted over the cells
+  set spares [select -type Inst -name spare_* -highlight 0]
+  puts "picture: $spares spare cells highlighted"
+  save_image -width $::picture_width $::picture_dir/spares.png
+  gui::clear_highlights 0
+
   gui::set_display_controls "Instances/StdCells/*" visible false
   gui::set_display_controls "Blockages/Placement" visible false
   if {[file exists $::overflow_report]} {

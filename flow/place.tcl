@@ -146,6 +146,23 @@ foreach row [$block getRows] {
   dict set capture_taken [$row getName] {}
   dict lappend capture_rows [[$row getBBox] yMin] $row
 }
+
+# Sites that the floorplan's fixed cells (spares) already take
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![dict exists $capture_rows [$box yMin]]} {
+    continue
+  }
+  foreach row [dict get $capture_rows [$box yMin]] {
+    set row_box [$row getBBox]
+    if {[$box xMin] < [$row_box xMax] && [$box xMax] > [$row_box xMin]} {
+      dict lappend capture_taken [$row getName] [list [$box xMin] [$box xMax]]
+    }
+  }
+}
 set captures [dict create]
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {

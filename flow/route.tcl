@@ -23,6 +23,8 @@ report_corner_slack $reports_dir/groute_slack.rpt
 repair_antennas sg13g2_antennanp -ratio_margin 30
 check_placement -verbose
 
+insert_decaps
+
 # Detailed route
 # Signals route on Metal1 to Metal5. TopMetal1 carries the grid and TopMetal2 belongs to the chip.
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_routing_layer \

@@ -36,8 +36,8 @@ set die_height [expr {double([$die dy]) / $dbu}]
 set core_width [expr {double([$core dx]) / $dbu}]
 set core_height [expr {double([$core dy]) / $dbu}]
 
-# Utilization: standard cells, scan flip-flops included, over the core outside the macro outlines.
-# Fill and decap cells are physical only and are left out.
+# Utilization: standard cells, scan flip-flops and spares included, over the core outside the macro
+# outlines. Fill and decap cells are physical only and are left out.
 set cell_area 0.0
 set cell_count 0
 set macro_area 0.0
@@ -59,6 +59,69 @@ foreach inst [$block getInsts] {
 }
 set free_area [expr {$core_width * $core_height - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
+
+# Spares as the settings place them, and the decap cells
+# Each group of the settings must stand whole, fixed, centred on its site, with every input on a
+# tie net of its own group and every output open.
+set faults {}
+set spare_area 0.0
+set spare_count 0
+set group_width 0
+foreach master_name $spare_cells {
+  incr group_width [[[ord::get_db] findMaster $master_name] getWidth]
+}
+foreach {group x y} $spare_sites {
+  set west ""
+  set index 0
+  foreach master_name $spare_cells {
+    set inst [$block findInst spare_${group}_$index]
+    incr index
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master_name} {
+      lappend faults "spare group $group lacks its $master_name"
+      continue
+    }
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr spare_count
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend faults "spare [$inst getName] is not fixed"
+    }
+    if {$west eq ""} {
+      set west [[$inst getBBox] xMin]
+      set row_y [[$inst getBBox] yMin]
+      set next_x $west
+    }
+    if {[[$inst getBBox] xMin] != $next_x || [[$inst getBBox] yMin] != $row_y} {
+      lappend faults "spare group $group is not at its site $x $y"
+    }
+    set next_x [[$inst getBBox] xMax]
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$iterm getIoType] eq "INPUT" && ($net eq "NULL" || ![string match spare_${group}_tie_* [$net getName]])} {
+        lappend faults "spare [$inst getName] pin [[$iterm getMTerm] getName] is not tied in its group"
+      } elseif {[$iterm getIoType] eq "OUTPUT" && ![string match sg13g2_tie* $master_name] && $net ne "NULL"} {
+        lappend faults "spare [$inst getName] output [[$iterm getMTerm] getName] drives [$net getName]"
+      }
+    }
+  }
+  if {$west ne "" && (abs($west + $group_width / 2 - round($x * $dbu)) > round($site_width * $dbu) ||
+                      round($y * $dbu) < $row_y || round($y * $dbu) >= $row_y + round($row_height * $dbu))} {
+    lappend faults "spare group $group is not at its site $x $y"
+  }
+}
+set decap_count 0
+set decap_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] in $decap_cells} {
+    incr decap_count
+    set decap_area [expr {$decap_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
 
 # Clock networks
 # Each clock port's net is followed through buffers, inverters and clock gates to its sinks: the
@@ -114,7 +177,12 @@ set figures [list \
   [list macro_area_um2 [format %.1f $macro_area]] \
   [list standard_cells $cell_count] \
   [list standard_cell_area_um2 [format %.1f $cell_area]] \
-  [list utilization_pct [format %.2f $utilization]]]
+  [list utilization_pct [format %.2f $utilization]] \
+  [list spare_cells $spare_count] \
+  [list spare_area_um2 [format %.1f $spare_area]] \
+  [list utilization_without_spares_pct [format %.2f [expr {100.0 * ($cell_area - $spare_area) / $free_area}]]] \
+  [list decap_cells $decap_count] \
+  [list decap_area_um2 [format %.1f $decap_area]]]
 
 # Skew and insertion delay at the slow corner, once a tree is built
 read_sdc $sdc_file
@@ -158,13 +226,12 @@ set report [open $figures_file w]
 puts "block figures of $def_file"
 foreach figure $figures {
   lassign $figure name value
-  puts [format "  %-24s %s" $name $value]
+  puts [format "  %-32s %s" $name $value]
   puts $report "$name $value"
 }
 close $report
 
 lassign $utilization_range lowest highest
-set faults {}
 if {$utilization < $lowest || $utilization > $highest} {
   lappend faults [format "utilization %.2f%% outside %s%% to %s%%" $utilization $lowest $highest]
 }

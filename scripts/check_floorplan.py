@@ -17,8 +17,12 @@ def settings(path):
         match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
         if match:
             values[match.group(1)] = match.group(2)
-    match = re.search(r"set scan_sync_patterns \{([^}]*)\}", open(path).read())
+    text = open(path).read()
+    match = re.search(r"set scan_sync_patterns \{([^}]*)\}", text)
     values["scan_sync_patterns"] = match.group(1).split() if match else []
+    for key in ("spare_cells", "spare_sites"):
+        match = re.search(r"set %s \{([^}]*)\}" % key, text)
+        values[key] = match.group(1).split() if match else []
     return values
 
 
@@ -82,6 +86,7 @@ def parse_statement(design, section, words):
         entry = {"master": words[2]}
         for i, word in enumerate(words):
             if word in ("PLACED", "FIXED", "FIRM"):
+                entry["status"] = word
                 entry["xy"] = (int(words[i + 2]), int(words[i + 3]))
                 entry["orient"] = ORIENT[words[i + 5]]
             elif word == "HALO":
@@ -156,11 +161,14 @@ def main():
     macro_area = sum(cells[c["master"]]["size"][0] * cells[c["master"]]["size"][1] for c in macros.values())
     cell_area = sum(cells[c["master"]]["size"][0] * cells[c["master"]]["size"][1]
                     for n, c in design["components"].items() if n not in macros)
+    spare_area = sum(cells[c["master"]]["size"][0] * cells[c["master"]]["size"][1]
+                     for n, c in design["components"].items() if n.startswith("spare_"))
     utilization = 100.0 * cell_area / (core_area - macro_area)
     target = args.target if args.target is not None else 100.0 * float(flow["target_utilization"])
     limit = 100.0 * float(flow["utilization_limit"])
     print(f"die {(x1 - x0) / dbu:.2f} x {(y1 - y0) / dbu:.2f} um, core {(core[2] - core[0]) / dbu:.2f} x "
-          f"{(core[3] - core[1]) / dbu:.2f} um, utilization {utilization:.2f}% (target {target:.0f} +- "
+          f"{(core[3] - core[1]) / dbu:.2f} um, utilization {utilization:.2f}% with the spares, "
+          f"{100.0 * (cell_area - spare_area) / (core_area - macro_area):.2f}% without (target {target:.0f} +- "
           f"{args.tolerance:g})")
     if abs(utilization - target) > args.tolerance:
         faults.append(f"utilization {utilization:.2f}% is outside {target:.0f} +- {args.tolerance:g}%")
@@ -241,6 +249,48 @@ def main():
             if not covered:
                 faults.append(f"no soft blockage over the {side} strip beside macro {name}")
 
+    net_of_pin = {member: net for net, members in design["nets"].items() for member in members}
+
+    # Spares: every group of the settings at its site, fixed, inputs tied low, outputs open
+    sites = flow["spare_sites"]
+    group_cells = flow["spare_cells"]
+    if not sites or not group_cells:
+        faults.append("the settings list no spare cells")
+    drivers = {}
+    for net, members in design["nets"].items():
+        for component, pin in members:
+            master = design["components"].get(component, {}).get("master")
+            if master and cells[master]["pins"].get(pin) == "OUTPUT":
+                drivers[net] = component
+    for group, x, y in zip(sites[0::3], sites[1::3], sites[2::3]):
+        names = [f"spare_{group}_{index}" for index in range(len(group_cells))]
+        missing = [n for n in names if n not in design["components"]]
+        if missing:
+            faults.append(f"spare group {group} lacks {missing[0]}")
+            continue
+        members = [design["components"][n] for n in names]
+        if [m["master"] for m in members] != group_cells:
+            faults.append(f"spare group {group} does not hold the settings' cells")
+        if any(m.get("status") != "FIXED" for m in members):
+            faults.append(f"spare group {group} is not fixed")
+        west = min(m["xy"][0] for m in members)
+        east = max(m["xy"][0] + round(cells[m["master"]]["size"][0] * dbu) for m in members)
+        rows = {m["xy"][1] for m in members}
+        centre = round(float(x) * dbu)
+        abutted = all(b["xy"][0] == a["xy"][0] + round(cells[a["master"]]["size"][0] * dbu)
+                      for a, b in zip(members, members[1:]))
+        if not abutted or len(rows) != 1 or abs((west + east) / 2 - centre) > site_width or \
+                not 0 <= round(float(y) * dbu) - rows.pop() < row_height:
+            faults.append(f"spare group {group} is not at its site {x} {y}")
+        for name, member in zip(names, members):
+            for pin, direction in cells[member["master"]]["pins"].items():
+                net = net_of_pin.get((name, pin))
+                if direction == "INPUT" and not (net and drivers.get(net, "").startswith(f"spare_{group}_")
+                                                 and design["components"][drivers[net]]["master"].startswith("sg13g2_tie")):
+                    faults.append(f"spare {name} pin {pin} is not tied by its group's tie cell")
+                elif direction == "OUTPUT" and net and not member["master"].startswith("sg13g2_tie"):
+                    faults.append(f"spare {name} output {pin} drives {net}")
+
     # Routing layers
     for key in ("min_routing_layer", "max_routing_layer"):
         if flow.get(key) not in ALLOWED_LAYERS:
@@ -300,6 +350,8 @@ def main():
             if flop not in design["components"]:
                 faults.append(f"chain {chain}: {flop} is not in the layout")
                 break
+            if flop.startswith("spare_"):
+                faults.append(f"chain {chain} holds the spare {flop}")
             traced = clock_of(flop, "CLK")
             if reported_clock != clock or traced != clock:
                 faults.append(f"chain {chain} holds {flop} on {traced}, not {clock}")

@@ -64,8 +64,11 @@ step equivalence-faults make equiv-bad
 step early make early
 
 # Revision B synthesized and placed on the base's floorplan, its placed design checked (utilization
-# at most 56%), and its constraints and taps
+# at most 56%), its netlists proved equal to its RTL, and its constraints and taps
 step doppler-place make doppler-place
+step doppler-equivalence-synthesis make doppler-equiv-synth
+step doppler-equivalence make doppler-equiv
+step doppler-equivalence-faults make doppler-equiv-bad
 step doppler-early make doppler-early
 
 echo "$passed passed, $failed failed"

@@ -42,6 +42,11 @@ def plant(fault, layout, chains, flow):
         flow = re.sub(r"set max_routing_layer \S+", "set max_routing_layer TopMetal1", flow)
     elif fault == "grid_on_topmetal2":
         layout = re.sub(r"(ROUTED|NEW) TopMetal1 (\d+)", r"\1 TopMetal2 \2", layout, count=1)
+    elif fault == "spare_moved":
+        layout = re.sub(r"(- spare_bank1_3_5 \S+ .*?FIXED \( )(\d+)",
+                        lambda m: m.group(1) + str(int(m.group(2)) + 20000), layout, count=1, flags=re.S)
+    elif fault == "spare_untied":
+        layout = layout.replace("( spare_north_4_0 D )", "", 1)
     else:
         sys.exit(f"unknown fault {fault}")
     return layout, chains, flow

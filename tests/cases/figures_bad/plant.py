@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a copy of a placed DEF, either as it is or with every seventh standard cell placed twice."""
+"""Writes a copy of a placed DEF, as it is, with every seventh standard cell placed twice, or without a spare."""
 import re
 import sys
 
@@ -14,6 +14,11 @@ if fault == "grow":
     copies = [re.sub(r"^(\s*- )\S+", rf"\g<1>grown_{i}", line) for i, line in enumerate(cells[::7])]
     count = int(lines[start].split()[1]) + len(copies)
     lines = lines[:start] + [f"COMPONENTS {count} ;"] + lines[start + 1:end] + copies + lines[end:]
+# Spare: one spare flip-flop taken out, as a flow step that removed it would leave the layout
+elif fault == "spare":
+    lines = [line for line in lines if not line.lstrip().startswith("- spare_north_2_11 ")]
+    lines[start] = f"COMPONENTS {int(lines[start].split()[1]) - 1} ;"
+    lines = [re.sub(r"\( spare_north_2_11 \S+ \) ?", "", line) for line in lines]
 elif fault != "copy":
     sys.exit(f"unknown fault {fault}")
 open(target, "w").write("\n".join(lines))
