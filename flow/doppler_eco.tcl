@@ -22,7 +22,9 @@ if {[info procs revision_eco_settings] ne ""} {
 }
 
 # Cells that stay in place keep their wires; cells that the repair adds or resizes are placed
-# among them, and only the nets whose pins changed or moved are routed again.
+# among them, and only the nets whose pins changed or moved are routed again. The decap cells
+# come out with the fill, and go back where the new cells left their sites free.
+set decaps [save_decaps]
 remove_fillers
 set block [ord::get_db_block]
 set before [dict create]
@@ -64,13 +66,40 @@ if {[file exists $antenna_report]} {
 puts "eco: $diodes antenna diodes from $antenna_report"
 
 repair_hold_margins
+
+# Scan inputs of the registers behind the clock offsets
+# Sign-off read three scan paths into the delayed read captures at down to -0.031 ns of hold (run
+# r33), where this repair had found them met, also with the memories' hold margin on those
+# registers' clock pins. With a delay cell where a register drove such an input directly, one path
+# through a hold buffer was still at -0.011 ns (trial r34). So every scan input of these registers
+# gets a delay cell in front of it. The scan input carries no functional data, and the shift clock
+# leaves it 40 ns.
+set delayed_inputs 0
+foreach inst [$block getInsts] {
+  if {![string match {u_inverse_fft.read_capture*} [$inst getName]] &&
+      ![string match {u_accumulator.total_*} [$inst getName]]} {
+    continue
+  }
+  set scan_input [$inst findITerm SCD]
+  if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} {
+    continue
+  }
+  set pin_name [string map {[ \\[ ] \\]} "[$inst getName]/SCD"]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins [get_pins $pin_name] \
+    -buffer_name scan_delay_$delayed_inputs -net_name scan_delay_net_$delayed_inputs
+  incr delayed_inputs
+}
+puts "eco: $delayed_inputs delay cells in front of scan inputs behind the clock offsets"
+
 # The hold buffers and the routing after the repairs took up to 0.06 ns from the read captures'
 # setup (trial r25, -0.009 ns from +0.049 ns on the first extraction), so setup repair aims at
 # 0.1 ns.
 repair_timing -setup -setup_margin 0.1 {*}$repair_options
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 clear_hold_margins
-repair_design -slew_margin 10
+# A buffer that this repair put on a read capture's 1,900 um net from bank channel 1 to bank channel 0
+# drove 315 fF on the routed wire against its limit of 300 fF (run r29), so loads get 10% in hand too.
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 
 set touched [dict create]
@@ -92,6 +121,7 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets routed again"
+restore_decaps $decaps
 global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
 
 # The router's passes are capped. In run r16 it still had 8 spacing violations on Metal5 after an

@@ -10,9 +10,11 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # Synthesis ties every constant input to one tie-high and one tie-low cell. The tree builder gives
 # memory pins a tie cell each, so revision B's trees started with 3,842 tie cells, 27,900 um2 or
 # 2.1% of the free area (run r22), which took its final utilization over the bound of 62%. Here
-# each tie cell serves at most 16 loads within a 40 um tile, and its net is kept whole
-# (set_dont_touch): 1,069 tie cells, and 29,000 um2 less at the end of the clock-tree stage
-# (trial r25).
+# each tie cell serves the loads of one tile, up to a group size, and its net is kept whole
+# (set_dont_touch). With 16 loads in 40 um tiles there were 1,069 tie cells (trial r25), which
+# served 8 loads on average, since a tile holds few memory pins. With the spares the final layout
+# was 0.6 points over the bound (run r30), and 32 loads in 80 um tiles need 464 tie cells, 4,400
+# um2 less (trial r31).
 proc share_tie_cells {group_size tile} {
   set block [ord::get_db_block]
   set tile_dbu [expr {round($tile * [$block getDbUnitsPerMicron])}]
@@ -68,7 +70,7 @@ proc share_tie_cells {group_size tile} {
   }
   puts "ties: $ties tie cells serve $loads loads"
 }
-share_tie_cells 16 40.0
+share_tie_cells 32 80.0
 detailed_placement
 
 # Clock trees before and after the electrical repair
