@@ -51,10 +51,10 @@ two cycles of their own clock. The interface document gives what a reset of
 one domain alone does.
 
 The clock trees are inside the block. At the slow corner the mean
-insertion delay of ``clk`` is 3.62 ns and that of ``ring_clk`` 1.15 ns
-(run r12), and the port budgets count from the trees' mean arrival, so the
+insertion delay of ``clk`` is 3.49 ns and that of ``ring_clk`` 1.22 ns
+(run r29), and the port budgets count from the trees' mean arrival, so the
 chip balances its own clock against the block's clock pins with these
-figures (1.48 ns and 0.47 ns at the fast corner).
+figures (1.40 ns and 0.51 ns at the fast corner).
 
 Port budgets
 ------------
@@ -89,8 +89,8 @@ Hand-off views
 
 ``make views`` writes the views of each revision from its final layout,
 the base's into ``build/views/correlator`` and revision B's into
-``build/views/correlator_doppler``. Revision B's views describe the layout
-of run r26, which is signed off.
+``build/views/correlator_doppler``. They describe the layouts of runs r29
+(base) and r32 (revision B), which are signed off.
 
 ============================ ======================================= =================================
 View                         Files                                   Used for
@@ -104,6 +104,7 @@ parasitics (SPEF)            ``correlator_slow_1p08V_125C.spef``,    chip extrac
 constraints (SDC)            ``correlator_func.sdc``,                block timing in each mode
                              ``correlator_shift.sdc``
 layout (GDS)                 ``correlator.gds``                      GDS merge, DRC, LVS
+spare list                   ``correlator_spares.csv``               metal-only changes
 ============================ ======================================= =================================
 
 The abstract closes Metal1 to TopMetal1 over the whole block and keeps the
@@ -139,6 +140,29 @@ checks that a LEF or Liberty view cut to half its length fails. The
 read-back only loads the views: their timing has not been compared with
 the sign-off timing of the block.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both revisions carry the same 26 groups of spare cells in the same places,
+312 cells in all (*Delay-waveform correlator: specification*, section
+*Spare cells*). The spare list gives each one's instance, group, cell, the
+lower-left corner of its place in um, its orientation and the tie net on
+each of its inputs. Every input of a spare is tied low by one of its
+group's two tie-low cells, and every output is open.
+
+A metal-only change uses them as follows. The fix is mapped onto the cells
+of the group or groups nearest to the logic that it changes. Each input of a
+spare that the fix uses is cut from its tie net and wired to its new driver,
+each output that it uses is wired to its loads, and the connections that the
+fix replaces are cut. The cells, the decap cells and the fill stay as they
+are, so the base layers do not change. A spare flip-flop needs its CLK wired
+from a leaf net of the clock tree near it and its RESET_B from the reset
+tree, and it is in no scan chain. The changed layout is then extracted,
+timed and signed off as a whole, with a frozen-layout check that the base
+layers are those of the released layout. The sites beside each group hold
+plain fill and no decap cells, so that a later change that may touch the
+base layers also finds room there.
+
 Revision B
 ----------
 
@@ -154,8 +178,8 @@ it means to. The reflected samples reach their transform two cycles later,
 which moves no figure at the ports: the frame interval and the inverse
 time are the same, and each dump leaves two cycles later.
 
-Revision B's clock trees differ a little from the base's. The mean
-insertion delay of ``clk`` is 3.85 ns at the slow corner and 1.49 ns at the
-fast corner, 0.23 and 0.01 ns more than the base's, and that of
-``ring_clk`` 1.19 and 0.49 ns (run r26), so the chip must balance its clock
-to the revision that it carries.
+Revision B's clock trees differ from the base's. The mean insertion delay
+of ``clk`` is 2.61 ns at the slow corner and 1.05 ns at the fast corner,
+0.88 and 0.35 ns less than the base's, and that of ``ring_clk`` 1.34 and
+0.55 ns (run r35), so the chip must balance its clock to the revision that
+it carries.

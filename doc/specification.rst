@@ -467,9 +467,10 @@ RTL's netlist gave a core of 2,236.32 x 1,481.76 um (4,659 sites by 392
 rows, 3.3137 mm2) in a die of 2,256.66 x 1,504.44 um (3.3950 mm2), run
 r08. These are now fixed figures of the floorplan's settings, so that a
 new synthesis of the same RTL, or revision B's larger netlist, keeps the
-outline. The floorplan reports the netlist's utilization, and the
-placed-design check holds the base at 51% (within one point) and fails
-any netlist above 56%.
+outline. The floorplan reports the netlist's utilization with and without
+the spare cells, and the placed-design check holds the base at 51% (within
+one point) and fails any netlist above 56%, with the spares counted as the
+chip counts them (see *Spare cells*).
 
 Floorplan
 ---------
@@ -538,6 +539,147 @@ with the constraints read again so that the port budgets count from the
 trees' mean arrival. The layout tool's repair reorders the scan chains
 within a clock domain, so the scan shift simulation traces the chains in
 the netlist that it simulates (run r11).
+
+Spare cells
+-----------
+
+Both revisions carry spare cells, so that a late fix can be made in the
+metal layers alone while the base layers stay as taped out. A fix is wired
+from the spares nearest to the logic that it changes, and the spares'
+tie nets are cut where their inputs are used.
+
+Each group holds what a late fix in this design most often needs: a gate or
+a mux in front of a register for a missed condition, an inverter or an XOR
+for a wrong polarity, a register for a missed cycle, and a buffer or a
+strong inverter for a slow or new long net. A group is one row of twelve
+cells, 54.24 um long and 205.0 um2:
+
+================== ===== ==================================================
+Cell               Count Use
+================== ===== ==================================================
+sg13g2_dfrbp_1     2     register with reset, Q and Q_N
+sg13g2_nand2_1     1     condition, or an inverted AND
+sg13g2_nor2_1      1     condition, or an inverted OR
+sg13g2_xor2_1      1     polarity that a setting selects, or a comparison
+sg13g2_mux2_1      1     selection, or a register's hold path
+sg13g2_inv_1       1     polarity
+sg13g2_inv_4       1     polarity on a long or heavily loaded net
+sg13g2_buf_1       1     delay for hold, or a short branch
+sg13g2_buf_4       1     a long net
+sg13g2_tielo       2     hold every input of the group low
+================== ===== ==================================================
+
+The flip-flops are the kind that every register of the block uses, with an
+asynchronous reset, but without scan, so they are in no chain. Their clock,
+data and reset inputs are tied low like every other input, so no clock
+reaches them and they hold 0 from power-up. A register made from a spare
+therefore needs its clock and reset wired from the nearest leaf net of the
+tree and the reset buffer tree, and it is not tested by scan.
+
+The spares take placed area, and revision B has the least to give: its
+netlist fills 55.55% of the free area against the limit of 56%, which
+leaves 6,000 um2. Twenty-six groups (312 cells, 5,330.7 um2) bring
+revision B to 55.94% and the base to 51.49% (51.10% without them), run
+r29. The groups are shared among the regions of the floorplan in
+proportion to the logic that the base's placement puts there (run r29):
+
+==================================== ============ ===== ======
+Region                               Logic (um2)  Share Groups
+==================================== ============ ===== ======
+direct engine's butterfly channel    157,537      22.9%  6
+reflected engine's butterfly channel 153,818      22.3%  6
+north strip                          137,889      20.0%  5
+bank channel 0                       117,047      17.0%  4
+bank channel 1                       122,804      17.8%  5
+==================================== ============ ===== ======
+
+In the butterfly channels the groups stand on the channel's centre line
+about 230 um apart, and in the north strip about 400 um apart. In the
+bank channels they stand across the middle rows, clear of the rows at the
+memories' pins that the read captures take. Four groups stand by the
+control units where fixes most often land: west_4 by the frame control's
+fill registers, west_6 by the settings crossing, north_1 by the ring node
+and the settings control, and north_4 by the power detector's FIFO. The
+sites are fixed figures of the floorplan's settings (the centre of each
+group's row), and a script places each group in the row that holds its
+site, in the floorplan stage of both revisions, so both carry the same
+spares in the same places.
+
+How far a fix may reach. Signals route on Metal2 to Metal4 inside a region,
+because the memories block them below Metal5, so we measure the distance
+to the nearest group of the same region, along the axes. In run r29 the
+median logic cell of the base is 95 um from a group, 95% lie within 183
+um, and the farthest, at the west end of the north strip, is 340 um away.
+At the slow corner a cell of the lowest drive (4.4 kOhm, sg13g2_buf_1) sees
+about 0.17 fF and 2.1 Ohm per um of wire on these layers, so each um
+between a driver and a spare costs about 0.75 ps, and a fix that goes out
+to a spare and back over d um costs about 1.5 ps x d with the wire's own
+delay, plus the spare's delay of 0.1 to 0.3 ns. A path with 1 ns of slack
+at 120 MHz can therefore take a spare about 450 um away, and the farthest
+cell's 340 um cost about 0.55 ns plus the spare. The strong buffer and
+inverter (1.1 kOhm) reach four times as far for the same delay.
+
+The spares are fixed and marked dont_touch, and so are their tie nets, so
+no stage moves, resizes or removes them or reties their inputs. The layout
+tool's repairs leave the tie nets as they are and report them (26 constant
+outputs left as they were, run r29), and the tree builder built the trees
+of both revisions with the spare flip-flops marked (run r29). The
+placed-design check and the block figures hold every group of the settings
+to its site, whole and abutted, fixed, with every input on its own group's
+tie net and every output open, and each fails on a planted fault (a cell
+moved, an input left open, a flip-flop taken out). ``make views`` writes
+the spare list of each revision from its final layout.
+
+Decap cells
+-----------
+
+The free sites of the rows take the kit's decap cells (sg13g2_decap_8 and
+sg13g2_decap_4) after global routing and before detailed routing, so that
+the router sees them. Placed with the fill after routing, they broke the
+kit's Metal1 spacing rule M1.b beside the routed wires. Gaps of one to
+three sites take plain fill at the same time, and whatever is left after
+routing gets plain fill. The spares' rows keep plain fill for 10 um beyond
+each group, and so do the rows above and below it, so that a fix can take
+those sites.
+
+Stages that place cells after detailed routing, the antenna repair and the
+ECO, take the decap cells out with the fill, place their own cells, and
+put back every decap cell whose sites are still free before they route
+again. No decap cell is therefore new beside a routed wire.
+
+The final layouts of run r29 (base) and run r35 (revision B) hold these
+decap cells. The capacitance of each cell between the supplies comes from
+an AC simulation of the kit's transistor netlist at the typical corner
+(``make decap-capacitance``: 35.5 fF for sg13g2_decap_8 and 17.9 fF for
+sg13g2_decap_4, about 2.8 and 2.5 fF per um2), so the totals are
+estimates that leave out the wiring.
+
+============================== ================ ================
+Figure                         Base (r29)       Revision B (r35)
+============================== ================ ================
+sg13g2_decap_8                 4,634            2,272
+sg13g2_decap_4                 2,881            1,956
+decap area                     79,765 um2       43,052 um2
+decap capacitance (estimate)   216 pF           116 pF
+charge of one core cycle       246 pC           253 pC
+============================== ================ ================
+
+The charge of a core cycle is the workload's power over the supply and the
+clock (35.5 mW at 1.2 V and 120 MHz for the base). At a droop of 5%
+(60 mV) the decap cells give 13 pC in the base and 7 pC in revision B,
+5% and 3% of a cycle's charge, so they only smooth the fast local peaks
+within a cycle. The rest comes through the grid from the chip's supply and
+its own decoupling, and from the capacitance of the cells that do not
+switch. Few sites are free: at the end the logic takes 81% of the rows'
+area in the base and about 85% in revision B, and most of the free core
+lies in the keep-outs around the macros and in the wiring strips, which
+have no rows. Sign-off analyses static drop only, and dynamic drop has not
+been analysed for either revision.
+
+Decap and fill cells are physical cells and are left out of every
+utilization figure. The final layout's utilization counts the logic, the
+spares, the clock trees and the repair and hold buffers, and the block
+figures still hold it within 50 to 62%.
 
 Revision B: Doppler removal
 ---------------------------
@@ -695,7 +837,8 @@ into the center column (x 545 to 1,738 um, y 828 to 1,482 um, run r13) and
 puts the direct fill's delay by the direct engine. The outline, the pins,
 the macros, their keep-outs and the power grid are the base revision's,
 taken from the base's floorplan database. The revision's cells need 0.805
-of the free rows, against 0.74 for the base.
+of the free rows, against 0.74 for the base. With the spare cells, which it
+shares with the base (*Spare cells*), it stands at 55.94% (run r29).
 
 Layout
 ~~~~~~
@@ -734,8 +877,30 @@ Tie cells. Synthesis ties every constant input to one tie-high and one
 tie-low cell, and the tree builder gave each memory pin a tie cell of its
 own: 3,842 tie cells, 27,900 um2 or 2.1% of the free area (run r22), which
 took the final utilization over the bound of 62%. Revision B's global-route
-stage gives each tie cell at most 16 loads within a 40 um tile and keeps its
-net whole, which leaves 1,069 tie cells (run r25).
+stage gives each tie cell the loads of one tile, up to a group size, and
+keeps its net whole. Groups of 16 in 40 um tiles left 1,069 tie cells (run
+r25) with 8 loads on average, because a tile holds few memory pins. Groups
+of 32 in 80 um tiles leave 464 (trial r31).
+
+With the spares in place and ties shared by 16 in 40 um tiles, the final
+layout came out at 62.61% (run r30), over the bound. Sharing by 32 in 80 um
+tiles brought it to 61.56% (trial r31, run r33). Smaller repair margins at
+the tree stage and at the memory inputs were tried with it and left setup
+misses (trial r31, run r32), so the margins stay as they were. The ECO's
+electrical repair keeps 10% of each load limit in hand, after a buffer that
+it put on a 1,900 um net between the bank channels drove 315 fF against
+300 fF (run r29).
+
+Scan inputs behind the clock offsets. The registers behind the clock
+offsets (the inverse engine's read captures and the accumulator's sum
+registers) take their scan inputs from registers whose clocks come about
+0.45 ns earlier, often right beside them. The ECO's hold repair met these
+paths on its own parasitics, and sign-off read three of them at down to
+-0.031 ns (run r33), also where the repair kept a larger margin on those
+registers (trial r34). Revision B's ECO therefore puts a delay cell
+(sg13g2_dlygate4sd2_1) in front of the scan input of each of these
+registers. A scan input carries no functional data, and in shift mode it
+has the whole 40 ns period.
 
 ECO. The ECO repairs on the parasitics of sign-off's first extraction, as
 the base's does. The layout tool also cures nets into memory pins that
@@ -746,6 +911,7 @@ Crosstalk is not analysed in this project. The hold buffers and the routing
 behind the ECO's repairs took up to 0.06 ns from a read capture's setup
 (run r25), so the ECO's setup repair aims at 0.1 ns.
 
-Run r26 signed revision B off on this flow (``SIGNOFF PASS``, every check
-that applies) with a final utilization of 61.76%; run r24, on the flow
-without shared tie cells, had also passed sign-off, at 63.86%.
+Run r35 signed revision B off on this flow with the spares and decap cells
+(``SIGNOFF PASS``, every check that applies) at a final utilization of
+61.75% (61.35% without the spares). Release 1.0's layout, without them,
+had passed in run r26 at 61.76%.

@@ -38,4 +38,12 @@ r25   revision B, shared ties   shared ties      -0.009    -0.01     not read  n
 r26   revision B (PASS), final  shared ties      +0.082    0.00      +0.035    172        pass      832,869
 r27   release runs, both        shared ties      +0.082    0.00      +0.035    172        pass      832,869
 r28   fresh clone, both         shared ties      +0.082    0.00      +0.035    172        pass      832,869
+r29   both, spares and decaps   base             +0.202    0.00      +0.031    27         pass      788,482
+r29   (same run)                revision B       +0.250    0.00      +0.031    not read   pass      844,320
+r30   revision B, load margin   revision B       +0.252    0.00      +0.033    not read   pass      844,333
+r31   trials, final area        revision B       +0.139    0.00      -0.002    226        not run   830,260
+r32   revision B (FAIL)         smaller margins  -0.065    -0.15     +0.031    226        pass      835,580
+r33   revision B (FAIL)         wider ties       not read  not read  -0.031    226        not run   830,260
+r34   trial, scan delay cells   wider ties       +0.142    0.00      -0.011    226        not run   831,810
+r35   revision B (PASS), final  scan delays      +0.118    0.00      +0.047    226        pass      832,746
 ===== ========================= ================ ========= ========= ========= ========== ========= =================

@@ -1,31 +1,31 @@
 name,figure,value
 correlator,bench_frame_cycles,6144
 correlator,bench_inverse_cycles,10350
-correlator,cell_area_um2,790824
+correlator,cell_area_um2,788482
 correlator,core_area_um2,3.31369e+06
 correlator,die_area_um2,3.39501e+06
 correlator,excepted_endpoints,716
 correlator,exceptions,18
-correlator,hold_slack_ns,0.032936
+correlator,hold_slack_ns,0.0311
 correlator,max_delays_ns,81.63
 correlator,period_ns,8.33
-correlator,power_mw,36.2762
-correlator,setup_slack_ns,0.118299
+correlator,power_mw,35.4785
+correlator,setup_slack_ns,0.201815
 correlator,synth_cells,35649
 correlator,timed_endpoints,27799
-correlator,wire_length_um,3.34257e+06
+correlator,wire_length_um,3.38896e+06
 correlator_doppler,bench_frame_cycles,6144
 correlator_doppler,bench_inverse_cycles,10350
-correlator_doppler,cell_area_um2,832869
+correlator_doppler,cell_area_um2,832746
 correlator_doppler,core_area_um2,3.31369e+06
 correlator_doppler,die_area_um2,3.39501e+06
 correlator_doppler,excepted_endpoints,980
 correlator_doppler,exceptions,18
-correlator_doppler,hold_slack_ns,0.034783
+correlator_doppler,hold_slack_ns,0.046595
 correlator_doppler,max_delays_ns,81.63
 correlator_doppler,period_ns,8.33
-correlator_doppler,power_mw,36.6619
-correlator_doppler,setup_slack_ns,0.081944
+correlator_doppler,power_mw,36.4191
+correlator_doppler,setup_slack_ns,0.117796
 correlator_doppler,synth_cells,39072
 correlator_doppler,timed_endpoints,30129
-correlator_doppler,wire_length_um,3.72182e+06
+correlator_doppler,wire_length_um,3.69819e+06
