@@ -150,7 +150,9 @@ doppler-early: doppler-place
 # The specification's figure (the netlist's cells with scan flip-flops over the core outside the
 # macros) is held to its target on the placed design by check-floorplan. Revision B is laid out
 # on the base's floorplan, so the base's layout runs first.
-# SIGNOFF_RECORD=--record renews runs/signoff.csv from a run that decides the figures.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from a run that decides the figures. The parasitics'
+# path is made absolute without resolving it, since make expands the recipe before the first line
+# has made the build folder in a fresh clone.
 SIGNOFF_RECORD ?=
 
 define signoff_revision
@@ -159,7 +161,7 @@ define signoff_revision
 	cp $(2)/7_final.def $(2)/pre_eco/final.def
 	signoff run $(1) -D layout=$(2)/pre_eco --only parasitics,antenna -j 8 --out $(BUILD)/signoff-pre-eco/$(4) \
 	  || test -f $(BUILD)/signoff-pre-eco/$(4)/parasitics/slow_1p08V_125C.spef
-	$(MAKE) eco $(3) ECO_SPEF_DIR=$(realpath $(BUILD))/signoff-pre-eco/$(4)/parasitics
+	$(MAKE) eco $(3) ECO_SPEF_DIR=$(abspath $(BUILD))/signoff-pre-eco/$(4)/parasitics
 	$(MAKE) $(2)/$(5).odb $(3)
 	$(MAKE) gds $(3) LAYOUT_LAST=$(5)
 	$(MAKE) check-floorplan $(3)
