@@ -2,17 +2,17 @@ Run r29: both revisions with spare cells and decap cells
 ========================================================
 
 ``make signoff-base`` and ``make signoff-doppler`` in the project's tree on
-the flow of commit f40b341, whose revision B ECO took the decap cells out
-and back as the base's does (that part of it was committed with run r32's
-changes), and without the ECO's load margin of run r30: both
-revisions from the floorplan to GDS with the 26 spare groups placed in the
-floorplan stage and decap cells put in before detailed routing. The first
-attempt stopped in the routing stage of both revisions: the filler
-placement, given the decap cells alone, stops on the first gap narrower
-than the smallest decap cell (a gap of three sites at x = 318.24 um, y =
-11.34 um; the message is in ``tools/README.rst``). Gaps of one to three sites now
-take ``sg13g2_fill_2`` and ``sg13g2_fill_1`` in the same step, and both
-revisions were run again from the routing stage (28 and 25 minutes).
+the flow of commit f40b341, with revision B's ECO taking the decap cells out
+and back as the base's does (committed later, in commit 550b753) and
+without the ECO's load margin of run r30: both revisions from the floorplan
+to GDS, with the 26 spare groups placed in the floorplan stage and decap
+cells put in before detailed routing. The first attempt stopped in the
+routing stage of both revisions: the filler placement, given the decap
+cells alone, stops on the first gap narrower than the smallest decap cell
+(a gap of three sites at x = 318.24 um, y = 11.34 um; the message is in the
+team tools' notes). Gaps of one to three sites now take ``sg13g2_fill_2``
+and ``sg13g2_fill_1`` in the same step, and both revisions were run again
+from the routing stage (28 and 25 minutes).
 
 Base. ``SIGNOFF FAIL correlator: 29 passed; failed: record``. The only miss
 was the record check, whose figures were still those of run r12 (power

@@ -46,4 +46,8 @@ r32   revision B (FAIL)         smaller margins  -0.065    -0.15     +0.031    2
 r33   revision B (FAIL)         wider ties       not read  not read  -0.031    226        not run   830,260
 r34   trial, scan delay cells   wider ties       +0.142    0.00      -0.011    226        not run   831,810
 r35   revision B (PASS), final  scan delays      +0.118    0.00      +0.047    226        pass      832,746
+r36   release runs, both        base             +0.202    0.00      +0.031    27         pass      788,482
+r36   (same runs)               revision B       +0.118    0.00      +0.047    226        pass      832,746
+r37   fresh clone, both         base             +0.202    0.00      +0.031    27         pass      788,482
+r37   (same run)                revision B       +0.118    0.00      +0.047    226        pass      832,746
 ===== ========================= ================ ========= ========= ========= ========== ========= =================
