@@ -594,7 +594,7 @@ bank channel 1                       122,804      17.8%  5
 ==================================== ============ ===== ======
 
 In the butterfly channels the groups stand on the channel's centre line
-about 230 um apart, and in the north strip about 400 um apart. In the
+180 to 240 um apart, and in the north strip 350 to 480 um apart. In the
 bank channels they stand across the middle rows, clear of the rows at the
 memories' pins that the read captures take. Four groups stand by the
 control units where fixes most often land: west_4 by the frame control's
@@ -616,8 +616,9 @@ between a driver and a spare costs about 0.75 ps, and a fix that goes out
 to a spare and back over d um costs about 1.5 ps x d with the wire's own
 delay, plus the spare's delay of 0.1 to 0.3 ns. A path with 1 ns of slack
 at 120 MHz can therefore take a spare about 450 um away, and the farthest
-cell's 340 um cost about 0.55 ns plus the spare. The strong buffer and
-inverter (1.1 kOhm) reach four times as far for the same delay.
+cell's 340 um cost about 0.55 ns plus the spare. Where the spare is the
+strong buffer or inverter (1.1 kOhm), its own output net costs a quarter
+of that.
 
 The spares are fixed and marked dont_touch, and so are their tie nets, so
 no stage moves, resizes or removes them or reties their inputs. The layout
