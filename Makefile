@@ -180,5 +180,40 @@ signoff-doppler: $(DOPPLER_SYNTH_NETLIST)
 	$(call signoff_revision,$(DOPPLER_CONFIG),$(DOPPLER_LAYOUT_DIR),$(DOPPLER_LAYOUT),correlator_doppler,9_fix)
 
 signoff:
-	$(MAKE) signoff-base; base=$$?; $(MAKE) signoff-doppler; doppler=$$?; \
-	  echo "sign-off: base exit $$base, revision B exit $$doppler"; [ $$base -eq 0 ] && [ $$doppler -eq 0 ]
+	$(MAKE) signoff-base; base=$$?; $(MAKE) signoff-doppler; doppler=$$?; $(MAKE) signoff-doppler-b1; b1=$$?; \
+	  echo "sign-off: base exit $$base, revision B exit $$doppler, revision B1 exit $$b1"; \
+	  [ $$base -eq 0 ] && [ $$doppler -eq 0 ] && [ $$b1 -eq 0 ]
+
+# Revision B1: a metal-only change of revision B. Its sources are revision B's patched copy with
+# the patches of eco/doppler_b1 applied, and its layout is an ECO stage on revision B's final
+# routed database, which it leaves as it is.
+DOPPLER_B1_CONFIG := signoff/correlator_doppler_b1.toml
+DOPPLER_B1_DIR := $(BUILD)/doppler_b1
+DOPPLER_B1_SRC := $(DOPPLER_B1_DIR)/src
+DOPPLER_B1_PATCHES := $(sort $(wildcard eco/doppler_b1/*.patch))
+DOPPLER_B1_RTL_FILES := $(patsubst $(DOPPLER_SRC)/%,$(DOPPLER_B1_SRC)/%,$(DOPPLER_RTL_FILES))
+DOPPLER_B1_SYNTH_NETLIST := $(DOPPLER_B1_DIR)/synth/correlator.v
+DOPPLER_B1_LAYOUT_DIR := $(DOPPLER_B1_DIR)/layout
+DOPPLER_B1_START := $(DOPPLER_LAYOUT_DIR)/9_fix.odb
+
+.PHONY: doppler-b1-source doppler-b1-synth doppler-b1-bench doppler-b1-model-test doppler-b1-cases-check \
+  doppler-b1-eco signoff-doppler-b1
+
+$(eval $(call content_stamp,doppler_b1_source,$(DOPPLER_B1_PATCHES) $(DOPPLER_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv model/*.py)))
+
+$(DOPPLER_B1_SRC)/applied: $(STAMPS)/doppler_b1_source.sha256 $(DOPPLER_SRC)/applied
+	rm -rf $(DOPPLER_B1_SRC)
+	mkdir -p $(DOPPLER_B1_SRC)
+	cp -r $(DOPPLER_SRC)/rtl $(DOPPLER_SRC)/tb $(DOPPLER_SRC)/model $(DOPPLER_B1_SRC)/
+	for patch in $(DOPPLER_B1_PATCHES); do \
+	  patch -d $(DOPPLER_B1_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
+	touch $@
+
+doppler-b1-source: $(DOPPLER_B1_SRC)/applied
+
+doppler-b1-synth: $(DOPPLER_B1_SYNTH_NETLIST)
+
+doppler-b1-bench: $(DOPPLER_B1_SRC)/applied
+	signoff run $(DOPPLER_B1_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-doppler-b1-bench
+
+include tools/doppler_b1.mk

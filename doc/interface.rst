@@ -414,3 +414,65 @@ transfer to the core is loaded                  transfer; it is never lost
 APPLY bit 0 in the first ring cycles after a    the core still starts its first frame at
 core reset ends                                 the committed Doppler group
 =============================================== =======================================
+
+Revision B1: Doppler load status
+--------------------------------
+
+Revision B1 is revision B with one status bit added, so that the tracking
+processor can tell at which frame a Doppler group took effect. Ports and
+register map are those of revision B, except for these two registers.
+
+======= ============= ====== ========== ===========================================
+Address Name          Access Reset      Fields
+======= ============= ====== ========== ===========================================
+0x00    IDENTITY      RO     0x44574303 bits 7:0 revision (3)
+0x0D    STATUS        RW1C   0          bit 6 DOPPLER_LOADED, as below, and the
+                                        bits of revision B
+======= ============= ====== ========== ===========================================
+
+DOPPLER_LOADED is sticky and is cleared by a write of 1, like the other
+STATUS bits. It is set when a Doppler group takes effect at a reflected
+sample 0. Every kind of group counts: a full group, a frequency-only group,
+the committed group that the core loads after its reset, and the zeros that
+a ring reset sends. The event is carried to the ring domain with the other
+status events, so the bit is set within 64 ``ring_clk`` cycles of the
+reflected sample 0 that loaded the group.
+
+A group whose APPLY byte 5 arrives less than 16 ring cycles before a
+reflected sample 0 may take effect at that frame or at the next one. The
+tracking processor tells the two apart as follows. It clears DOPPLER_LOADED
+(a write of 0x40 to STATUS) no later than the APPLY write, and reads STATUS
+at least 64 ring cycles after the reflected sample 0 of the frame in
+question. If bit 6 is set the group took effect at that frame, otherwise it
+takes effect at the next one. For example, with samples every six cycles a
+frame lasts 51.2 us, so a read 2.2 us after the frame's sample 0 is late
+enough.
+
+Resets in revision B1:
+
+- a core reset clears a load event that the core has not yet handed to the
+  ring domain. The committed group that the core loads at its first
+  reflected sample 0 after the reset sets the bit again;
+- a ring reset clears DOPPLER_LOADED with the rest of STATUS. A transfer
+  from the core that reaches the ring domain after the reset has ended
+  still sets the bit, so an event from shortly before the reset may show.
+  The zeros that the reset sends set the bit when they are loaded.
+
+Requests that meet in revision B1:
+
+=============================================== =======================================
+Case                                            Outcome
+=============================================== =======================================
+group load in the core cycle in which a status  the event goes with that transfer
+transfer is loaded
+group load while a status transfer is under way the event goes with the next transfer
+STATUS write of bit 6 in the ring cycle in      the bit stays set
+which a transfer with the event arrives
+STATUS write of bit 6 in an earlier ring cycle  the bit is cleared, then set again by
+than the transfer with the event                the transfer
+two loads before one status transfer            one event, the bit is set once
+core reset asserted while an event waits for a  the event is lost; the load after the
+transfer                                        reset sets the bit
+ring reset asserted while a transfer with the   the event is lost if the transfer
+event is on its way                             arrives before the reset ends
+=============================================== =======================================
