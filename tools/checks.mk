@@ -81,7 +81,8 @@ check-topmetal2-bad:
 	@echo "PASS check-topmetal2-bad: every layout gave its verdict"
 
 # Outline, utilization, and clock skew and insertion delay at the slow corner once a tree is built
-FIGURES = taskset -c $(CHECK_CPUS) env UTILIZATION_RANGE="$(UTILIZATION_RANGE)" SDC_FILE=$(FUNC_SDC) \
+USED_SPARES ?=
+FIGURES = taskset -c $(CHECK_CPUS) env UTILIZATION_RANGE="$(UTILIZATION_RANGE)" SDC_FILE=$(FUNC_SDC) USED_SPARES="$(USED_SPARES)" \
   openroad -exit -no_splash -threads 4 scripts/block_figures.tcl
 
 block-figures: $(CHECK_DEF)
