@@ -216,4 +216,29 @@ doppler-b1-synth: $(DOPPLER_B1_SYNTH_NETLIST)
 doppler-b1-bench: $(DOPPLER_B1_SRC)/applied
 	signoff run $(DOPPLER_B1_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-doppler-b1-bench
 
+# Nets and pins of the change in revision B's final netlist, found by logic function
+$(DOPPLER_B1_LAYOUT_DIR)/eco_nets.tcl: scripts/eco_nets.py $(DOPPLER_B1_START)
+	mkdir -p $(DOPPLER_B1_LAYOUT_DIR)
+	$(PYTHON) scripts/eco_nets.py --netlist $(DOPPLER_LAYOUT_DIR)/9_fix.v --liberty $(STD_LIB_SLOW) --out $@
+
 include tools/doppler_b1.mk
+
+# The masks to remake for B1: a per-layer comparison of revision B's GDS with B1's
+.PHONY: doppler-b1-masks
+doppler-b1-masks: $(DOPPLER_B1_LAYOUT_DIR)/final.gds
+	$(PYTHON_EXE) scripts/gds_layer_diff.py $(DOPPLER_LAYOUT_DIR)/final.gds $(DOPPLER_B1_LAYOUT_DIR)/final.gds \
+	  --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --out $(DOPPLER_B1_LAYOUT_DIR)/reports/masks.txt
+
+# Whole sign-off of B1, after revision B's: the ECO stage and its GDS, the sign-off run, the own
+# checks on B1's final netlist and GDS (revision B's scan chains, which the change leaves as they
+# are), the timing of the new paths, the masks, and the proof of the final netlist against B1's RTL
+signoff-doppler-b1: $(DOPPLER_B1_SYNTH_NETLIST)
+	$(MAKE) doppler-b1-eco
+	$(MAKE) check-pin-order PIN_ORDER_DEF=$(DOPPLER_B1_LAYOUT_DIR)/final.def VIEWS_WORK=$(BUILD)/views-work/correlator_doppler_b1
+	signoff run $(DOPPLER_B1_CONFIG) $(SIGNOFF_RECORD) -j 8 --out $(BUILD)/signoff/correlator_doppler_b1; status=$$?; \
+	  $(MAKE) checks LAYOUT_DIR=$(DOPPLER_B1_LAYOUT_DIR) CHECKS_DIR=$(BUILD)/checks/correlator_doppler_b1 \
+	    CHECK_NETLIST=$(DOPPLER_B1_LAYOUT_DIR)/10_b1.v CHECK_DEF=$(DOPPLER_B1_LAYOUT_DIR)/10_b1.def \
+	    CHECK_CHAINS=$(DOPPLER_LAYOUT_DIR)/reports/scan_chains.rpt CHECK_GDS=$(DOPPLER_B1_LAYOUT_DIR)/final.gds \
+	    FIGURES_CLOCK_TREE=expected UTILIZATION_RANGE="50 62" \
+	    USED_SPARES="$$(cat $(DOPPLER_B1_LAYOUT_DIR)/reports/b1_spares_used.txt)" \
+	  && $(MAKE) doppler-b1-paths doppler-b1-masks doppler-b1-equiv && exit $$status

@@ -62,7 +62,9 @@ set utilization [expr {100.0 * $cell_area / $free_area}]
 
 # Spares as the settings place them, and the decap cells
 # Each group of the settings must stand whole, fixed, centred on its site, with every input on a
-# tie net of its own group and every output open.
+# tie net of its own group and every output open. A spare that a metal-only change put to use (named
+# in USED_SPARES) has every input on a logic net instead, and drives at least one net.
+set used_spares [expr {[info exists ::env(USED_SPARES)] ? $::env(USED_SPARES) : {}}]
 set faults {}
 set spare_area 0.0
 set spare_count 0
@@ -95,6 +97,24 @@ foreach {group x y} $spare_sites {
       lappend faults "spare group $group is not at its site $x $y"
     }
     set next_x [[$inst getBBox] xMax]
+    if {[$inst getName] in $used_spares} {
+      set driven 0
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[$iterm getIoType] eq "INPUT" && ($net eq "NULL" || [string match spare_*_tie_* [$net getName]])} {
+          lappend faults "used spare [$inst getName] pin [[$iterm getMTerm] getName] is not on a logic net"
+        } elseif {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL"} {
+          incr driven
+        }
+      }
+      if {$driven == 0} {
+        lappend faults "used spare [$inst getName] drives no net"
+      }
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set type [[$iterm getMTerm] getSigType]
       if {$type ni {SIGNAL CLOCK}} {
@@ -179,6 +199,7 @@ set figures [list \
   [list standard_cell_area_um2 [format %.1f $cell_area]] \
   [list utilization_pct [format %.2f $utilization]] \
   [list spare_cells $spare_count] \
+  [list spare_cells_used [llength $used_spares]] \
   [list spare_area_um2 [format %.1f $spare_area]] \
   [list utilization_without_spares_pct [format %.2f [expr {100.0 * ($cell_area - $spare_area) / $free_area}]]] \
   [list decap_cells $decap_count] \
