@@ -25,6 +25,8 @@ views:
 	  VIEWS_DIR=$(BUILD)/views/correlator
 	$(MAKE) --no-print-directory views-revision LAYOUT_DIR=$(DOPPLER_LAYOUT_DIR) VIEWS_DESIGN=correlator \
 	  VIEWS_DIR=$(BUILD)/views/correlator_doppler VIEWS_STAGE=9_fix
+	$(MAKE) --no-print-directory views-revision LAYOUT_DIR=$(DOPPLER_B1_LAYOUT_DIR) VIEWS_DESIGN=correlator \
+	  VIEWS_DIR=$(BUILD)/views/correlator_doppler_b1 VIEWS_STAGE=10_b1
 
 views-revision:
 	@for file in $(VIEWS_STAGE).odb $(VIEWS_STAGE).v final.gds; do \
