@@ -183,3 +183,28 @@ of ``clk`` is 2.61 ns at the slow corner and 1.05 ns at the fast corner,
 0.88 and 0.35 ns less than the base's, and that of ``ring_clk`` 1.34 and
 0.55 ns (run r35), so the chip must balance its clock to the revision that
 it carries.
+
+Revision B1
+-----------
+
+Revision B1 is revision B with one status bit added, made in the metal
+and via layers alone on revision B's final layout. The ports, pins,
+outline, cells, fill, power grid, clock trees, scan chains and port
+budgets are revision B's, and its views are made into
+``build/views/correlator_doppler_b1``. In the register map, STATUS bit 6
+(DOPPLER_LOADED) comes into use and IDENTITY reads 0x44574303. A driver
+tells the revisions apart by IDENTITY bits 7:0 (1 base, 2 revision B, 3
+revision B1). On revision B, STATUS bit 6 always reads 0, so a driver that
+relies on the bit should check the revision first.
+
+The masks to make again are those of Metal1, Via1, Metal2, Via2, Metal3,
+Via3, Metal4, Via4 and Metal5 (``make doppler-b1-masks``, a per-layer
+comparison of revision B's GDS with B1's, run r38). The base layers,
+TopVia1 and TopMetal1 are unchanged, which sign-off's frozen check
+confirms against revision B's final layout.
+
+The change uses 12 of the 312 spare cells, in groups west_6 (six cells),
+north_1 (three), west_5 (two) and north_2 (one), and the spare list of B1
+marks them as used and counts the cells left free in each group. Group
+west_6, beside the ring node, has 4 of its 10 logic cells left. The
+insertion delays of both clocks are revision B's to within 2 ps (run r38).

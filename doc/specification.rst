@@ -916,3 +916,153 @@ Run r35 signed revision B off on this flow with the spares and decap cells
 (``SIGNOFF PASS``, every check that applies) at a final utilization of
 61.75% (61.35% without the spares). Release 1.0's layout, without them,
 had passed in run r26 at 61.76%.
+
+Revision B1: Doppler load status
+--------------------------------
+
+Revision B1 adds STATUS bit 6, DOPPLER_LOADED, and reads IDENTITY as
+revision 3 (*Interface of the delay-waveform correlator*, section *Revision
+B1: Doppler load status*). It is made as a change of revision B's final
+layout in the metal and via layers alone: every cell, decap and fill cell
+of revision B stays where it is, and the new logic is built from the spare
+cells.
+
+The change in the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+The NCO's ``load`` (a Doppler group taking effect at a reflected sample 0)
+becomes status event 6 of the settings control, so it travels to the ring
+node in the status snapshot like every other event. Three registers carry
+it:
+
+================================== ====== =======================================
+Register                           Clock  Job
+================================== ====== =======================================
+settings_control.status_events[6]  clk    the event, one cycle after the load
+status_crossing.events_seen[6]     clk    held until a snapshot takes it
+status_crossing.take_events[6]     clk    the snapshot's copy, no reset
+ring_node.status_sticky[6]         ring   DOPPLER_LOADED, cleared by a write of 1
+================================== ====== =======================================
+
+STICKY_BITS gains bit 6, so the ring node's read mux returns the bit, and
+IDENTITY becomes 0x44574303. status_events[6] sits behind the frame
+control's clock gate, which is open while the core runs. A load needs a
+framed reflected sample, which only comes while the core runs, so the gate
+needs no new enable.
+
+What revision B's netlist already holds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of revision B kept status_events[6] and status_sticky[6] as scan
+flip-flops with their data inputs tied low, and events_seen[6] with its
+whole logic: it ORs status_events[6] in and joins the transfer decision
+(``changed``). It removed take_events[6], whose only load was masked by
+STICKY_BITS. So the change needs new logic in four places:
+
+- status_events[6]/D, cut from its tie-low net, takes the NCO's load;
+- take_events[6] is built from a spare flip-flop, loaded with
+  events_seen[6] OR status_events[6];
+- status_sticky[6]/D, cut from its tie-low net, takes
+  ``(status_sticky[6] AND NOT clear) OR (take AND take_events[6])``;
+- read value bit 6 gains ``(address = STATUS) AND status_sticky[6]``, and
+  read value bit 0 gains ``address = IDENTITY``.
+
+Finding the nets
+~~~~~~~~~~~~~~~~
+
+Synthesis names the gates between registers as it likes, so the change is
+located by logic function. A script (scripts/eco_nets.py) simulates every
+net of revision B's final netlist on 2,048 random register states and keeps
+the nets that equal the signal that the change needs, written from
+registers with RTL names: the NCO's load (from the framed reflected valid
+and index and the NCO's ``waiting``), the STATUS write strobe and write
+data bit 6, ``take``, and the read address decodes of STATUS and IDENTITY.
+The points where the read terms join are found the same way: the pin in
+front of read_shift[b] whose net, ORed with a new term (or, for an
+inverted net, ANDed with its inverse), makes the register load its old
+value ORed with that term and leaves every other value alone. Bit 6 joins
+at the a22oi in front of read_shift[6] (an OR), bit 0 at the o21ai in
+front of read_shift[0], whose input is an inverted part of the read value.
+Where several nets compute a signal, the ECO takes the one nearest to the
+new gate that has room for one more load under the kit's fanout limit of 8.
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new gate takes the free spare of its type nearest to the logic it
+serves (the register that it feeds, or the pin where it joins), in the
+order of the table. A group holds one NAND2, one NOR2 and one MUX2, so the
+eight two-input functions are spread over three groups, with the MUX2 used
+as an AND or OR where the polarities call for it. Run r38:
+
+======================= ======================================= ================= =========
+Gate                    Function                                Spare             Distance
+======================= ======================================= ================= =========
+buffer of the load      drives the 660 um to status_events[6]   spare_north_2_9   190 um
+take_events[6]          sg13g2_dfrbp_1, Q_N used                spare_west_6_11   23 um
+NOR2, inverter          events_seen[6] OR status_events[6]      spare_west_6_2/7  31, 16 um
+MUX2                    NOT (write strobe AND data bit 6)       spare_west_6_5    34 um
+NAND2                   NOT (status_sticky[6] AND NOT clear)    spare_west_6_1    23 um
+NOR2                    take AND take_events[6]                 spare_west_5_2    206 um
+MUX2                    next status_sticky[6]                   spare_west_5_5    215 um
+NAND2                   NOT ((address = STATUS) AND bit 6)      spare_north_1_1   171 um
+MUX2                    read value bit 6                        spare_north_1_5   182 um
+inverter, NOR2          read value bit 0 at IDENTITY            spare_west_6_6,   12, 220 um
+                                                                spare_north_1_2
+======================= ======================================= ================= =========
+
+The distance is from the gate's anchor to the spare, along the axes. The
+MUX2s that need a constant 1 take it from the nearest shared tie-high cell.
+
+Clock, reset and crossing of take_events[6]
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+take_events[6] is a register of the status snapshot: it is loaded on the
+snapshot's gated clock in the same cycle as every other take_* register,
+only while the handshake is idle, and the ring side reads it in the cycle
+in which its synchronized request rises. The spare's CLK is wired to the
+leaf net of the snapshot's clock tree that clocks take_events[9], the
+nearest take_* register whose leaf has room (3 loads, then 4). Like every
+take_* register it has no reset in the RTL, so its RESET_B goes to the
+tie-high net that holds take_events[9]'s RESET_B, and it is unknown after
+a reset until the first snapshot loads it, as its neighbours are.
+status_sticky[6] keeps its own clock and the ring reset. Sign-off's
+crossing rule for the snapshot names the take_* registers, and revision
+B1's configuration adds the same rule for the spare by its instance name,
+because a spare keeps the name that the floorplan gave it.
+
+Timing, wires and masks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan's wire is the half perimeter of each net's pins, and its slack is
+taken on placement estimates before routing. The measured figures are the
+routed wire and the slack on the parasitics that sign-off extracted, with
+the same 5% OCV and clock uncertainty (run r38):
+
+===================== ========= ========= ======== ======== ======= =======
+New net               Plan wire Routed    Setup    Setup    Hold    Hold
+                      (um)      (um)      plan     measured plan    measured
+===================== ========= ========= ======== ======== ======= =======
+b1_loaded             663       657       4.358    4.526    0.652   0.527
+b1_take_event_6_d     16        12        7.099    7.056    0.144   0.157
+b1_take_event_6_n     212       231       6.884    6.807    --      --
+b1_status_sticky_6_d  215       226       6.884    6.807    0.561   0.529
+b1_read_value_6       182       200       27.661   27.190   0.514   0.494
+b1_read_part_0_n      220       220       27.919   27.359   0.641   0.615
+===================== ========= ========= ======== ======== ======= =======
+
+Slacks are in ns, setup at the slow corner and hold at the fast one. Paths
+from take_events[6] into the ring domain are held to one core period by the
+constraints and have no hold check, like every crossing. The core's load
+path is the only one in a fast clock, and it keeps 4.5 ns.
+
+The change touches 34 nets: 12 new ones, 17 that gain or lose a pin
+(among them the two tie-low nets that held status_events[6] and
+status_sticky[6], and three shared tie-high nets) and 5 tie nets of the
+spare groups. The router moved 10 neighbouring nets as well to clear its
+first pass's 18 violations, so sign-off counts 44 nets routed again (run
+r38). Revision B1's goal allows 50: the 34 and 16 for such neighbours.
+The routed layers are Metal1 to Metal5 and Via1 to Via4 (Metal1 for the
+new pin connections), so nine masks are made again. Revision B's setup
+(+0.118 ns) and clock slew (61 ps) are unchanged, its worst hold moved by
+0.1 ps, and its wire grew by 3,321 um.

@@ -1,6 +1,7 @@
 # Revision B1 on revision B's final routed database: DOPPLER_LOADED and IDENTITY revision 3, made
 # on the spare cells in the metal and via layers alone
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/net_paths.tcl
 
 set ::clock_tree_built 1
 read_libraries {slow fast}
@@ -327,11 +328,30 @@ puts "b1: [dict size $used] spares used, [dict size $touched] nets routed again"
 set listing [open $reports_dir/b1_spares_used.txt w]
 puts $listing [lsort [dict keys $used]]
 close $listing
+# The plan's figures before routing: each touched net's loads and the half perimeter of its pins'
+# box in um, and the slack through each new net on placement estimates
 set listing [open $reports_dir/b1_nets.rpt w]
 foreach name [lsort [dict keys $touched]] {
-  puts $listing "$name [loads [dict get $touched $name]]"
+  set net [dict get $touched $name]
+  set box {}
+  foreach iterm [$net getITerms] {
+    lassign [inst_center [$iterm getInst]] x y
+    set box [expr {[llength $box] ? [list [expr {min($x, [lindex $box 0])}] [expr {min($y, [lindex $box 1])}] \
+      [expr {max($x, [lindex $box 2])}] [expr {max($y, [lindex $box 3])}]] : [list $x $y $x $y]}]
+  }
+  puts $listing [format "%s %d %.1f" $name [loads $net] \
+    [expr {double([lindex $box 2] - [lindex $box 0] + [lindex $box 3] - [lindex $box 1]) / $dbu}]]
 }
 close $listing
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set new_nets {}
+foreach name [lsort [dict keys $touched]] {
+  if {[string match b1_* $name]} {
+    lappend new_nets $name
+  }
+}
+report_net_paths $reports_dir/b1_plan_paths.rpt $new_nets
 global_route -end_incremental -congestion_report_file $reports_dir/b1_congestion.rpt
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_routing_layer \
   -output_drc $reports_dir/b1_drc.rpt -verbose 1

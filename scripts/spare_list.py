@@ -39,6 +39,10 @@ def main():
         for component, pin in re.findall(r"\( (spare_\S+) (\S+) \)", statement):
             pins.setdefault(component, []).append((pin, words[1]))
 
+    # A spare whose output drives a net has been put to use by a metal-only change.
+    outputs = {"X", "Y", "Q", "Q_N"}
+    used = {name for name, connections in pins.items() if any(pin in outputs for pin, _ in connections)}
+
     faults = []
     rows = []
     for name, cell in expected.items():
@@ -49,7 +53,8 @@ def main():
         if placed_cell != cell or status != "FIXED":
             faults.append(f"{name} is {placed_cell} ({status}), the settings give {cell} fixed")
         group = name[len("spare_"):].rsplit("_", 1)[0]
-        rows.append([name, group, cell, f"{x:.2f}", f"{y:.2f}", orient,
+        state = "tie" if cell.startswith("sg13g2_tie") else "used" if name in used else "free"
+        rows.append([name, group, cell, f"{x:.2f}", f"{y:.2f}", orient, state,
                      " ".join(f"{pin}={net}" for pin, net in sorted(pins.get(name, [])))])
     extra = sorted(set(places) - set(expected))
     if extra:
@@ -59,12 +64,26 @@ def main():
             print("FAIL spare list: " + fault)
         sys.exit(1)
 
+    free = {}
+    for row in rows:
+        free.setdefault(row[1], 0)
+        if row[6] == "free":
+            free[row[1]] += 1
+    for row in rows:
+        row.insert(7, free[row[1]])
+
     with open(args.out, "w", newline="") as handle:
         writer = csv.writer(handle)
         handle.write(f"# Spare cells of {args.def_file}, written by scripts/spare_list.py\n")
-        writer.writerow(["instance", "group", "cell", "x_um", "y_um", "orientation", "connections"])
+        writer.writerow(["instance", "group", "cell", "x_um", "y_um", "orientation", "state", "free_in_group",
+                         "connections"])
         writer.writerows(rows)
-    print(f"spare list: {len(rows)} cells in {len(groups)} groups, written to {args.out}")
+    print(f"spare list: {len(rows)} cells in {len(groups)} groups, {sum(row[6] == 'used' for row in rows)} used, "
+          f"written to {args.out}")
+    for group in groups:
+        logic = sum(1 for row in rows if row[1] == group and row[6] != "tie")
+        if free[group] != logic:
+            print(f"spare list: group {group} has {free[group]} of {logic} logic cells free")
 
 
 if __name__ == "__main__":

@@ -12,12 +12,13 @@ synth = "$synth/correlator.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# Revision B's cells, fill and base layers stay where they are: only the touched nets are routed
-# again, on the metal and via layers below
+# Revision B's cells, fill and base layers stay where they are. The change routes its nets on
+# Metal1 to Metal5 and Via1 to Via4, so the layers listed here, which it leaves alone, stay as
+# they are too.
 [frozen]
 start = "$start/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "revision B1 is a metal-only change of revision B's final layout on its spare cells"
 
 [[goal]]
@@ -36,9 +37,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The plan's 34 nets, and up to 16 neighbours that the router may move to clear its own violations
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 50
 
 [[mode]]
 name = "func"
@@ -138,6 +140,12 @@ reason = "four-phase handshake of the status snapshot"
 scheme = "qualified"
 from = ["u_ring_node.u_status_crossing.take_*"]
 reason = "loaded only while the handshake is idle, captured on the synchronized request"
+
+# take_events[6] of the same snapshot, on the spare flip-flop that the change put to use
+[[crossing]]
+scheme = "qualified"
+from = ["spare_west_6_11"]
+reason = "take_events[6] of the status snapshot, on its gated clock: loaded only while the handshake is idle, captured on the synchronized request"
 
 # Resets, released through a synchronizer in each domain
 [[crossing]]
