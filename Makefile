@@ -216,6 +216,17 @@ doppler-b1-synth: $(DOPPLER_B1_SYNTH_NETLIST)
 doppler-b1-bench: $(DOPPLER_B1_SRC)/applied
 	signoff run $(DOPPLER_B1_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-doppler-b1-bench
 
+# Revision B1's model self-checks, revision B's included, and its committed cases against what its
+# model generates now
+doppler-b1-model-test: $(DOPPLER_B1_SRC)/applied
+	$(PYTHON) $(DOPPLER_B1_SRC)/model/test_doppler_model.py
+	$(PYTHON) $(DOPPLER_B1_SRC)/model/test_doppler_b1_model.py
+
+doppler-b1-cases-check: $(DOPPLER_B1_SRC)/applied
+	$(PYTHON) $(DOPPLER_B1_SRC)/model/doppler_b1_cases.py tests/cases/doppler_b1
+	git diff --exit-code --stat -- tests/cases/doppler_b1
+	test -z "$$(git status --porcelain -- tests/cases/doppler_b1)"
+
 # Nets and pins of the change in revision B's final netlist, found by logic function
 $(DOPPLER_B1_LAYOUT_DIR)/eco_nets.tcl: scripts/eco_nets.py $(DOPPLER_B1_START)
 	mkdir -p $(DOPPLER_B1_LAYOUT_DIR)
