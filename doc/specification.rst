@@ -1031,6 +1031,16 @@ crossing rule for the snapshot names the take_* registers, and revision
 B1's configuration adds the same rule for the spare by its instance name,
 because a spare keeps the name that the floorplan gave it.
 
+The pictures show the final layout of run r38 with the nets that the
+change routed in green: the whole block, and the ring node around group
+west_6, whose six used spares are drawn in purple.
+
+.. image:: images/b1_layout.png
+   :width: 480
+
+.. image:: images/b1_change.png
+   :width: 480
+
 Timing, wires and masks
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -38,6 +38,12 @@ step doppler-model make doppler-model-test
 step doppler-cases make doppler-cases-check
 step doppler-bench make doppler-bench
 
+# Revision B1: its sources from revision B's and the patches of eco/doppler_b1, its model and
+# cases, bench, coverage and mutants
+step doppler-b1-model make doppler-b1-model-test
+step doppler-b1-cases make doppler-b1-cases-check
+step doppler-b1-bench make doppler-b1-bench
+
 # Synthesis, and the layout through placement with its own checks
 step synthesis make synth
 step placement make place
