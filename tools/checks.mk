@@ -82,8 +82,9 @@ check-topmetal2-bad:
 
 # Outline, utilization, and clock skew and insertion delay at the slow corner once a tree is built
 USED_SPARES ?=
-FIGURES = taskset -c $(CHECK_CPUS) env UTILIZATION_RANGE="$(UTILIZATION_RANGE)" SDC_FILE=$(FUNC_SDC) USED_SPARES="$(USED_SPARES)" \
+figures_with = taskset -c $(CHECK_CPUS) env UTILIZATION_RANGE="$(UTILIZATION_RANGE)" SDC_FILE=$(FUNC_SDC) USED_SPARES="$(1)" \
   openroad -exit -no_splash -threads 4 scripts/block_figures.tcl
+FIGURES = $(call figures_with,$(USED_SPARES))
 
 block-figures: $(CHECK_DEF)
 	@mkdir -p $(CHECKS_DIR)
@@ -105,4 +106,11 @@ block-figures-bad: $(CHECK_DEF)
 	  grep -Eq "$$expected" $$out.log || { echo "FAIL block-figures-bad: $$fault failed without '$$expected', see $$out.log"; exit 1; }; \
 	  echo "caught $$fault: $$(grep -E -m1 "$$expected" $$out.log)"; \
 	done < tests/cases/figures_bad/faults.txt
+	@out=$(CHECKS_DIR)/figures_bad/used; \
+	  if FIGURES_DEF=$(CHECK_DEF) FIGURES_REPORT=$$out.txt CLOCK_TREE=optional \
+	    $(call figures_with,spare_north_2_9) > $$out.log 2>&1; then \
+	    echo "FAIL block-figures-bad: an unused spare passed as used"; exit 1; fi; \
+	  grep -q "used spare spare_north_2_9 pin A is not on a logic net" $$out.log \
+	    || { echo "FAIL block-figures-bad: the unused spare failed for another reason, see $$out.log"; exit 1; }; \
+	  echo "caught used: $$(grep -m1 "used spare" $$out.log)"
 	@echo "PASS block-figures-bad: the block figures failed on every planted fault"
