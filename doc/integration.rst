@@ -88,9 +88,10 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of each revision from its final layout,
-the base's into ``build/views/correlator`` and revision B's into
-``build/views/correlator_doppler``. They describe the layouts of runs r29
-(base) and r32 (revision B), which are signed off.
+the base's into ``build/views/correlator``, revision B's into
+``build/views/correlator_doppler`` and revision B1's into
+``build/views/correlator_doppler_b1``. They describe the layouts of runs
+r29 (base), r35 (revision B) and r39 (revision B1), which are signed off.
 
 ============================ ======================================= =================================
 View                         Files                                   Used for
@@ -104,7 +105,8 @@ parasitics (SPEF)            ``correlator_slow_1p08V_125C.spef``,    chip extrac
 constraints (SDC)            ``correlator_func.sdc``,                block timing in each mode
                              ``correlator_shift.sdc``
 layout (GDS)                 ``correlator.gds``                      GDS merge, DRC, LVS
-spare list                   ``correlator_spares.csv``               metal-only changes
+spare list                   ``correlator_spares.csv``               metal-only changes (used and free
+                                                                     spares, free cells per group)
 ============================ ======================================= =================================
 
 The abstract closes Metal1 to TopMetal1 over the whole block and keeps the
