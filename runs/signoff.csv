@@ -29,3 +29,18 @@ correlator_doppler,setup_slack_ns,0.117796
 correlator_doppler,synth_cells,39072
 correlator_doppler,timed_endpoints,30129
 correlator_doppler,wire_length_um,3.69819e+06
+correlator_doppler_b1,bench_frame_cycles,6144
+correlator_doppler_b1,bench_inverse_cycles,10350
+correlator_doppler_b1,cell_area_um2,832746
+correlator_doppler_b1,core_area_um2,3.31369e+06
+correlator_doppler_b1,die_area_um2,3.39501e+06
+correlator_doppler_b1,excepted_endpoints,984
+correlator_doppler_b1,exceptions,18
+correlator_doppler_b1,hold_slack_ns,0.046473
+correlator_doppler_b1,max_delays_ns,81.63
+correlator_doppler_b1,period_ns,8.33
+correlator_doppler_b1,power_mw,36.4209
+correlator_doppler_b1,setup_slack_ns,0.117796
+correlator_doppler_b1,synth_cells,39180
+correlator_doppler_b1,timed_endpoints,30135
+correlator_doppler_b1,wire_length_um,3.70151e+06
