@@ -50,4 +50,9 @@ r36   release runs, both        base             +0.202    0.00      +0.031    2
 r36   (same runs)               revision B       +0.118    0.00      +0.047    226        pass      832,746
 r37   fresh clone, both         base             +0.202    0.00      +0.031    27         pass      788,482
 r37   (same run)                revision B       +0.118    0.00      +0.047    226        pass      832,746
+r38   B1 ECO, first sign-off    revision B1      +0.118    0.00      +0.046    n/a (ECO)  pass      832,746
+r39   B1 (PASS)                 revision B1      +0.118    0.00      +0.046    n/a (ECO)  pass      832,746
+r40   release runs, all three   base             +0.202    0.00      +0.031    27         pass      788,482
+r40   (same runs)               revision B       +0.118    0.00      +0.047    226        pass      832,746
+r40   (same runs)               revision B1      +0.118    0.00      +0.046    n/a (ECO)  pass      832,746
 ===== ========================= ================ ========= ========= ========= ========== ========= =================
