@@ -932,7 +932,7 @@ The change in the RTL
 
 The NCO's ``load`` (a Doppler group taking effect at a reflected sample 0)
 becomes status event 6 of the settings control, so it travels to the ring
-node in the status snapshot like every other event. Three registers carry
+node in the status snapshot like every other event. Four registers carry
 it:
 
 ================================== ====== =======================================
@@ -985,6 +985,9 @@ at the a22oi in front of read_shift[6] (an OR), bit 0 at the o21ai in
 front of read_shift[0], whose input is an inverted part of the read value.
 Where several nets compute a signal, the ECO takes the one nearest to the
 new gate that has room for one more load under the kit's fanout limit of 8.
+A match on random states is not a proof. The proofs of B1's final netlist
+against its RTL (sign-off's equiv and rtl checks, and the team's
+equivalence checker) are what show that the nets were the right ones.
 
 Mapping onto the spares
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -20,7 +20,7 @@ those of runs r29, r35 and r39: setup +0.202, +0.118 and +0.118 ns, hold
 +0.031, +0.047 and +0.046 ns, power 35.48, 36.42 and 36.42 mW.
 
 ``make views-revision`` wrote and read back B1's hand-off views from the
-same layout in 19 seconds (``PASS views`` for the netlist, parasitics and
+same layout in 23 seconds (``PASS views`` for the netlist, parasitics and
 constraints, and for the abstract and timing views). B1's spare list marks
 12 cells as used: six in group west_6, three in north_1, two in west_5 and
 one in north_2.
