@@ -55,4 +55,7 @@ r39   B1 (PASS)                 revision B1      +0.118    0.00      +0.046    n
 r40   release runs, all three   base             +0.202    0.00      +0.031    27         pass      788,482
 r40   (same runs)               revision B       +0.118    0.00      +0.047    226        pass      832,746
 r40   (same runs)               revision B1      +0.118    0.00      +0.046    n/a (ECO)  pass      832,746
+r41   fresh clone, all three    base             +0.202    0.00      +0.031    27         pass      788,482
+r41   (same run)                revision B       +0.118    0.00      +0.047    226        pass      832,746
+r41   (same run)                revision B1      +0.118    0.00      +0.046    n/a (ECO)  pass      832,746
 ===== ========================= ================ ========= ========= ========= ========== ========= =================
