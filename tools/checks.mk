@@ -1,4 +1,5 @@
-# Own checks beside sign-off: scan shift, four-state simulation with poppy, TopMetal2, block figures
+# Own checks beside sign-off: scan shift, four-state simulation with poppy, TopMetal2, block figures,
+# SRAM accesses of the workload
 
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_NETLIST ?= $(LAYOUT_DIR)/3_place.v
@@ -14,7 +15,7 @@ FOUR_STATE_SEED ?= 1
 $(LAYOUT_DIR)/3_place.v $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/reports/scan_chains.rpt: $(LAYOUT_DIR)/3_place.odb ;
 
 .PHONY: checks checks-bad scan-sim scan-sim-bad four-state-sim four-state-sim-bad check-topmetal2 \
-  check-topmetal2-bad block-figures block-figures-bad
+  check-topmetal2-bad block-figures block-figures-bad sram-access sram-access-bad
 
 checks: scan-sim four-state-sim check-topmetal2 block-figures
 checks-bad: scan-sim-bad four-state-sim-bad check-topmetal2-bad block-figures-bad
@@ -114,3 +115,27 @@ block-figures-bad: $(CHECK_DEF)
 	    || { echo "FAIL block-figures-bad: the unused spare failed for another reason, see $$out.log"; exit 1; }; \
 	  echo "caught used: $$(grep -m1 "used spare" $$out.log)"
 	@echo "PASS block-figures-bad: the block figures failed on every planted fault"
+
+# SRAM accesses of the workload, counted at the macro pins by a probe beside the bench, against the
+# counts that the function needs. Registers start at 0: from X, the RTL's assertions fail at every
+# edge before the power-up reset and poppy exits 1, with the same counts.
+SRAM_ACCESS_SIM = taskset -c $(CHECK_CPUS) poppy sim --threads 1 -nospecify --timescale 1ns/1ps --x-initial 0 \
+  --top correlator_tb --top sram_access_probe
+
+sram-access:
+	SIMULATE="$(SRAM_ACCESS_SIM)" $(PYTHON) scripts/sram_access.py --test workload --build $(CHECKS_DIR)/sram_access
+
+# A probe line taken out of the run's log, and a read count raised by one, must each fail
+sram-access-bad:
+	@test -f $(CHECKS_DIR)/sram_access/run.log || { echo "FAIL sram-access-bad: no log, make sram-access first"; exit 1; }
+	@out=$(CHECKS_DIR)/sram_access_bad; mkdir -p $$out; \
+	  grep -v "u_power_detector.u_bank1 port A" $(CHECKS_DIR)/sram_access/run.log > $$out/missing.log; \
+	  awk '$$2 == "u_accumulator.u_set1_bank0" && $$7 == "read" { $$8 = $$8 + 1 } { print }' \
+	    $(CHECKS_DIR)/sram_access/run.log > $$out/off_by_one.log; \
+	  for fault in missing off_by_one; do \
+	    if $(PYTHON) scripts/sram_access.py --test workload --build $$out/$$fault --log $$out/$$fault.log \
+	      > $$out/$$fault.out 2>&1; then echo "FAIL sram-access-bad: the $$fault log passed"; exit 1; fi; \
+	    grep -E "^(missing|difference):" $$out/$$fault.out \
+	      || { echo "FAIL sram-access-bad: $$fault failed without its line, see $$out/$$fault.out"; exit 1; }; \
+	  done
+	@echo "PASS sram-access-bad: the check failed on the missing line and on the read count off by one"
