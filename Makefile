@@ -10,7 +10,7 @@ LAYOUT_DIR ?= $(BUILD)/layout
 PYTHON ?= python3
 
 .PHONY: all ci model model-test cases-check synth bench early signoff tools-check clean proof proof-bad views views-bad \
-  check-pin-order check-pin-order-bad decap-capacitance decap-capacitance-bad FORCE
+  check-pin-order check-pin-order-bad decap-capacitance decap-capacitance-bad power-breakdown FORCE
 
 all: synth
 
@@ -79,6 +79,14 @@ proof-bad:
 # (an estimate for the specification), and a cell name that the kit lacks, which must fail
 decap-capacitance:
 	$(PYTHON) scripts/decap_capacitance.py $(BUILD)/decap
+
+# Workload power of a signed-off layout by unit, clock gate and clock tree
+POWER_RUN ?= $(BUILD)/signoff/correlator
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --report $(POWER_RUN)/report.json \
+	  --instances $(POWER_RUN)/power/instances.tsv --activity $(POWER_RUN)/activity/activity.tcl \
+	  --netlist $(POWER_RUN)/layout/final.v \
+	  --liberty $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 decap-capacitance-bad:
 	@if $(PYTHON) scripts/decap_capacitance.py $(BUILD)/decap-bad sg13g2_decap_16 > $(BUILD)/decap-bad.log 2>&1; then \
