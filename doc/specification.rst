@@ -682,6 +682,120 @@ utilization figure. The final layout's utilization counts the logic, the
 spares, the clock trees and the repair and hold buffers, and the block
 figures still hold it within 50 to 62%.
 
+Power
+-----
+
+The block runs the workload of the bench (a coherent period of two frames,
+a dump every period, both channels at one sample in six cycles) at
+35.48 mW in the base and 36.42 mW in revision B (runs r29 and r35). Release
+1.3 must take both at least 10% lower, to 31.9 mW and 32.8 mW, with the
+function, the ports, the latencies, the cycle counts and every sign-off
+margin as they are. Run r42 splits the power from sign-off's per-instance
+report of those layouts (``scripts/power_breakdown.py``):
+
+======================= =========== ============ ==================================
+Group                   Base (mW)   Rev. B (mW)  Where it goes
+======================= =========== ============ ==================================
+flip-flops              13.83       14.16        clock pins of 6,433 scan flip-flops
+SRAMs                   10.73       10.73        reads and writes of the 14 macros
+clock tree              6.14        6.61         1,862 buffers, 8.3 pF of input
+other logic             4.78        4.91         datapath, muxes, repair buffers
+======================= =========== ============ ==================================
+
+A scan flip-flop whose clock runs costs about 5 uW at 120 MHz whether or
+not its data changes, and its share of the tree about 1 uW more. Each unit
+has one clock gate that is open whenever the unit is busy, so most
+registers are clocked in cycles in which they hold. The frame control's
+gate is open 96% of the workload, while its settings, tokens, counters and
+fill registers change in 2% of its open cycles. The forward engines are
+open 52% and the inverse engine 44%, and their registers change at about a
+quarter of the open edges. Every SRAM access is one that the function needs
+(run r42), but the forward engines' macros see their read and write
+enables high at every deselected edge, which their Liberty charges.
+
+Measures
+~~~~~~~~
+
+Each measure below is estimated from run r42's figures: the power of the
+register groups that it gates, times the share of their open cycles that
+it removes, plus their part of the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 45
+
+   * - Id
+     - Measure
+     - Saving
+     - Cost and decision
+   * - P1
+     - Frame control: gates for the settings in force, the frame token, the status counters and the fill registers
+     - 2.0 mW
+     - About ten gates, and fewer enable muxes, so the area falls. The enables come from registers of the same unit. Taken.
+   * - P2
+     - Sample port registers gated by their valid (one sample in six)
+     - 0.3 mW
+     - Two gates. The enable comes from the port, and its 3.3 ns input delay leaves about 4 ns. Taken.
+   * - P3
+     - Forward engines: the read captures and write registers of each set gated by that set's reads and writes, the bin token and the second operand registers by their loads
+     - 1.3 mW
+     - Gates per set and bank. The engine's schedule gives every enable a cycle ahead. Taken.
+   * - P4
+     - Twiddle table: each read port's registers gated by that port's requests
+     - 0.3 mW
+     - Three gates. Taken.
+   * - P5
+     - Inverse engine: operand, result and write registers gated by their pipeline valid, which is high at about half of its open edges
+     - 1.1 mW
+     - Gates from its pipeline valids. Taken.
+   * - P6
+     - Power detector: FIFO, read captures and pass registers gated by their loads
+     - 0.6 mW
+     - Gates from its state. Taken.
+   * - P7
+     - Status crossing: the core-side counters, now on the free-running clock, gated by their updates
+     - 0.2 mW
+     - One or two gates. Taken.
+   * - P8
+     - Revision B: NCO phase and rotation registers gated by their loads (one sample in six)
+     - 0.3 mW
+     - Revision B only. Taken.
+   * - P9
+     - Forward engines' SRAM read and write enables follow the port's select
+     - 0.25 mW
+     - Run r42 finds no unneeded access, but the wrapper ties both enables high. No cost. Taken.
+   * - P10
+     - Operand isolation of multipliers and adders
+     - under 0.1 mW
+     - Once their operand registers are gated, the logic behind them does not toggle. Rejected.
+   * - P11
+     - Smaller clock buffers
+     - about 0.5 mW
+     - The leaves already use sg13g2_buf_2 and sg13g2_buf_4 at a fan-out of eight, and the slew is 65 ps. Judged at the tree stage after P1 to P9, and taken only if the setup and hold margins hold.
+   * - P12
+     - Downsizing by power recovery after routing
+     - about 0.2 mW
+     - Logic is 13% of the power. The recovery spends slack down to the repair margin, which the margins of this release forbid. Rejected.
+
+P1 to P9 add up to about 6.3 mW (17%) in revision B and 6 mW (17%) in the
+base, so the plan holds a margin over the 10% that is required. They change no port, latency or register value: a gate samples its
+enable at the same edge at which the enable mux would have chosen, so a
+gated group takes exactly the values that it took before. Where a gate's
+enable is the whole load condition of its registers the enable mux goes
+away, so an enable that is wrong changes the data and the bench sees it.
+
+Gates and scan
+~~~~~~~~~~~~~~
+
+Every new gate is the kit's gate with test enable (sg13g2_slgcp_1) behind
+the ``clock_gate`` wrapper, with the unit's scan enable as its test enable,
+so every register shifts in shift mode and stays on its chain. A new gate
+takes its clock from its unit's gated clock. The tree builder gives each
+gated net its own branch and places the gate at the branch's root. Its
+enable must arrive before the clock at the gate, which is about 1 ns
+earlier than at the registers, so every enable is a register or one or two
+gates from registers of the same unit.
+
 Revision B: Doppler removal
 ---------------------------
 
