@@ -188,6 +188,61 @@ total                   2245        9.439    6.561
 
 Revision B's buffers take 6.56 mW (18% of its total).
 
+Register groups
+---------------
+
+The 40 register groups of the base with the most power (``--groups 40``). A
+group is a register's name without its bit indices, and Loads/open is the
+share of open edges at which its bits take a new value. The first clock pin
+of each group costs about 5 uW a bit at full rate, and the tree about 2.5 uW
+more (the unit's tree share over its clocked registers, 2.4 to 2.8 uW in
+the engines, the frame control and the steering unit).
+
+=================================================== ==== ======= ====== ===========
+Group                                               Bits mW      Open   Loads/open
+=================================================== ==== ======= ====== ===========
+u_direct_engine.capture_q[][]                         96   0.372  0.523       0.209
+u_reflected_engine.capture_q[][]                      96   0.371  0.523       0.208
+u_reflected_engine.write_word_q[][]                   96   0.335  0.523       0.261
+u_direct_engine.write_word_q[][]                      96   0.335  0.523       0.262
+u_frame_control.u_settings_control.current[]          66   0.327  0.961       0.000
+u_inverse_fft.result[][]                              64   0.299  0.443       0.238
+u_frame_control.start_token[]                         57   0.272  0.961       0.000
+u_inverse_fft.read_capture1[]                         64   0.231  0.443       0.237
+u_accumulator.read_capture[][]                       256   0.215  0.088       0.110
+u_inverse_fft.write_value[][]                         64   0.212  0.443       0.246
+u_reflected_engine.transport_q[]                      48   0.210  0.523       0.422
+u_direct_engine.transport_q[]                         48   0.209  0.523       0.424
+u_inverse_fft.read_capture0[]                         64   0.208  0.443       0.236
+u_inverse_fft.cut[][]                                 64   0.194  0.443       0.236
+u_inverse_fft.shifted[][]                             64   0.188  0.443       0.242
+u_inverse_fft.rotation_rows[][]                       50   0.170  0.443       0.311
+u_reflected_engine.u_butterfly.rotation_sum_q[][]     42   0.162  0.523       0.312
+u_direct_engine.u_butterfly.rotation_sum_q[][]        42   0.161  0.523       0.311
+u_reflected_engine.u_butterfly.rotation_carry_q[][]   42   0.155  0.523       0.226
+u_frame_control.u_settings_control.frames[]           32   0.155  0.961       0.000
+u_direct_engine.u_butterfly.rotation_carry_q[][]      42   0.154  0.523       0.225
+u_direct_engine.bin_token[]                           57   0.150  0.523       0.000
+u_twiddle_table.g_port[].c_q[]                        33   0.117  0.628       0.127
+u_twiddle_table.g_port[].s_q[]                        30   0.113  0.628       0.139
+u_inverse_fft.high_rows[][]                           32   0.108  0.443       0.310
+u_twiddle_table.g_port[].index_q[]                    30   0.107  0.628       0.075
+u_reflected_engine.write_row_q[][]                    36   0.101  0.523       0.123
+u_inverse_fft.sum_held[]                              34   0.101  0.443       0.237
+u_steering.direct_re_delay[][]                       108   0.101  0.088       0.495
+u_inverse_fft.sum[]                                   34   0.101  0.443       0.237
+u_steering.direct_im_delay[][]                       108   0.100  0.088       0.495
+u_direct_engine.write_row_q[][]                       36   0.100  0.523       0.123
+u_accumulator.addend_re[][]                           96   0.085  0.088       0.492
+u_inverse_fft.rotated[]                               19   0.084  0.443       0.492
+u_ring_node.u_status_crossing.events_seen[]           16   0.083  1.000       0.000
+u_accumulator.addend_im[][]                           96   0.083  0.088       0.498
+u_ring_node.u_status_crossing.interval_longest[]      16   0.082  1.000       0.000
+u_ring_node.u_status_crossing.inverse_longest[]       16   0.082  1.000       0.000
+u_frame_control.u_settings_control.status_events[]    16   0.080  0.961       0.000
+u_frame_control.u_settings_control.frame_interval[]   16   0.079  0.961       0.000
+=================================================== ==== ======= ====== ===========
+
 SRAM accesses
 -------------
 
@@ -204,25 +259,27 @@ sram-access-bad``). On the released RTL::
 
 SRAM accesses of the workload run, written by scripts/sram_access.py from build/checks/sram_access/run.log
 
+SRAM accesses of the workload run, written by scripts/sram_access.py from build/checks/sram_access/run.log
+
 ============================================ ==== ======= ===== ====== ====== ====== ======= ======= =========== =======================
 Macro                                        Port Selects Reads Needed Writes Needed Neither Unknown Clock edges Deselected, enable high
 ============================================ ==== ======= ===== ====== ====== ====== ======= ======= =========== =======================
-u_direct_engine.g_set[0].g_bank[0].u_sram    A    20480   20480 20480  0      0      0       0       48870       0
-u_direct_engine.g_set[0].g_bank[0].u_sram    B    20480   0     0      20480  20480  0       0       48870       0
-u_direct_engine.g_set[0].g_bank[1].u_sram    A    20480   20480 20480  0      0      0       0       48870       0
-u_direct_engine.g_set[0].g_bank[1].u_sram    B    20480   0     0      20480  20480  0       0       48870       0
-u_direct_engine.g_set[1].g_bank[0].u_sram    A    20480   20480 20480  0      0      0       0       48870       0
-u_direct_engine.g_set[1].g_bank[0].u_sram    B    20480   0     0      20480  20480  0       0       48870       0
-u_direct_engine.g_set[1].g_bank[1].u_sram    A    20480   20480 20480  0      0      0       0       48870       0
-u_direct_engine.g_set[1].g_bank[1].u_sram    B    20480   0     0      20480  20480  0       0       48870       0
-u_reflected_engine.g_set[0].g_bank[0].u_sram A    20480   20480 20480  0      0      0       0       48862       0
-u_reflected_engine.g_set[0].g_bank[0].u_sram B    20480   0     0      20480  20480  0       0       48862       0
-u_reflected_engine.g_set[0].g_bank[1].u_sram A    20480   20480 20480  0      0      0       0       48862       0
-u_reflected_engine.g_set[0].g_bank[1].u_sram B    20480   0     0      20480  20480  0       0       48862       0
-u_reflected_engine.g_set[1].g_bank[0].u_sram A    20480   20480 20480  0      0      0       0       48862       0
-u_reflected_engine.g_set[1].g_bank[0].u_sram B    20480   0     0      20480  20480  0       0       48862       0
-u_reflected_engine.g_set[1].g_bank[1].u_sram A    20480   20480 20480  0      0      0       0       48862       0
-u_reflected_engine.g_set[1].g_bank[1].u_sram B    20480   0     0      20480  20480  0       0       48862       0
+u_direct_engine.g_set[0].g_bank[0].u_sram    A    20480   20480 20480  0      0      0       0       48870       28390
+u_direct_engine.g_set[0].g_bank[0].u_sram    B    20480   0     0      20480  20480  0       0       48870       28390
+u_direct_engine.g_set[0].g_bank[1].u_sram    A    20480   20480 20480  0      0      0       0       48870       28390
+u_direct_engine.g_set[0].g_bank[1].u_sram    B    20480   0     0      20480  20480  0       0       48870       28390
+u_direct_engine.g_set[1].g_bank[0].u_sram    A    20480   20480 20480  0      0      0       0       48870       28390
+u_direct_engine.g_set[1].g_bank[0].u_sram    B    20480   0     0      20480  20480  0       0       48870       28390
+u_direct_engine.g_set[1].g_bank[1].u_sram    A    20480   20480 20480  0      0      0       0       48870       28390
+u_direct_engine.g_set[1].g_bank[1].u_sram    B    20480   0     0      20480  20480  0       0       48870       28390
+u_reflected_engine.g_set[0].g_bank[0].u_sram A    20480   20480 20480  0      0      0       0       48862       28382
+u_reflected_engine.g_set[0].g_bank[0].u_sram B    20480   0     0      20480  20480  0       0       48862       28382
+u_reflected_engine.g_set[0].g_bank[1].u_sram A    20480   20480 20480  0      0      0       0       48862       28382
+u_reflected_engine.g_set[0].g_bank[1].u_sram B    20480   0     0      20480  20480  0       0       48862       28382
+u_reflected_engine.g_set[1].g_bank[0].u_sram A    20480   20480 20480  0      0      0       0       48862       28382
+u_reflected_engine.g_set[1].g_bank[0].u_sram B    20480   0     0      20480  20480  0       0       48862       28382
+u_reflected_engine.g_set[1].g_bank[1].u_sram A    20480   20480 20480  0      0      0       0       48862       28382
+u_reflected_engine.g_set[1].g_bank[1].u_sram B    20480   0     0      20480  20480  0       0       48862       28382
 u_accumulator.u_set0_bank0                   A    22528   11264 11264  11264  11264  0       0       44082       0
 u_accumulator.u_set0_bank1                   A    22528   11264 11264  11264  11264  0       0       44082       0
 u_accumulator.u_set1_bank0                   A    22528   11264 11264  11264  11264  0       0       44082       0

@@ -98,6 +98,7 @@ def main():
     parser.add_argument("--activity", required=True, help="activity of the workload")
     parser.add_argument("--netlist", required=True, help="final netlist")
     parser.add_argument("--liberty", required=True, help="standard cell Liberty")
+    parser.add_argument("--groups", type=int, default=0, help="list this many register groups")
     parser.add_argument("--json", help="write the figures here too")
     args = parser.parse_args()
 
@@ -301,6 +302,31 @@ def main():
     print()
     print(f"Clock tree buffers: {tree_power:.3f} mW, {100*tree_power/figures['clock_power_mw']:.1f}% "
           f"of clock power ({figures['clock_power_mw']:.3f} mW) and {100*tree_power/total_power:.1f}% of the total")
+
+    # register groups: a register's name without its bit indices
+    if args.groups:
+        groups = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+        for name, gate in gate_of_register.items():
+            group = re.sub(r"\[\d+\]", "[]", name.split("$")[0])
+            root = gate_root.get(gate, "clk") if gate else None
+            clock_toggles = activity[root] if root else activity["clk"]
+            entry = groups[group]
+            entry[0] += 1
+            entry[1] += power[name][2]
+            entry[2] += activity[f"{name}.CLK"] / clock_toggles
+            entry[3] += activity[f"{name}.Q"] / (clock_toggles / 2)
+        print()
+        print("Register groups")
+        print()
+        rule = "=================================================== ==== ======= ====== ==========="
+        print(rule)
+        print("Group                                               Bits mW      Open   Loads/open")
+        print(rule)
+        ranked = sorted(groups.items(), key=lambda item: -item[1][1])[:args.groups]
+        for group, (count, watts, open_sum, load_sum) in ranked:
+            per_open = load_sum / open_sum if open_sum else 0.0
+            print(f"{group[:51]:<51} {count:4d} {watts*1e3:7.3f} {open_sum/count:6.3f} {per_open:11.3f}")
+        print(rule)
 
     if args.json:
         json.dump({"units": {unit: {key: value for key, value in values.items()}
