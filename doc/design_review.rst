@@ -226,3 +226,88 @@ named here are those of revision B's bench.
      - minor
      - 2**-32 of a turn, as NCO_FREQ.
      - Interface register table.
+
+Power plan of release 1.3
+-------------------------
+
+The power plan (specification, *Power*) was reviewed in the same way, by a
+reader who had only the requirements, the plan and run r42's record. The
+reader recomputed the savings from the record (6.05 mW in the base and
+6.35 mW in revision B as written, about 4.5 mW with P1 halved and the
+forward read captures left out, so the 10% holds) and found the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A gate enabled by the sample port's valid also holds the valid
+       register: it rises at the edge that ends the sample's cycle, the
+       gate is then closed, and it stays at 1, so the frame control sees a
+       sample in every later cycle. The same holds for a fill valid, a
+       pipeline valid or a write strobe behind a gate.
+     - moderate
+     - A gate holds only registers that keep their value whenever it is
+       closed. One-cycle strobes stay on the unit's clock, or their gate
+       also opens in the cycle after they rise.
+     - ``make lockstep`` and ``make doppler-lockstep`` (every register of
+       the new RTL against release 1.2's RTL in every cycle of every bench
+       run, seen to fail on a planted strobe fault); every bench run.
+   * - W2
+     - A twiddle port gated by its requests alone misses the two edges
+       after its last index, so the steering unit reads an old value for
+       bins 511 and 1,023 of every frame.
+     - moderate
+     - Each port's enable covers its request and the two edges after it.
+     - ``make lockstep``; ``workload`` (every bin against the model).
+   * - W3
+     - Revision B's P8 counted 5 of 6 open edges saved, but the NCO's gate
+       is already open about half of the streaming cycles, so 2 of 3. P8 is
+       about 0.2 mW and revision B's P2 about 0.25 mW.
+     - minor
+     - Estimates corrected in the plan (revision B about 6.2 mW, 17%).
+     - Revision B's power run of release 1.3, by unit.
+   * - W4
+     - Scan neighbours under different new gates share only the unit's
+       gated net, which adds about 0.04 ns of hold pessimism at the fast
+       corner in shift mode. A chain link at +0.033 ns would fail, and
+       revision B has about 3,400 um2 left for hold cells below its 62%
+       bound.
+     - moderate
+     - Hold repair sees the shift paths because the flow leaves the scan
+       enable free. The area is measured at placement and in the block
+       figures.
+     - Sign-off hold in shift mode at the fast corner in both revisions;
+       block figures (final utilization).
+   * - W5
+     - The plan left out revision B1, a metal-only change on revision B's
+       layout that joins the NCO's load to status event 6. If P1 gated the
+       status event registers by their sources, bit 6 (D tied low) would
+       sit behind a gate that never opens.
+     - moderate
+     - The status event registers stay on the frame control's own gate,
+       and B1 is made again by its ECO stage on the new revision B's final
+       layout.
+     - B1's bench runs on its final netlist and B1's sign-off in release
+       1.3.
+   * - W6
+     - The first copy of run r42's SRAM table showed no deselected edge
+       with an enable high, against 227,088 in its text, so the record did
+       not show the waste that P9 removes.
+     - minor
+     - The table was taken again on the released RTL (28,390 a port); the
+       first copy had been taken with P9 already in the tree.
+     - ``make sram-access`` before (run r42) and after P9 (0 a port).
+   * - W7
+     - The plan took the tree at about 1 uW a register, against 2.4 to 2.8
+       uW in run r42, and the record listed no register groups, so P1, P3,
+       P5 and P6 could not be recomputed.
+     - minor
+     - The plan uses 2.5 uW, gives revision B's figures beside the base's,
+       and run r42 lists the 40 costliest register groups.
+     - Run r42 (``make power-breakdown``, ``--groups``).

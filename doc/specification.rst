@@ -696,18 +696,19 @@ report of those layouts (``scripts/power_breakdown.py``):
 ======================= =========== ============ ==================================
 Group                   Base (mW)   Rev. B (mW)  Where it goes
 ======================= =========== ============ ==================================
-flip-flops              13.83       14.16        clock pins of 6,433 scan flip-flops
+flip-flops              13.83       14.16        clock pins of 6,433 (6,947) flip-flops
 SRAMs                   10.73       10.73        reads and writes of the 14 macros
-clock tree              6.14        6.61         1,862 buffers, 8.3 pF of input
+clock tree              6.14        6.61         1,862 (2,245) buffers, 8.3 (9.4) pF
 other logic             4.78        4.91         datapath, muxes, repair buffers
 ======================= =========== ============ ==================================
 
 A scan flip-flop whose clock runs costs about 5 uW at 120 MHz whether or
-not its data changes, and its share of the tree about 1 uW more. Each unit
+not its data changes, and its share of the tree about 2.5 uW more. Each unit
 has one clock gate that is open whenever the unit is busy, so most
 registers are clocked in cycles in which they hold. The frame control's
-gate is open 96% of the workload, while its settings, tokens, counters and
-fill registers change in 2% of its open cycles. The forward engines are
+gate is open 96% of the workload, while its registers change at 2% of its
+open edges on average (the fill registers at one in six while samples
+stream, the settings, the token and the counters once a frame or less). The forward engines are
 open 52% and the inverse engine 44%, and their registers change at about a
 quarter of the open edges. Every SRAM access is one that the function needs
 (run r42), but the forward engines' macros see their read and write
@@ -743,7 +744,7 @@ it removes, plus their part of the tree.
    * - P4
      - Twiddle table: each read port's registers gated by that port's requests
      - 0.3 mW
-     - Three gates. Taken.
+     - Three gates. A port's value leaves the table two edges after its index is sampled, so each port's enable covers its request and the two edges after it, as the table's own gate does. Taken.
    * - P5
      - Inverse engine: operand, result and write registers gated by their pipeline valid, which is high at about half of its open edges
      - 1.1 mW
@@ -758,8 +759,8 @@ it removes, plus their part of the tree.
      - One or two gates. Taken.
    * - P8
      - Revision B: NCO phase and rotation registers gated by their loads (one sample in six)
-     - 0.3 mW
-     - Revision B only. Taken.
+     - 0.2 mW
+     - Revision B only. The NCO's gate is already open only about half of the streaming cycles, so a register that loads once a sample loses two of three open edges. The phase steps once per closed pair slot, as before. Taken.
    * - P9
      - Forward engines' SRAM read and write enables follow the port's select
      - 0.25 mW
@@ -777,8 +778,11 @@ it removes, plus their part of the tree.
      - about 0.2 mW
      - Logic is 13% of the power. The recovery spends slack down to the repair margin, which the margins of this release forbid. Rejected.
 
-P1 to P9 add up to about 6.3 mW (17%) in revision B and 6 mW (17%) in the
-base, so the plan holds a margin over the 10% that is required. They change no port, latency or register value: a gate samples its
+P1 to P9 add up to about 6 mW (17%) in the base and 6.2 mW (17%) in
+revision B, where the sample ports have fewer bits (P2 about 0.25 mW). The
+plan therefore holds a margin over the 10% that is required: with P1
+halved and the forward read captures left out of P3 it still gives about
+4.5 mW (13%). They change no port, latency or register value: a gate samples its
 enable at the same edge at which the enable mux would have chosen, so a
 gated group takes exactly the values that it took before. Where a gate's
 enable is the whole load condition of its registers the enable mux goes
@@ -787,6 +791,15 @@ away, so an enable that is wrong changes the data and the bench sees it.
 Gates and scan
 ~~~~~~~~~~~~~~
 
+A gate may hold only registers that keep their value in every cycle in
+which it is closed. A one-cycle strobe (a sample valid, a fill valid, a
+pipeline valid, a write strobe or a status event) must fall back to 0 in
+the cycle after it rises, so it stays on its unit's clock or its gate's
+enable also covers that cycle. A lockstep simulation runs every bench run
+on release 1.2's RTL and on the new RTL side by side, and compares every
+register of the two in every cycle (``make lockstep``, and
+``make doppler-lockstep`` for revision B).
+
 Every new gate is the kit's gate with test enable (sg13g2_slgcp_1) behind
 the ``clock_gate`` wrapper, with the unit's scan enable as its test enable,
 so every register shifts in shift mode and stays on its chain. A new gate
@@ -794,7 +807,16 @@ takes its clock from its unit's gated clock. The tree builder gives each
 gated net its own branch and places the gate at the branch's root. Its
 enable must arrive before the clock at the gate, which is about 1 ns
 earlier than at the registers, so every enable is a register or one or two
-gates from registers of the same unit.
+gates from registers of the same unit. More gated branches leave scan
+neighbours on different branches, which adds clock pessimism to the shift
+paths at the fast corner. The flow leaves the scan enable free, so hold
+repair sees the shift paths, and revision B has about 3,400 um2 before its
+final bound of 62% for the hold cells and branch buffers that this costs.
+
+The settings control's status event registers stay on the frame control's
+own gate, because revision B1 joins the NCO's load to status event 6 in
+metal, on spare cells beside those registers. Revision B1 is made again by
+its ECO stage on the final layout of the new revision B.
 
 Revision B: Doppler removal
 ---------------------------
