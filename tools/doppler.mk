@@ -17,7 +17,7 @@ DOPPLER_EQUIV_NETLIST := $(DOPPLER_LAYOUT_DIR)/3_place.v
 # budget (tools/README.rst).
 DOPPLER_EQUIV_SWAP := u_ring_node.ring_out_data[0] u_ring_node.ring_out_data[1]
 
-.PHONY: doppler-equiv doppler-equiv-synth doppler-equiv-bad
+.PHONY: doppler-equiv doppler-equiv-synth doppler-equiv-final doppler-equiv-bad
 
 doppler-equiv: $(DOPPLER_EQUIV_NETLIST) $(DOPPLER_SYNTH_NETLIST) | $(BUILD)/equiv
 	$(call equiv_job,$(EQUIV_ROOT)/doppler_placed,$(DOPPLER_EQUIV_NETLIST),$(DOPPLER_RTL_FILES),$(DOPPLER_DIR)/synth/stages)
@@ -26,6 +26,12 @@ doppler-equiv: $(DOPPLER_EQUIV_NETLIST) $(DOPPLER_SYNTH_NETLIST) | $(BUILD)/equi
 doppler-equiv-synth: $(DOPPLER_SYNTH_NETLIST) | $(BUILD)/equiv
 	$(call equiv_job,$(EQUIV_ROOT)/doppler_synth,$(DOPPLER_SYNTH_NETLIST),$(DOPPLER_RTL_FILES),$(DOPPLER_DIR)/synth/stages)
 	$(call equiv_run,$(EQUIV_ROOT)/doppler_synth)
+
+# The final netlist, after the ECO and the last fixes, as make signoff-doppler builds it
+doppler-equiv-final: $(DOPPLER_SYNTH_NETLIST) | $(BUILD)/equiv
+	test -f $(DOPPLER_LAYOUT_DIR)/9_fix.v || { echo "FAIL $@: no final netlist $(DOPPLER_LAYOUT_DIR)/9_fix.v"; exit 1; }
+	$(call equiv_job,$(EQUIV_ROOT)/doppler_final,$(DOPPLER_LAYOUT_DIR)/9_fix.v,$(DOPPLER_RTL_FILES),$(DOPPLER_DIR)/synth/stages)
+	$(call equiv_run,$(EQUIV_ROOT)/doppler_final)
 
 doppler-equiv-bad: $(DOPPLER_EQUIV_NETLIST) $(DOPPLER_SYNTH_NETLIST) | $(BUILD)/equiv
 	$(call equiv_job,$(EQUIV_ROOT)/doppler_bad,$(DOPPLER_EQUIV_NETLIST),$(DOPPLER_RTL_FILES),$(DOPPLER_DIR)/synth/stages)

@@ -76,7 +76,7 @@ define equiv_swapped_run
 	  else echo "FAIL $@: exit $$status, where the swapped inputs should give 1"; exit 1; fi
 endef
 
-.PHONY: equiv equiv-synth equiv-bad
+.PHONY: equiv equiv-synth equiv-final equiv-bad
 
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) | $(BUILD)/equiv
 	$(call equiv_job,$(EQUIV_ROOT)/placed,$(EQUIV_NETLIST),$(RTL_FILES),$(BUILD)/synth/stages)
@@ -85,6 +85,12 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) | $(BUILD)/equiv
 equiv-synth: $(SYNTH_NETLIST) | $(BUILD)/equiv
 	$(call equiv_job,$(EQUIV_ROOT)/synth,$(SYNTH_NETLIST),$(RTL_FILES),$(BUILD)/synth/stages)
 	$(call equiv_run,$(EQUIV_ROOT)/synth)
+
+# The final netlist, after the ECO, as make signoff builds it
+equiv-final: $(SYNTH_NETLIST) | $(BUILD)/equiv
+	test -f $(LAYOUT_DIR)/8_eco.v || { echo "FAIL $@: no final netlist $(LAYOUT_DIR)/8_eco.v"; exit 1; }
+	$(call equiv_job,$(EQUIV_ROOT)/final,$(LAYOUT_DIR)/8_eco.v,$(RTL_FILES),$(BUILD)/synth/stages)
+	$(call equiv_run,$(EQUIV_ROOT)/final)
 
 equiv-bad: $(EQUIV_NETLIST) $(SYNTH_NETLIST) | $(BUILD)/equiv
 	$(call equiv_job,$(EQUIV_ROOT)/bad,$(EQUIV_NETLIST),$(RTL_FILES),$(BUILD)/synth/stages)
