@@ -152,8 +152,8 @@ doppler-early: doppler-place
 # Whole sign-off from a clean checkout, outside CI, of both revisions: for each, the layout to the
 # routed database, a first extraction and antenna check of it by the sign-off command, the ECO stage
 # on those parasitics, for revision B a stage that routes again the nets of any violation that the
-# ECO's router left, the GDS, the whole sign-off run and the own checks of the final netlist and
-# GDS. The final layout's utilization counts the clock trees, the repair and hold buffers and the
+# ECO's router left, the GDS, the whole sign-off run, the own checks of the final netlist and
+# GDS, and the proof that the final netlist equals the RTL. The final layout's utilization counts the clock trees, the repair and hold buffers and the
 # ECO's cells, about 7 points over the placed netlist's, so its figure is only bounded loosely here.
 # The specification's figure (the netlist's cells with scan flip-flops over the core outside the
 # macros) is held to its target on the placed design by check-floorplan. Revision B is laid out
@@ -177,15 +177,16 @@ define signoff_revision
 	signoff run $(1) $(SIGNOFF_RECORD) -j 8 --out $(BUILD)/signoff/$(4); status=$$?; \
 	  $(MAKE) checks $(3) CHECKS_DIR=$(BUILD)/checks/$(4) CHECK_NETLIST=$(2)/$(5).v CHECK_DEF=$(2)/$(5).def \
 	    CHECK_CHAINS=$(2)/reports/scan_chains.rpt CHECK_GDS=$(2)/final.gds \
-	    FIGURES_CLOCK_TREE=expected UTILIZATION_RANGE="50 62" && exit $$status
+	    FIGURES_CLOCK_TREE=expected UTILIZATION_RANGE="50 62" \
+	  && $(MAKE) $(6) && exit $$status
 endef
 
 signoff-base:
-	$(call signoff_revision,$(SIGNOFF_CONFIG),$(LAYOUT_DIR),,correlator,8_eco)
+	$(call signoff_revision,$(SIGNOFF_CONFIG),$(LAYOUT_DIR),,correlator,8_eco,equiv-final)
 
 signoff-doppler: $(DOPPLER_SYNTH_NETLIST)
 	$(MAKE) floorplan
-	$(call signoff_revision,$(DOPPLER_CONFIG),$(DOPPLER_LAYOUT_DIR),$(DOPPLER_LAYOUT),correlator_doppler,9_fix)
+	$(call signoff_revision,$(DOPPLER_CONFIG),$(DOPPLER_LAYOUT_DIR),$(DOPPLER_LAYOUT),correlator_doppler,9_fix,doppler-equiv-final)
 
 signoff:
 	$(MAKE) signoff-base; base=$$?; $(MAKE) signoff-doppler; doppler=$$?; $(MAKE) signoff-doppler-b1; b1=$$?; \
