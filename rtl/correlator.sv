@@ -61,6 +61,7 @@ module correlator
   sample_input u_direct_input (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .valid_in (direct_valid),
     .i_in     (direct_i),
     .q_in     (direct_q),
@@ -72,6 +73,7 @@ module correlator
   sample_input u_reflected_input (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .valid_in (reflected_valid),
     .i_in     (reflected_i),
     .q_in     (reflected_q),

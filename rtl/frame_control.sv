@@ -71,6 +71,12 @@ module frame_control
   logic running;
   logic stop;
   frame_token_t token;
+  logic boundary_enable;
+  logic boundary_clk;
+  logic count_enable;
+  logic count_clk;
+  logic inverse_enable;
+  logic inverse_clk;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -157,7 +163,6 @@ module frame_control
       window_age <= 3'd0;
       got_direct <= 1'b0;
       got_reflected <= 1'b0;
-      pair_count <= 10'd0;
       frame_bad <= 1'b0;
       frame_ready <= 1'b0;
       frame_ready_bad <= 1'b0;
@@ -167,7 +172,6 @@ module frame_control
       window_age <= 3'd0;
       got_direct <= 1'b0;
       got_reflected <= 1'b0;
-      pair_count <= 10'd0;
       frame_bad <= 1'b0;
       frame_ready <= 1'b0;
       frame_ready_bad <= 1'b0;
@@ -179,18 +183,42 @@ module frame_control
         window_age <= 3'd0;
         got_direct <= 1'b0;
         got_reflected <= 1'b0;
-        pair_count <= pair_index + 10'd1;
       end else begin
         window_open <= open_now || direct_take || reflected_take;
         window_age <= open_now ? window_age + 3'd1 : 3'd1;
         got_direct <= have_direct;
         got_reflected <= have_reflected;
-        pair_count <= pair_index;
       end
 
       frame_bad <= bad_now && !frame_complete;
       frame_ready <= frame_complete;
       frame_ready_bad <= bad_now;
+    end
+  end
+
+  // pair count
+  // An epoch moves the count back to 0 even where no pair closes.
+  logic pair_clk;
+  logic pair_load;
+
+  assign pair_load = !running || stop || pair_close || epoch_seen;
+
+  clock_gate u_pair_gate (
+    .clk         (gated_clk),
+    .enable      (pair_load),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_count <= 10'd0;
+    end else if (!running || stop) begin
+      pair_count <= 10'd0;
+    end else if (pair_close) begin
+      pair_count <= pair_index + 10'd1;
+    end else begin
+      pair_count <= pair_index;
     end
   end
 
@@ -228,18 +256,34 @@ module frame_control
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (direct_take) begin
-      direct_fill_index <= pair_index;
-      direct_fill_re <= direct_re;
-      direct_fill_im <= direct_im;
-    end
+  // fill data, clocked with each take
+  logic direct_fill_clk;
+  logic reflected_fill_clk;
 
-    if (reflected_take) begin
-      reflected_fill_index <= pair_index;
-      reflected_fill_re <= reflected_re;
-      reflected_fill_im <= reflected_im;
-    end
+  clock_gate u_direct_fill_gate (
+    .clk         (gated_clk),
+    .enable      (direct_take),
+    .test_enable (scan_en),
+    .gated_clk   (direct_fill_clk)
+  );
+
+  clock_gate u_reflected_fill_gate (
+    .clk         (gated_clk),
+    .enable      (reflected_take),
+    .test_enable (scan_en),
+    .gated_clk   (reflected_fill_clk)
+  );
+
+  always_ff @(posedge direct_fill_clk) begin
+    direct_fill_index <= pair_index;
+    direct_fill_re <= direct_re;
+    direct_fill_im <= direct_im;
+  end
+
+  always_ff @(posedge reflected_fill_clk) begin
+    reflected_fill_index <= pair_index;
+    reflected_fill_re <= reflected_re;
+    reflected_fill_im <= reflected_im;
   end
 
   // hand-over to the engines
@@ -258,10 +302,18 @@ module frame_control
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (handover) begin
-      start_token <= token;
-    end
+  // start token
+  logic token_clk;
+
+  clock_gate u_token_gate (
+    .clk         (gated_clk),
+    .enable      (handover),
+    .test_enable (scan_en),
+    .gated_clk   (token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
+    start_token <= token;
   end
 
   // settings, periods, dumps and status
@@ -303,7 +355,35 @@ module frame_control
     .frame_interval       (frame_interval),
     .inverse_time_valid   (inverse_time_valid),
     .inverse_time         (inverse_time),
-    .awake                (awake)
+    .awake                (awake),
+    .boundary_enable      (boundary_enable),
+    .boundary_clk         (boundary_clk),
+    .count_enable         (count_enable),
+    .count_clk            (count_clk),
+    .inverse_enable       (inverse_enable),
+    .inverse_clk          (inverse_clk)
+  );
+
+  // gates of the settings control's register groups
+  clock_gate u_boundary_gate (
+    .clk         (gated_clk),
+    .enable      (boundary_enable),
+    .test_enable (scan_en),
+    .gated_clk   (boundary_clk)
+  );
+
+  clock_gate u_count_gate (
+    .clk         (gated_clk),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  clock_gate u_inverse_gate (
+    .clk         (gated_clk),
+    .enable      (inverse_enable),
+    .test_enable (scan_en),
+    .gated_clk   (inverse_clk)
   );
 
 endmodule

@@ -4,6 +4,7 @@ module sample_input
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 valid_in,
   input  logic [7:0]           i_in,
@@ -22,12 +23,19 @@ module sample_input
     end
   end
 
-  // the data only loads with a sample, so it holds between samples
-  always_ff @(posedge clk) begin
-    if (valid_in) begin
-      re <= {{(FFT_WIDTH - 8){i_in[7]}}, i_in};
-      im <= {{(FFT_WIDTH - 8){q_in[7]}}, q_in};
-    end
+  // sample data, clocked only with a sample
+  logic sample_clk;
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (valid_in),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    re <= {{(FFT_WIDTH - 8){i_in[7]}}, i_in};
+    im <= {{(FFT_WIDTH - 8){q_in[7]}}, q_in};
   end
 
 endmodule

@@ -53,8 +53,14 @@ module settings_control
   output logic         inverse_time_valid,
   output logic [15:0]  inverse_time,
 
-  // clock gate enable
-  output logic         awake
+  // clock gates, in the frame control
+  output logic         awake,
+  output logic         boundary_enable,
+  input  logic         boundary_clk,
+  output logic         count_enable,
+  input  logic         count_clk,
+  output logic         inverse_enable,
+  input  logic         inverse_clk
 );
 
   localparam logic [15:0] COUNT_LIMIT = 16'hFFFF;
@@ -111,7 +117,7 @@ module settings_control
 
   // Settings load from reset values so that a token never carries unknown
   // bits, even before the first group arrives.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge boundary_clk or negedge rst_n) begin
     if (!rst_n) begin
       current <= '0;
     end else if (take_now || apply || stop) begin
@@ -145,7 +151,7 @@ module settings_control
   end
 
   // positions advance with every handed-over frame
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge boundary_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot <= 7'd0;
       period_index <= 8'd0;
@@ -197,7 +203,7 @@ module settings_control
   end
 
   // counts
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       frames <= 32'd0;
       dump_intervals <= 16'd0;
@@ -220,19 +226,25 @@ module settings_control
   // frame interval: between two frame_written pulses while running
   logic        interval_measuring;
   logic [15:0] interval_count;
+  logic        interval_report;
+
+  assign interval_report = running && frame_written && interval_measuring;
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_interval <= 16'd0;
+    end else if (interval_report) begin
+      frame_interval <= interval_count;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       interval_measuring <= 1'b0;
       interval_count <= 16'd0;
       frame_interval_valid <= 1'b0;
-      frame_interval <= 16'd0;
     end else begin
-      frame_interval_valid <= running && frame_written && interval_measuring;
-
-      if (running && frame_written && interval_measuring) begin
-        frame_interval <= interval_count;
-      end
+      frame_interval_valid <= interval_report;
 
       if (!running) begin
         interval_measuring <= 1'b0;
@@ -254,17 +266,25 @@ module settings_control
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      inverse_measuring <= 1'b0;
-      inverse_count <= 16'd0;
       inverse_time_valid <= 1'b0;
-      inverse_time <= 16'd0;
     end else begin
       inverse_time_valid <= inverse_report;
+    end
+  end
 
-      if (inverse_report) begin
-        inverse_time <= inverse_count;
-      end
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inverse_time <= 16'd0;
+    end else if (inverse_report) begin
+      inverse_time <= inverse_count;
+    end
+  end
 
+  always_ff @(posedge inverse_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inverse_measuring <= 1'b0;
+      inverse_count <= 16'd0;
+    end else begin
       if (period_done && period_good) begin
         inverse_measuring <= 1'b1;
         inverse_count <= 16'd1;
@@ -293,5 +313,12 @@ module settings_control
       linger <= {linger[0], activity};
     end
   end
+
+  // enables of the register groups' gates
+  // A hand-over always comes with frame_ready. Positions are already 0 while
+  // the core is stopped, so a stopped core clocks them only to take a group.
+  assign boundary_enable = take_now || stop || frame_ready;
+  assign count_enable = frame_written || dump_ended || pass_dropped || pass_done;
+  assign inverse_enable = period_done || inverse_measuring;
 
 endmodule
