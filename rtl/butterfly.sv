@@ -12,6 +12,7 @@ module butterfly
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   // operands, valid after edge 2
   input  logic                 in_valid,
   input  logic                 in_swap,      // x[j] came from bank 1
@@ -141,6 +142,40 @@ module butterfly
     scale_q <= {scale_q[1:0], in_scale};
   end
 
+  // clocks of edges 3 to 6, each enabled by the valid of its butterfly
+  logic product_clk;
+  logic rotation_clk;
+  logic sum_clk;
+  logic result_clk;
+
+  clock_gate u_product_gate (
+    .clk        (clk),
+    .enable     (in_valid),
+    .test_enable(scan_en),
+    .gated_clk  (product_clk)
+  );
+
+  clock_gate u_rotation_gate (
+    .clk        (clk),
+    .enable     (valid_q[0]),
+    .test_enable(scan_en),
+    .gated_clk  (rotation_clk)
+  );
+
+  clock_gate u_sum_gate (
+    .clk        (clk),
+    .enable     (valid_q[1]),
+    .test_enable(scan_en),
+    .gated_clk  (sum_clk)
+  );
+
+  clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     (valid_q[2]),
+    .test_enable(scan_en),
+    .gated_clk  (result_clk)
+  );
+
   // ------------------------------ edge 2: twiddle digits, radix 4
   // Twiddle part q is cos (0) or sin (1). Digit k is
   // -2 y[2k+1] + y[2k] + y[2k-1] with y[-1] = 0.
@@ -222,13 +257,13 @@ module butterfly
 
     assign rows = reduce(partial, 1'b0);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       rotation_sum_q[part]   <= rows[0][N-1:CARRY_LOW];
       rotation_carry_q[part] <= rows[1][N-1:CARRY_LOW];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     top_re_a <= top_re;
     top_im_a <= top_im;
   end
@@ -241,7 +276,7 @@ module butterfly
   assign rotation_re = rotation_sum_q[0] + rotation_carry_q[0];
   assign rotation_im = rotation_sum_q[1] + rotation_carry_q[1];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rotation_clk) begin
     t_re_q   <= T'(rotation_re >> (W - 2 - CARRY_LOW));
     t_im_q   <= T'(rotation_im >> (W - 2 - CARRY_LOW));
     top_re_b <= top_re_a;
@@ -251,7 +286,7 @@ module butterfly
   // ------------------------------------------- edge 5: add and subtract
   logic signed [U-1:0] u_re_q, u_im_q, v_re_q, v_im_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     u_re_q <= U'(top_re_b) + U'(t_re_q);
     u_im_q <= U'(top_im_b) + U'(t_im_q);
     v_re_q <= U'(top_re_b) - U'(t_re_q);
@@ -291,7 +326,7 @@ module butterfly
   assign any_saturation = saturates(u_re[U-1:W-1]) | saturates(u_im[U-1:W-1]) |
                           saturates(v_re[U-1:W-1]) | saturates(v_im[U-1:W-1]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     // x[j] goes back to its own bank, x[j+h] to the other
     out0_re <= swap_q[2] ? saturated(v_re) : saturated(u_re);
     out0_im <= swap_q[2] ? saturated(v_im) : saturated(u_im);

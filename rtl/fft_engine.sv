@@ -155,11 +155,17 @@ module fft_engine
   // token and scale of the frame
   frame_token_t token_q;
   logic scale;
+  logic token_clk;
 
-  always_ff @(posedge gated_clk) begin
-    if (start) begin
-      token_q <= start_token;
-    end
+  clock_gate u_token_gate (
+    .clk        (gated_clk),
+    .enable     (start),
+    .test_enable(scan_en),
+    .gated_clk  (token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
+    token_q <= start_token;
   end
 
   assign bin_token = token_q;
@@ -212,6 +218,18 @@ module fft_engine
   logic [2*W-1:0] capture_q [2][2];   // {re, im} at the macro, edge 1
   logic [8:0] write_row_q [2][2];
   logic [2*W-1:0] write_word_q [2][2];
+  logic capture_clk;
+
+  // One gate for the captures of all four macros, open in the cycle after a
+  // read. A gate per set would give the array's memory words two clocks,
+  // which the memory mapping of the mutant proofs cannot build. The idle
+  // set's read data hold, so its captures load the same words again.
+  clock_gate u_capture_gate (
+    .clk        (gated_clk),
+    .enable     (valid_pipe[1]),
+    .test_enable(scan_en),
+    .gated_clk  (capture_clk)
+  );
 
   for (genvar s = 0; s < 2; s++) begin : g_set
     for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -227,7 +245,7 @@ module fft_engine
                         16'($signed(write_word_q[s][b][W-1:0]))})
       );
 
-      always_ff @(posedge gated_clk) begin
+      always_ff @(posedge capture_clk) begin
         capture_q[s][b] <= {read_data[s][b][16+W-1:16], read_data[s][b][W-1:0]};
       end
     end
@@ -241,6 +259,7 @@ module fft_engine
   logic [1:0][1:0] operand_select_q [2];  // [operand][set][bank]
   logic [2*W-1:0] operand [2];            // x[j], x[j+h]
   logic [2*W-1:0] transport_q [2];
+  logic transport_clk;
 
   // x[j] lies in bank 1 when the parity is set, x[j+h] in the other
   always_ff @(posedge gated_clk) begin
@@ -264,7 +283,14 @@ module fft_engine
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  clock_gate u_transport_gate (
+    .clk        (gated_clk),
+    .enable     (valid_pipe[2]),
+    .test_enable(scan_en),
+    .gated_clk  (transport_clk)
+  );
+
+  always_ff @(posedge transport_clk) begin
     transport_q <= operand;
   end
 
@@ -277,6 +303,7 @@ module fft_engine
   butterfly u_butterfly (
     .clk          (gated_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .in_valid     (valid_pipe[3]),
     .in_swap      (swap_pipe[3]),
     .in_scale     (scale),
@@ -330,6 +357,16 @@ module fft_engine
     end
   end
 
+  // write registers, one gate for all four macros as for the captures
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk        (gated_clk),
+    .enable     (write_back | fill_valid),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
   for (genvar s = 0; s < 2; s++) begin : g_write_set
     for (genvar b = 0; b < 2; b++) begin : g_write_bank
       logic owned;  // the set is being transformed
@@ -344,7 +381,7 @@ module fft_engine
         end
       end
 
-      always_ff @(posedge gated_clk) begin
+      always_ff @(posedge write_clk) begin
         write_row_q[s][b]  <= owned ? write_row[b] : fill_row;
         write_word_q[s][b] <= owned ? {result_re[b], result_im[b]} : {fill_re, fill_im};
       end
@@ -354,6 +391,17 @@ module fft_engine
   // ---------------------------------------------- bins, edges 7 and 8
   logic [2*W-1:0] second_q;  // the bank 1 bin of the pair
   logic saturated_q;
+  logic bin_load;
+  logic bin_clk;
+
+  assign bin_load = (result_valid & last_stage) | second_pending;
+
+  clock_gate u_bin_gate (
+    .clk        (gated_clk),
+    .enable     (bin_load),
+    .test_enable(scan_en),
+    .gated_clk  (bin_clk)
+  );
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -370,7 +418,7 @@ module fft_engine
       saturated_q    <= 1'b0;
     end else begin
       saturated_q <= saturated_q | result_saturated;
-      if ((result_valid && last_stage) || second_pending) begin
+      if (bin_load) begin
         bin_valid      <= 1'b1;
         bin_first      <= output_count == 10'd0;
         bin_last       <= output_count == 10'd1023;
@@ -384,14 +432,14 @@ module fft_engine
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge bin_clk) begin
     if (result_valid && last_stage) begin
       // pair (c, c + 512): the bank 0 bin first
       bin_index <= {^output_count[9:1], output_count[9:1]};
       bin_re    <= result_re[0];
       bin_im    <= result_im[0];
       second_q  <= {result_re[1], result_im[1]};
-    end else if (second_pending) begin
+    end else begin
       bin_index <= {~^output_count[9:1], output_count[9:1]};
       {bin_re, bin_im} <= second_q;
     end

@@ -9,9 +9,9 @@
 // Timing of each port: the index is sampled on a rising edge (edge 0) and the
 // value is on the registered outputs after edge 2, that is an index driven in
 // cycle c is read back in cycle c + 3. The outputs hold their value while the
-// port is idle. The clock gate is open while any *_active is high and for
-// two cycles after, so that the last index that was sampled reaches the
-// outputs.
+// port is idle. Each port has a clock gate of its own, open while its *_active
+// is high and for two cycles after, so that the last index that was sampled
+// reaches the outputs. The table's gate is open while any port's is.
 module twiddle_table
   import correlator_pkg::*;
 (
@@ -84,9 +84,14 @@ module twiddle_table
   end
 
   // ---------------------------------------------------------------- ports
+  logic port_active [PORTS];
   logic [9:0] port_index [PORTS];
   logic [W-1:0] port_cos [PORTS];
   logic [W-1:0] port_sin [PORTS];
+
+  assign port_active[0] = forward_active;
+  assign port_active[1] = steering_active;
+  assign port_active[2] = inverse_active;
 
   assign port_index[0] = forward_index;
   assign port_index[1] = steering_index;
@@ -100,6 +105,9 @@ module twiddle_table
   assign inverse_sin  = port_sin[2];
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
+    // port clock
+    logic port_active_d1, port_active_d2;
+    logic port_clk;
     // edge 0: the index
     logic [9:0] index_q;
     // edge 1: table entries and octant
@@ -112,14 +120,31 @@ module twiddle_table
     logic swap, negate_cos, negate_sin;
     logic [W-1:0] cos_q, sin_q;
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        port_active_d1 <= 1'b0;
+        port_active_d2 <= 1'b0;
+      end else begin
+        port_active_d1 <= port_active[p];
+        port_active_d2 <= port_active_d1;
+      end
+    end
+
+    clock_gate u_port_gate (
+      .clk        (gated_clk),
+      .enable     (port_active[p] | port_active_d1 | port_active_d2),
+      .test_enable(scan_en),
+      .gated_clk  (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
       index_q <= port_index[p];
     end
 
     // r for even octants, 128 - r for odd ones
     assign entry = index_q[7] ? 8'd128 - {1'b0, index_q[6:0]} : {1'b0, index_q[6:0]};
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge port_clk) begin
       c_q      <= cos_rom[entry];
       s_q      <= sin_rom[entry];
       octant_q <= index_q[9:7];
@@ -132,7 +157,7 @@ module twiddle_table
     assign a = swap ? {2'b00, s_q} : {1'b0, c_q};
     assign b = swap ? {1'b0, c_q} : {2'b00, s_q};
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge port_clk) begin
       cos_q <= negate_cos ? -a : a;
       sin_q <= negate_sin ? -b : b;
     end
