@@ -298,11 +298,18 @@ module accumulator
   logic       frame_end;
   logic       swap;
 
-  always_ff @(posedge gated_clk) begin
-    if (in_valid && in_last) begin
-      period_token <= in_token;
-      upstream_flags <= in_flags;
-    end
+  logic token_clk;
+
+  clock_gate u_token_gate (
+    .clk        (gated_clk),
+    .enable     (in_valid & in_last),
+    .test_enable(scan_en),
+    .gated_clk  (token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
+    period_token <= in_token;
+    upstream_flags <= in_flags;
   end
 
   assign saturated_so_far = (frame_saturated & ~stage_first[5]) | saturated;

@@ -52,6 +52,7 @@ module cross_multiplier
   typedef logic [SUM_WIDTH-1:0] row_t;
 
   logic gated_clk;
+  logic token_clk;
   logic [LATENCY:1] stage_valid;
   logic [LATENCY:1] stage_first;
   logic [LATENCY:1] stage_last;
@@ -62,6 +63,14 @@ module cross_multiplier
     .enable     (in_valid | (|stage_valid)),
     .test_enable(scan_en),
     .gated_clk  (gated_clk)
+  );
+
+  // The product shift and the flags load only with a frame's first and last bins.
+  clock_gate u_token_gate (
+    .clk        (gated_clk),
+    .enable     (in_valid & (in_first | in_last)),
+    .test_enable(scan_en),
+    .gated_clk  (token_clk)
   );
 
   // control pipeline
@@ -191,8 +200,8 @@ module cross_multiplier
   logic                        round_re;
   logic                        round_im;
 
-  always_ff @(posedge gated_clk) begin
-    if (in_valid && in_first) begin
+  always_ff @(posedge token_clk) begin
+    if (in_first) begin
       shift <= in_token.prod_shift;
     end
   end
@@ -240,8 +249,8 @@ module cross_multiplier
 
   assign out_token = in_token;
 
-  always_ff @(posedge gated_clk) begin
-    if (in_valid && in_last) begin
+  always_ff @(posedge token_clk) begin
+    if (in_last) begin
       flags_q <= in_flags;
     end
   end

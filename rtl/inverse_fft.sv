@@ -160,21 +160,40 @@ module inverse_fft
   logic        halve;
   logic        cut_saturated;
   logic        result_saturated;
+  logic        settings_enable;
+  logic        settings_clk;
 
   assign scale_schedule = {6'd0, lag_token.inv_scale};
 
-  always_ff @(posedge gated_clk) begin
+  // The settings follow the stage and the token one edge later, so their
+  // clock opens at a start and in the first read cycle of every stage.
+  assign settings_enable = ~busy | (reading & (read_count == 10'd0));
+
+  clock_gate u_settings_gate (
+    .clk        (gated_clk),
+    .enable     (settings_enable),
+    .test_enable(scan_en),
+    .gated_clk  (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     cut_shift <= first_stage ? lag_token.inv_shift : 5'd0;
     fit_mask <= 16'hFFFF << (first_stage ? lag_token.inv_shift : 5'd0);
     halve <= scale_schedule[stage];
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       lag_token <= '0;
-      flags <= '0;
     end else if (start && !busy) begin
       lag_token <= start_token;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flags <= '0;
+    end else if (start && !busy) begin
       flags <= start_flags;
     end else begin
       if (pipe_valid[2] && cut_saturated) begin
@@ -225,13 +244,22 @@ module inverse_fft
   assign twiddle_index = {1'b0, twiddle_angle};
 
   // step 1: read capture
-  // The registers sit at the macro pins and take the read data on every edge,
-  // because the read leaves little of the cycle. The data hold until the next
-  // read of the bank.
+  // The registers sit at the macro pins and take the read data without an
+  // enable, because the read leaves little of the cycle. The macros' outputs
+  // change only after a read, or when the sets swap while we are idle, so the
+  // capture clock opens after each read and at a start.
   logic [63:0] read_capture0;
   logic [63:0] read_capture1;
+  logic        capture_clk;
 
-  always_ff @(posedge gated_clk) begin
+  clock_gate u_capture_gate (
+    .clk        (gated_clk),
+    .enable     (pipe_valid[0] | ~busy),
+    .test_enable(scan_en),
+    .gated_clk  (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     read_capture0 <= inverse_read_data0;
     read_capture1 <= inverse_read_data1;
   end
@@ -246,6 +274,14 @@ module inverse_fft
   logic        shifted_round [2][2];
   logic        shifted_sign [2][2];
   logic        shifted_fits [2][2];
+  logic        shift_clk;
+
+  clock_gate u_shift_gate (
+    .clk        (gated_clk),
+    .enable     (pipe_valid[1]),
+    .test_enable(scan_en),
+    .gated_clk  (shift_clk)
+  );
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_shift_bank
     for (genvar part = 0; part < 2; part++) begin : g_shift_part
@@ -255,13 +291,11 @@ module inverse_fft
       assign operand = (bank == 0) ? read_capture0[63 - 32 * part -: 32] : read_capture1[63 - 32 * part -: 32];
       assign shifted_value = 17'($signed({operand, 1'b0}) >>> cut_shift);
 
-      always_ff @(posedge gated_clk) begin
-        if (pipe_valid[1]) begin
-          shifted[bank][part] <= shifted_value[16:1];
-          shifted_round[bank][part] <= shifted_value[0];
-          shifted_sign[bank][part] <= operand[31];
-          shifted_fits[bank][part] <= ((operand[30:15] ^ {16{operand[31]}}) & fit_mask) == '0;
-        end
+      always_ff @(posedge shift_clk) begin
+        shifted[bank][part] <= shifted_value[16:1];
+        shifted_round[bank][part] <= shifted_value[0];
+        shifted_sign[bank][part] <= operand[31];
+        shifted_fits[bank][part] <= ((operand[30:15] ^ {16{operand[31]}}) & fit_mask) == '0;
       end
     end
   end
@@ -293,11 +327,18 @@ module inverse_fft
   assign cut_saturated = |cut_limit;
 
   // The cut parts are stored as x[j] and x[j+h].
-  always_ff @(posedge gated_clk) begin
-    if (pipe_valid[2]) begin
-      cut[0] <= pipe_swap[3] ? cut_value[1] : cut_value[0];
-      cut[1] <= pipe_swap[3] ? cut_value[0] : cut_value[1];
-    end
+  logic cut_clk;
+
+  clock_gate u_cut_gate (
+    .clk        (gated_clk),
+    .enable     (pipe_valid[2]),
+    .test_enable(scan_en),
+    .gated_clk  (cut_clk)
+  );
+
+  always_ff @(posedge cut_clk) begin
+    cut[0] <= pipe_swap[3] ? cut_value[1] : cut_value[0];
+    cut[1] <= pipe_swap[3] ? cut_value[0] : cut_value[1];
   end
 
   // step 4: add and subtract
@@ -309,6 +350,7 @@ module inverse_fft
   logic signed [16:0]  difference [2];
   logic [3*DIGITS-1:0] cosine_digits;
   logic signed [W-1:0] sine;
+  logic                sum_clk;
 
   always_comb begin
     for (int part = 0; part < 2; part++) begin
@@ -316,14 +358,19 @@ module inverse_fft
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (pipe_valid[3]) begin
-      for (int part = 0; part < 2; part++) begin
-        sum[part] <= 17'(cut[0][part]) + 17'(cut[1][part]) + 17'(halve);
-      end
-      cosine_digits <= booth_digits(twiddle_cos);
-      sine <= twiddle_sin;
+  clock_gate u_sum_gate (
+    .clk        (gated_clk),
+    .enable     (pipe_valid[3]),
+    .test_enable(scan_en),
+    .gated_clk  (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    for (int part = 0; part < 2; part++) begin
+      sum[part] <= 17'(cut[0][part]) + 17'(cut[1][part]) + 17'(halve);
     end
+    cosine_digits <= booth_digits(twiddle_cos);
+    sine <= twiddle_sin;
   end
 
   // step 4 and 5: operands of the rotation
@@ -382,6 +429,7 @@ module inverse_fft
   logic                        low_carry;
   logic [W+16:LOW_WIDTH]       high_rows [2];
   logic signed [16:0]          sum_held [2];
+  logic                        held_clk;
 
   assign low_sum = (LOW_WIDTH - CARRY_LOW + 1)'(rotation_rows[0][LOW_WIDTH-1:CARRY_LOW])
                  + (LOW_WIDTH - CARRY_LOW + 1)'(rotation_rows[1][LOW_WIDTH-1:CARRY_LOW]);
@@ -393,9 +441,17 @@ module inverse_fft
       high_rows[0] <= rotation_rows[0][W+16:LOW_WIDTH];
       high_rows[1] <= rotation_rows[1][W+16:LOW_WIDTH];
     end
-    if (pipe_valid[5]) begin
-      sum_held <= sum;
-    end
+  end
+
+  clock_gate u_held_gate (
+    .clk        (gated_clk),
+    .enable     (pipe_valid[5]),
+    .test_enable(scan_en),
+    .gated_clk  (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    sum_held <= sum;
   end
 
   // step 7 and 8: high part of the rotation
@@ -431,6 +487,9 @@ module inverse_fft
   assign rotated_limit = rotated_above | rotated_below;
   assign result_saturated = (pipe_valid[7] & ((|sum_limit) | rotated_limit)) | (pipe_valid[8] & rotated_limit);
 
+  // The results stay on the unit clock. x[j+h] loads its parts in
+  // consecutive cycles, and an array written under two clocks becomes a
+  // memory in synthesis.
   always_ff @(posedge gated_clk) begin
     if (pipe_valid[7]) begin
       result[0][RE] <= saturate(halved(ROTATED_WIDTH'(sum_held[RE]), halve));
@@ -448,15 +507,21 @@ module inverse_fft
   // butterfly's results arrive before that lag leaves.
   logic [15:0] write_value [2][2];
   logic        write_swap;
+  logic        write_clk;
 
   assign write_swap = ^write_count;
 
-  always_ff @(posedge gated_clk) begin
-    if (write_issue || lag_issue) begin
-      for (int part = 0; part < 2; part++) begin
-        write_value[0][part] <= write_swap ? result[1][part] : result[0][part];
-        write_value[1][part] <= write_swap ? result[0][part] : result[1][part];
-      end
+  clock_gate u_write_gate (
+    .clk        (gated_clk),
+    .enable     (write_issue | lag_issue),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    for (int part = 0; part < 2; part++) begin
+      write_value[0][part] <= write_swap ? result[1][part] : result[0][part];
+      write_value[1][part] <= write_swap ? result[0][part] : result[1][part];
     end
   end
 
@@ -482,12 +547,21 @@ module inverse_fft
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  logic lag_clk;
+
+  clock_gate u_lag_gate (
+    .clk        (gated_clk),
+    .enable     (lag_issue | lag_second),
+    .test_enable(scan_en),
+    .gated_clk  (lag_clk)
+  );
+
+  always_ff @(posedge lag_clk) begin
     if (lag_issue) begin
       lag_index <= bit_reverse({write_count, write_swap});
       lag_re <= write_swap ? result[1][RE] : result[0][RE];
       lag_im <= write_swap ? result[1][IM] : result[0][IM];
-    end else if (lag_second) begin
+    end else begin
       lag_index <= bit_reverse({write_count, ~write_swap});
       lag_re <= write_value[1][RE];
       lag_im <= write_value[1][IM];

@@ -266,12 +266,20 @@ module steering
   logic [7:0] flags_q;
   logic       frame_saturated;
   logic       saturated_so_far;
+  logic       token_clk;
 
-  always_ff @(posedge gated_clk) begin
-    if (in_valid && in_first) begin
+  clock_gate u_token_gate (
+    .clk        (gated_clk),
+    .enable     (in_valid & (in_first | in_last)),
+    .test_enable(scan_en),
+    .gated_clk  (token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
+    if (in_first) begin
       out_token <= in_token;
     end
-    if (in_valid && in_last) begin
+    if (in_last) begin
       flags_q <= in_flags;
     end
   end
