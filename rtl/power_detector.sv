@@ -129,7 +129,23 @@ module power_detector
   assign read_request = pass_valid[1] & ~pass_overwrite;
   assign write_request = pass_valid[6];
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // pass clock
+  // The lag inputs change only in cycles with lag_valid, so the pass control,
+  // the lag register, the overflow and the write data hold once the last lag
+  // has left pass_valid.
+  logic pass_enable;
+  logic pass_clk;
+
+  assign pass_enable = lag_valid | (|pass_valid);
+
+  clock_gate u_pass_gate (
+    .clk        (gated_clk),
+    .enable     (pass_enable),
+    .test_enable(scan_en),
+    .gated_clk  (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_taking <= 1'b0;
       pass_overwrite <= 1'b0;
@@ -163,7 +179,7 @@ module power_detector
   logic signed [15:0] power_re;
   logic signed [15:0] power_im;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge pass_clk) begin
     power_re <= lag_re;
     power_im <= lag_im;
   end
@@ -304,7 +320,7 @@ module power_detector
   // usat_32
   // The carry out of the sum is registered as the overflow, and the write
   // register applies it.
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow <= 1'b0;
     end else begin
@@ -349,16 +365,27 @@ module power_detector
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // interval clock
+  // These registers change only at a first or last lag, at a period end, at
+  // the last write of a pass or after a saturating sum.
+  logic interval_enable;
+  logic interval_clk;
+
+  assign interval_enable = lag_first | lag_last | period_done | pass_last[PASS_STAGES-1] | overflow;
+
+  clock_gate u_interval_gate (
+    .clk        (gated_clk),
+    .enable     (interval_enable),
+    .test_enable(scan_en),
+    .gated_clk  (interval_clk)
+  );
+
+  always_ff @(posedge interval_clk or negedge rst_n) begin
     if (!rst_n) begin
       interval_accepted <= 1'b0;
       interval_flags <= '0;
       dump_index <= '0;
       dropped_count <= '0;
-      pass_done <= 1'b0;
-      pass_dropped <= 1'b0;
-      dump_ended <= 1'b0;
-      power_saturated <= 1'b0;
     end else begin
       interval_accepted <= accepted_next;
       interval_flags <= flags_next;
@@ -370,16 +397,27 @@ module power_detector
       end else if (drop && dropped_count != 8'hFF) begin
         dropped_count <= dropped_count + 8'd1;
       end
+    end
+  end
+
+  always_ff @(posedge interval_clk) begin
+    if (dump_start) begin
+      header <= {dump_index, dropped_count, flags_next};
+    end
+  end
+
+  // event pulses
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_done <= 1'b0;
+      pass_dropped <= 1'b0;
+      dump_ended <= 1'b0;
+      power_saturated <= 1'b0;
+    end else begin
       pass_done <= accepted_pass_end;
       pass_dropped <= drop;
       dump_ended <= interval_end;
       power_saturated <= overflow;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (dump_start) begin
-      header <= {dump_index, dropped_count, flags_next};
     end
   end
 
@@ -445,7 +483,17 @@ module power_detector
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  // address clock
+  logic address_clk;
+
+  clock_gate u_address_gate (
+    .clk        (gated_clk),
+    .enable     (read_request | write_request | dump_request),
+    .test_enable(scan_en),
+    .gated_clk  (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     for (int bank = 0; bank < 2; bank++) begin
       if (write_bank[bank]) begin
         bank_address[bank] <= pass_row[6];
@@ -455,6 +503,9 @@ module power_detector
         bank_address[bank] <= dump_lag[8:0];
       end
     end
+  end
+
+  always_ff @(posedge pass_clk) begin
     if (write_request) begin
       memory_write_data <= sum | {32{overflow}};
     end
@@ -481,10 +532,21 @@ module power_detector
   );
 
   // read capture
-  // The registers sit at the macro pins and take the read data on every edge.
-  // The data hold until the next read of the bank, which is two cycles later
-  // at the earliest in a pass, so steps 5 and 6 both find them here.
-  always_ff @(posedge gated_clk) begin
+  // The registers sit at the macro pins. The read data change only after a
+  // read, so the registers are clocked only in the cycle after a bank may
+  // have sampled one (pass step 3, dump step 1). The data hold until the next
+  // read of the bank, which is two cycles later at the earliest in a pass, so
+  // steps 5 and 6 both find them here.
+  logic capture_clk;
+
+  clock_gate u_capture_gate (
+    .clk        (gated_clk),
+    .enable     (pass_valid[3] | dump_valid[1]),
+    .test_enable(scan_en),
+    .gated_clk  (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     read_capture[0] <= memory_read_data[0];
     read_capture[1] <= memory_read_data[1];
   end
@@ -528,11 +590,24 @@ module power_detector
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  // slot clock, open while a dump word is in the read pipeline
+  logic slot_clk;
+
+  clock_gate u_slot_gate (
+    .clk        (gated_clk),
+    .enable     (|dump_valid),
+    .test_enable(scan_en),
+    .gated_clk  (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     if (push) begin
       ring_last[ring_write] <= dump_last[2];
       ring_data[ring_write] <= push_data;
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
     if (entry_free) begin
       entry_data <= ring_empty ? push_data : ring_data[ring_read];
     end

@@ -71,6 +71,7 @@ module ring_node
 
   logic ring_gated_clk;
   logic ring_enable;
+  logic file_clk;
 
   logic valid_last;
   logic dropping;
@@ -233,7 +234,17 @@ module ring_node
   assign write_address = request_address;
   assign write_data = {previous_data, stage_data};
 
-  always_ff @(posedge ring_gated_clk or negedge ring_rst_n) begin
+  // register file clock
+  // The shadow settings, the copied status and PERF change only on a write or
+  // a status transfer.
+  clock_gate u_file_gate (
+    .clk         (ring_gated_clk),
+    .enable      (write_strobe | take),
+    .test_enable (scan_en),
+    .gated_clk   (file_clk)
+  );
+
+  always_ff @(posedge file_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       shadow <= RESET_SETTINGS;
     end else if (write_strobe) begin
@@ -284,7 +295,7 @@ module ring_node
     end
   end
 
-  always_ff @(posedge ring_gated_clk or negedge ring_rst_n) begin
+  always_ff @(posedge file_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       status_running_ring <= 1'b0;
       status_ready_ring <= 1'b0;
@@ -304,7 +315,7 @@ module ring_node
   // same cycle are kept, as for STATUS.
   assign perf_clear = write_strobe && write_address == ADDRESS_PERF;
 
-  always_ff @(posedge ring_gated_clk or negedge ring_rst_n) begin
+  always_ff @(posedge file_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       perf_interval <= '0;
       perf_inverse <= '0;

@@ -47,6 +47,7 @@ module status_crossing (
   logic acknowledge_core;
   logic load;
   logic snapshot_clk;
+  logic longest_clk;
   logic request_ring;
 
   // collection between transfers
@@ -60,7 +61,15 @@ module status_crossing (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // clock of the longest figures and fresh
+  clock_gate u_longest_gate (
+    .clk         (clk),
+    .enable      (load | frame_interval_valid | inverse_time_valid),
+    .test_enable (scan_en),
+    .gated_clk   (longest_clk)
+  );
+
+  always_ff @(posedge longest_clk or negedge rst_n) begin
     if (!rst_n) begin
       interval_longest <= '0;
     end else if (load) begin
@@ -70,7 +79,7 @@ module status_crossing (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge longest_clk or negedge rst_n) begin
     if (!rst_n) begin
       inverse_longest <= '0;
     end else if (load) begin
@@ -82,7 +91,7 @@ module status_crossing (
 
   // The first transfer after a core reset is marked fresh, so the ring side
   // replaces the PERF figures instead of keeping the larger ones.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge longest_clk or negedge rst_n) begin
     if (!rst_n) begin
       fresh <= 1'b1;
     end else if (load) begin
