@@ -94,6 +94,11 @@ sources.VSS = [
   ["TopMetal1", 2140.48, 150.0], ["TopMetal1", 2140.48, 450.0], ["TopMetal1", 2140.48, 750.0], ["TopMetal1", 2140.48, 1050.0], ["TopMetal1", 2140.48, 1350.0],
 ]
 
+# Workload power of release 1.3: at least 10% below release 1.2's 36.42 mW
+[[goal]]
+figure = "power_mw"
+max = 32.8
+
 # Settings from the ring to the core: request, acknowledge and copy request by synchronizers,
 # the snapshot held still by the handshake
 [[crossing]]
