@@ -1,7 +1,7 @@
 diff -ruN a/rtl/correlator.sv b/rtl/correlator.sv
---- a/rtl/correlator.sv	2026-12-25 19:27:04.658222825 +0000
-+++ b/rtl/correlator.sv	2026-12-25 19:29:24.846391224 +0000
-@@ -81,15 +81,16 @@
+--- a/rtl/correlator.sv
++++ b/rtl/correlator.sv
+@@ -83,15 +83,16 @@
    );
  
    // framing, settings and status
@@ -27,7 +27,7 @@ diff -ruN a/rtl/correlator.sv b/rtl/correlator.sv
    frame_token_t start_token;
    logic         direct_busy;
    logic         reflected_busy;
-@@ -137,15 +138,16 @@
+@@ -139,15 +140,16 @@
      .reflected_valid      (reflected_sample_valid),
      .reflected_re         (reflected_sample_re),
      .reflected_im         (reflected_sample_im),
@@ -53,7 +53,7 @@ diff -ruN a/rtl/correlator.sv b/rtl/correlator.sv
      .start_token          (start_token),
      .direct_busy          (direct_busy),
      .reflected_busy       (reflected_busy),
-@@ -201,6 +203,47 @@
+@@ -203,6 +205,47 @@
      .inverse_time         (inverse_time)
    );
  
@@ -102,8 +102,8 @@ diff -ruN a/rtl/correlator.sv b/rtl/correlator.sv
    logic [9:0]   forward_twiddle_index;
    logic [W-1:0] forward_cos;
 diff -ruN a/rtl/correlator_pkg.sv b/rtl/correlator_pkg.sv
---- a/rtl/correlator_pkg.sv	2026-12-25 19:27:04.658299369 +0000
-+++ b/rtl/correlator_pkg.sv	2026-12-25 19:28:03.489765683 +0000
+--- a/rtl/correlator_pkg.sv
++++ b/rtl/correlator_pkg.sv
 @@ -12,7 +12,7 @@
  
    // ring node address and identification
@@ -125,9 +125,9 @@ diff -ruN a/rtl/correlator_pkg.sv b/rtl/correlator_pkg.sv
  
    // bank of an index: parity of its ten bits
 diff -ruN a/rtl/doppler_nco.sv b/rtl/doppler_nco.sv
---- a/rtl/doppler_nco.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/doppler_nco.sv	2026-12-25 21:02:06.498857779 +0000
-@@ -0,0 +1,318 @@
+--- a/rtl/doppler_nco.sv
++++ b/rtl/doppler_nco.sv
+@@ -0,0 +1,339 @@
 +// Doppler removal on the reflected fill path (revision B).
 +// A 32-bit NCO steps once for every pair slot that frame_control closes, and
 +// each reflected fill write is rotated by the top ten bits of its phase through
@@ -237,6 +237,27 @@ diff -ruN a/rtl/doppler_nco.sv b/rtl/doppler_nco.sv
 +    .gated_clk   (direct_gated_clk)
 +  );
 +
++  // The phase and frequency change only when a slot closes or a group loads, and the
++  // waiting group only when one arrives, so each pair of words has a gate of its own.
++  logic phase_gated_clk;
++  logic group_gated_clk;
++  logic phase_enable;
++  logic group_enable;
++
++  clock_gate u_phase_clock_gate (
++    .clk         (gated_clk),
++    .enable      (phase_enable),
++    .test_enable (scan_en),
++    .gated_clk   (phase_gated_clk)
++  );
++
++  clock_gate u_group_clock_gate (
++    .clk         (gated_clk),
++    .enable      (group_enable),
++    .test_enable (scan_en),
++    .gated_clk   (group_gated_clk)
++  );
++
 +  // waiting Doppler group
 +  // The first snapshot after a core reset holds the whole committed copy, so
 +  // it is taken as a full group whatever its flags say.
@@ -252,6 +273,7 @@ diff -ruN a/rtl/doppler_nco.sv b/rtl/doppler_nco.sv
 +  assign group_arrives = settings_valid && (nco_load || !settings_seen);
 +  assign load = reflected_in_valid && (reflected_in_index == 10'd0) && waiting;
 +  assign load_phase = load && waiting_full;
++  assign group_enable = group_arrives;
 +
 +  always_ff @(posedge gated_clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -274,11 +296,9 @@ diff -ruN a/rtl/doppler_nco.sv b/rtl/doppler_nco.sv
 +    end
 +  end
 +
-+  always_ff @(posedge gated_clk) begin
-+    if (group_arrives) begin
-+      waiting_freq <= nco_freq;
-+      waiting_phase <= nco_phase;
-+    end
++  always_ff @(posedge group_gated_clk) begin
++    waiting_freq <= nco_freq;
++    waiting_phase <= nco_phase;
 +  end
 +
 +  // phase and frequency
@@ -289,8 +309,9 @@ diff -ruN a/rtl/doppler_nco.sv b/rtl/doppler_nco.sv
 +
 +  assign phase_now = load_phase ? waiting_phase : phase;
 +  assign freq_now = load ? waiting_freq : freq;
++  assign phase_enable = slot_closed | load;
 +
-+  always_ff @(posedge gated_clk or negedge rst_n) begin
++  always_ff @(posedge phase_gated_clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      phase <= 32'd0;
 +      freq <= 32'd0;
@@ -447,8 +468,8 @@ diff -ruN a/rtl/doppler_nco.sv b/rtl/doppler_nco.sv
 +
 +endmodule
 diff -ruN a/rtl/frame_control.sv b/rtl/frame_control.sv
---- a/rtl/frame_control.sv	2026-12-25 19:27:04.658481430 +0000
-+++ b/rtl/frame_control.sv	2026-12-25 19:29:16.628990964 +0000
+--- a/rtl/frame_control.sv
++++ b/rtl/frame_control.sv
 @@ -29,6 +29,7 @@
    output logic [9:0]           reflected_fill_index,
    output logic [FFT_WIDTH-1:0] reflected_fill_re,
@@ -457,7 +478,7 @@ diff -ruN a/rtl/frame_control.sv b/rtl/frame_control.sv
    output logic                 start,
    output frame_token_t         start_token,
    input  logic                 direct_busy,
-@@ -218,13 +219,17 @@
+@@ -246,13 +247,17 @@
    end
  
    // fill writes
@@ -476,8 +497,8 @@ diff -ruN a/rtl/frame_control.sv b/rtl/frame_control.sv
    end
  
 diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
---- a/rtl/ring_node.sv	2026-12-25 19:27:04.658736168 +0000
-+++ b/rtl/ring_node.sv	2026-12-25 19:28:23.871034533 +0000
+--- a/rtl/ring_node.sv
++++ b/rtl/ring_node.sv
 @@ -35,16 +35,21 @@
    input  logic [15:0] inverse_time
  );
@@ -518,7 +539,7 @@ diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
    localparam logic [5:0] ADDRESS_APPLY = 6'h0C;
    localparam logic [5:0] ADDRESS_STATUS = 6'h0D;
    localparam logic [5:0] ADDRESS_COUNTS = 6'h0E;
-@@ -83,20 +90,27 @@
+@@ -84,20 +91,27 @@
    logic request_write;
    logic [5:0] request_address;
    logic [31:0] read_shift;
@@ -548,7 +569,7 @@ diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
    logic [15:0] status_sticky;
    logic status_running_ring;
    logic status_ready_ring;
-@@ -193,7 +207,7 @@
+@@ -194,7 +208,7 @@
    end
  
    // The read value is sampled with the command byte and shifted out a byte at
@@ -557,7 +578,7 @@ diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
    always_ff @(posedge ring_gated_clk) begin
      if (stage_valid && stage_index == 3'd1) begin
        read_shift <= read_value;
-@@ -204,7 +218,7 @@
+@@ -205,7 +219,7 @@
  
    always_ff @(posedge ring_gated_clk) begin
      if (stage_valid) begin
@@ -566,7 +587,7 @@ diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
      end
    end
  
-@@ -247,29 +261,54 @@
+@@ -258,29 +272,54 @@
          ADDRESS_INV_SHIFT: shadow.inv_shift <= write_data[4:0];
          ADDRESS_INV_SCALE: shadow.inv_scale <= write_data[9:0];
          ADDRESS_PWR_SHIFT: shadow.pwr_shift <= write_data[4:0];
@@ -625,7 +646,7 @@ diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
  
    always_comb begin
      status_set = take ? take_events : 16'd0;
-@@ -338,6 +377,8 @@
+@@ -349,6 +388,8 @@
        ADDRESS_INV_SHIFT: read_value[4:0] = shadow.inv_shift;
        ADDRESS_INV_SCALE: read_value[9:0] = shadow.inv_scale;
        ADDRESS_PWR_SHIFT: read_value[4:0] = shadow.pwr_shift;
@@ -634,7 +655,7 @@ diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
        ADDRESS_APPLY: read_value[0] = apply_busy;
        ADDRESS_STATUS: read_value[17:0] = {status_ready_ring, status_running_ring, status_sticky};
        ADDRESS_COUNTS: read_value[23:0] = {passes_dropped_ring, dump_intervals_ring};
-@@ -352,6 +393,8 @@
+@@ -363,6 +404,8 @@
        COMMITTED_OFFSET + ADDRESS_INV_SHIFT: read_value[4:0] = committed.inv_shift;
        COMMITTED_OFFSET + ADDRESS_INV_SCALE: read_value[9:0] = committed.inv_scale;
        COMMITTED_OFFSET + ADDRESS_PWR_SHIFT: read_value[4:0] = committed.pwr_shift;
@@ -643,7 +664,7 @@ diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
        default: ;
      endcase
    end
-@@ -366,10 +409,12 @@
+@@ -377,10 +420,12 @@
      .clk            (clk),
      .rst_n          (rst_n),
      .scan_en        (scan_en),
@@ -659,8 +680,8 @@ diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
      .settings_valid (settings_valid),
      .settings       (settings)
 diff -ruN a/rtl/settings_crossing.sv b/rtl/settings_crossing.sv
---- a/rtl/settings_crossing.sv	2026-12-25 19:27:04.658933709 +0000
-+++ b/rtl/settings_crossing.sv	2026-12-25 19:28:05.613525759 +0000
+--- a/rtl/settings_crossing.sv
++++ b/rtl/settings_crossing.sv
 @@ -20,6 +20,8 @@
    input  logic      commit,
    output logic      busy,

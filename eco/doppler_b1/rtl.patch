@@ -1,6 +1,7 @@
+diff -ruN a/rtl/correlator.sv b/rtl/correlator.sv
 --- a/rtl/correlator.sv
 +++ b/rtl/correlator.sv
-@@ -117,6 +117,7 @@
+@@ -119,6 +119,7 @@
    logic         pass_dropped;
    logic         dump_ended;
    logic         power_saturated;
@@ -8,7 +9,7 @@
  
    logic         lag_valid;
    logic         lag_first;
-@@ -162,6 +163,7 @@
+@@ -164,6 +165,7 @@
      .pass_dropped         (pass_dropped),
      .dump_ended           (dump_ended),
      .power_saturated      (power_saturated),
@@ -16,7 +17,7 @@
      .settings_valid       (settings_valid),
      .settings             (settings),
      .copy_request         (copy_request),
-@@ -241,7 +243,8 @@
+@@ -243,7 +245,8 @@
      .reflected_fill_index (reflected_fill_index),
      .reflected_fill_re    (reflected_fill_re),
      .reflected_fill_im    (reflected_fill_im),
@@ -26,6 +27,7 @@
    );
  
    // forward engines in lockstep on the forward twiddle port
+diff -ruN a/rtl/correlator_pkg.sv b/rtl/correlator_pkg.sv
 --- a/rtl/correlator_pkg.sv
 +++ b/rtl/correlator_pkg.sv
 @@ -12,7 +12,7 @@
@@ -37,6 +39,7 @@
  
    // settings and marks that travel with each frame through the transforms
    typedef struct packed {
+diff -ruN a/rtl/doppler_nco.sv b/rtl/doppler_nco.sv
 --- a/rtl/doppler_nco.sv
 +++ b/rtl/doppler_nco.sv
 @@ -40,7 +40,10 @@
@@ -51,14 +54,15 @@
  );
  
    localparam int W = FFT_WIDTH;
-@@ -122,6 +125,7 @@
-   assign group_arrives = settings_valid && (nco_load || !settings_seen);
+@@ -144,6 +147,7 @@
    assign load = reflected_in_valid && (reflected_in_index == 10'd0) && waiting;
    assign load_phase = load && waiting_full;
+   assign group_enable = group_arrives;
 +  assign loaded = load;
  
    always_ff @(posedge gated_clk or negedge rst_n) begin
      if (!rst_n) begin
+diff -ruN a/rtl/frame_control.sv b/rtl/frame_control.sv
 --- a/rtl/frame_control.sv
 +++ b/rtl/frame_control.sv
 @@ -47,6 +47,7 @@
@@ -69,7 +73,7 @@
  
    // ring node, core side
    input  logic                 settings_valid,
-@@ -298,6 +299,7 @@
+@@ -350,6 +351,7 @@
      .pass_dropped         (pass_dropped),
      .dump_ended           (dump_ended),
      .power_saturated      (power_saturated),
@@ -77,6 +81,7 @@
      .status_events        (status_events),
      .status_running       (status_running),
      .status_ready         (status_ready),
+diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
 --- a/rtl/ring_node.sv
 +++ b/rtl/ring_node.sv
 @@ -74,7 +74,7 @@
@@ -88,6 +93,7 @@
  
    logic ring_gated_clk;
    logic ring_enable;
+diff -ruN a/rtl/settings_control.sv b/rtl/settings_control.sv
 --- a/rtl/settings_control.sv
 +++ b/rtl/settings_control.sv
 @@ -40,6 +40,7 @@
@@ -98,7 +104,7 @@
  
    // status to the ring node
    output logic [15:0]  status_events,
-@@ -183,6 +184,7 @@
+@@ -189,6 +190,7 @@
      events[2] = engine_busy;
      events[3] = epoch_restart;
      events[5] = pass_dropped;
