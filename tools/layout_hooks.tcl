@@ -15,6 +15,15 @@ proc revision_repair_settings {} {
   set ::repair_options {-skip_cell_moves}
 }
 
+# The base's timing repair (flow/cts.tcl and flow/eco.tcl). Without -skip_cell_moves and
+# -skip_placing_again, laypnr's repairs after the tree moved cells along late paths and placed the
+# crowded die again around them; with the registers held for hold repair, that left setup at
+# -0.71 ns and hold at -0.86 ns after the tree stage, against -0.16 and +0.007 ns with them (trials
+# on run r43's global route).
+proc block_repair_settings {} {
+  set ::repair_options {-skip_cell_moves -skip_placing_again}
+}
+
 # Revision B's ECO (flow/doppler_eco.tcl). laypnr's repairs also cure nets into memory pins that
 # switching neighbours could slow, which no limit of the sign-off asks for. In run r22 the ECO's
 # repair_design upsized the driver of A_DIN[47] of the accumulator's set 0, bank 1 for that, found
