@@ -203,6 +203,26 @@ proc clear_hold_margins {} {
   unset_clock_uncertainty -hold $::sram_clock_pins
 }
 
+# Registers held at their sites through hold repair
+# The layout tool's hold repair moved registers up to 580 um away from the leaf buffers that the
+# tree had just built for them, which left 91 register clock pins over the clock slew limit (run
+# r43). The registers are made FIRM for the hold repair and PLACED again after it.
+proc hold_register_sites {} {
+  set ::held_registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend ::held_registers $inst
+    }
+  }
+}
+
+proc free_register_sites {} {
+  foreach inst $::held_registers {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Decap cells
 # The kit's decap cells fill the free sites before detailed routing, so that the router sees them:
 # put in after routing, beside the wires, they broke the Metal1 spacing rule M1.b. Gaps of one to

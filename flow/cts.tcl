@@ -66,9 +66,15 @@ report_clock_skew -digits 3 > $reports_dir/cts_skew.rpt
 report_clock_latency -digits 3 >> $reports_dir/cts_skew.rpt
 
 # Timing repair
+set repair_options {}
+if {[info procs block_repair_settings] ne ""} {
+  block_repair_settings
+}
 repair_hold_margins
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin {*}$repair_options
+hold_register_sites
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+free_register_sites
 clear_hold_margins
 
 # Hold delay cells in front of the SRAMs came out 20 ps over the SRAMs' 0.6 ns slew limit at

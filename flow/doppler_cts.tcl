@@ -18,7 +18,9 @@ if {[info procs revision_repair_settings] ne ""} {
 estimate_parasitics -placement
 repair_hold_margins
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
+hold_register_sites
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+free_register_sites
 clear_hold_margins
 repair_design -slew_margin 10
 detailed_placement
@@ -32,7 +34,9 @@ build_clock_trees
 insert_clock_offsets final
 estimate_parasitics -placement
 repair_hold_margins
+hold_register_sites
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+free_register_sites
 clear_hold_margins
 repair_design -slew_margin 10
 detailed_placement

@@ -95,7 +95,9 @@ puts "eco: $delayed_inputs delay cells in front of scan inputs behind the clock 
 # setup (trial r25, -0.009 ns from +0.049 ns on the first extraction), so setup repair aims at
 # 0.1 ns.
 repair_timing -setup -setup_margin 0.1 {*}$repair_options
+hold_register_sites
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+free_register_sites
 clear_hold_margins
 # A buffer that this repair put on a read capture's 1,900 um net from bank channel 1 to bank channel 0
 # drove 315 fF on the routed wire against its limit of 300 fF (run r29), so loads get 10% in hand too.

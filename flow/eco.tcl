@@ -56,9 +56,15 @@ if {[file exists $antenna_report]} {
 }
 puts "eco: $diodes antenna diodes from $antenna_report"
 
+set repair_options {}
+if {[info procs block_repair_settings] ne ""} {
+  block_repair_settings
+}
 repair_hold_margins
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin 0.05 {*}$repair_options
+hold_register_sites
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+free_register_sites
 clear_hold_margins
 repair_design -slew_margin 10
 detailed_placement
