@@ -256,8 +256,9 @@ sram_1p_512x32      the same with 32-bit data
 sample_input
 ~~~~~~~~~~~~
 
-Ports: clk, rst_n, valid_in, i_in[7:0], q_in[7:0]; valid, re[W-1:0],
-im[W-1:0]. One register stage, sign extension to W bits.
+Ports: clk, rst_n, scan_en, valid_in, i_in[7:0], q_in[7:0]; valid,
+re[W-1:0], im[W-1:0]. One register stage, sign extension to W bits. The
+data registers are clocked only with a sample.
 
 frame_control to the forward engines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,7 +297,8 @@ Ports: clk, rst_n, scan_en; for each of forward, steering and inverse:
 the index). The index is sampled on a rising edge and the value is valid
 two edges later, from registered outputs: an index driven in cycle c is
 read in cycle c+3. The clock gate is open while any ``*_active`` is high
-and for two cycles after. The steering unit drives ``steering_active``
+and for two cycles after, and each port's registers have a gate of their
+own that follows the same rule for that port alone. The steering unit drives ``steering_active``
 from its own ``twiddle_active`` output, and the inverse engine's ``busy``
 drives ``inverse_active``.
 
@@ -515,7 +517,9 @@ output to a fan-out of eight, clocks included, and with the skew bounded at
 0.15 ns. The core clock tree has about 1,700 buffers, and in run r12 its
 insertion delay at the slow corner reaches 3.62 ns. The ring clock tree is
 small (insertion 1.15 ns). Each unit's clock gate sits at the root of its
-own branch.
+own branch. The register groups' gates of release 1.3 (see *Power*) hang
+below their unit's gate, or on the clock itself in the sample ports and the
+status crossing, each at the root of a smaller branch.
 
 The offsets that the plan wanted at the SRAM clock pins are built in the
 tree stage, at the other end of the paths. Once the trees are built, and
