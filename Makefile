@@ -262,3 +262,11 @@ signoff-doppler-b1: $(DOPPLER_B1_SYNTH_NETLIST)
 	    FIGURES_CLOCK_TREE=expected UTILIZATION_RANGE="50 62" \
 	    USED_SPARES="$$(cat $(DOPPLER_B1_LAYOUT_DIR)/reports/b1_spares_used.txt)" \
 	  && $(MAKE) doppler-b1-paths doppler-b1-masks doppler-b1-equiv && exit $$status
+
+# Lockstep check of the RTL against release 1.2's, whose RTL of both revisions is kept as patches
+# on the current sources
+.PHONY: release-patches
+release-patches:
+	$(PYTHON) scripts/release_rtl_patch.py
+
+include tools/lockstep.mk
