@@ -24,12 +24,14 @@ lockstep-bad:
 	@while read -r fault kind test expected; do \
 	  case "$$fault" in ''|'#'*) continue;; esac; \
 	  patch=tests/power/lockstep_bad/$$fault.patch; \
+	  out=$(LOCKSTEP_DIR)/bad/$$fault; \
 	  case "$$kind" in \
 	    plant) given="--plant $$patch --patch tests/power/release_1_2_rtl.patch";; \
 	    release) given="--patch $$patch";; \
+	    stale) sed '0,/^source /s/^\(source [^ ]*\) [0-9a-f]*$$/\1 '"$$(printf '0%.0s' $$(seq 64))"'/' \
+	             tests/power/release_1_2_rtl.patch > $$out.patch; given="--patch $$out.patch";; \
 	    *) echo "FAIL lockstep-bad: fault $$fault has kind $$kind"; exit 1;; \
 	  esac; \
-	  out=$(LOCKSTEP_DIR)/bad/$$fault; \
 	  if $(LOCKSTEP) --design design.json $$given --tests $$test --build $$out > $$out.log 2>&1; then \
 	    echo "FAIL lockstep-bad: the check passed the $$fault fault, see $$out.log"; exit 1; fi; \
 	  grep -Eq "$$expected" $$out.log || { echo "FAIL lockstep-bad: $$fault failed without '$$expected', see $$out.log"; exit 1; }; \
