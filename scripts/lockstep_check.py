@@ -2,6 +2,7 @@
 """Bench runs with release 1.2's RTL in lockstep beside the design, every register compared at every cycle."""
 import argparse
 import concurrent.futures
+import hashlib
 import json
 import os
 import re
@@ -31,6 +32,21 @@ def design_folder(files):
     if len(folders) != 1:
         raise CheckError(f"the design's RTL is spread over {sorted(folders)}")
     return folders.pop()
+
+
+def check_sources(patch, folder):
+    """The patch's source lines must name exactly the files of folder with their checksums."""
+    with open(patch) as handle:
+        listed = dict(line.split()[1:3] for line in handle if line.startswith("source "))
+    if not listed:
+        raise CheckError(f"{patch} names no source files; make release-patches writes them")
+    present = {f"rtl/{name}": hashlib.sha256(open(os.path.join(folder, name), "rb").read()).hexdigest()
+               for name in sorted(os.listdir(folder))}
+    stale = sorted(name for name in set(listed) | set(present) if listed.get(name) != present.get(name))
+    if stale:
+        verb = "differs" if len(stale) == 1 else "differ"
+        raise CheckError(f"{patch} was made against other RTL ({', '.join(stale)} {verb}); "
+                         "run make release-patches")
 
 
 def apply_patch(patch, folder, what):
@@ -71,6 +87,7 @@ def prepare(arguments, design):
     release = os.path.join(build, "release_1_2")
     shutil.copytree(source, os.path.join(release, os.path.basename(source)))
     notes.append(apply_patch(arguments.patch, release, "release 1.2"))
+    check_sources(arguments.patch, source)
     release_folder = os.path.join(release, os.path.basename(source))
     renamed = lockstep_registers.rename_modules(release_folder, PREFIX)
     notes.append(f"release 1.2: {len(renamed)} modules and packages renamed with {PREFIX}")
