@@ -193,7 +193,7 @@ def main():
     parser.add_argument("--allow", help="registers of one side only, each with its reason")
     parser.add_argument("--plant", help="patch of a fault, applied to a copy of the design's RTL")
     parser.add_argument("--tests", help="comma-separated bench runs; the design's plusargs by default")
-    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900, help="seconds a run")
     parser.add_argument("--keep-going", action="store_true",
                         help="report the first mismatch of every register instead of stopping at the first")
