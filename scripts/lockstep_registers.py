@@ -143,6 +143,7 @@ class Scope:
         self.bound = bound
         self.parent = parent
         self.declared = {}
+        self.assigns = []
         self.registers = []
         self.instances = []
         self.children = []
@@ -156,7 +157,6 @@ class Module:
         self.port_types = {}
         self.port_order = []
         self.parameters = {}
-        self.assigns = {}
         self.body = Scope("module")
 
 
@@ -273,8 +273,9 @@ class Design:
             elif token == "assign":
                 end = statement_end(tokens, index)
                 part = tokens[index + 1:end]
-                if len(part) == 3 and part[1] == "=":
-                    module.assigns[part[0]] = part[2]
+                if "=" in part:
+                    equal = part.index("=")
+                    scope.assigns.append((part[:equal], part[equal + 1:]))
                 index = end + 1
             elif token in ("typedef", "import", "genvar", "default"):
                 index = statement_end(tokens, index) + 1
@@ -363,8 +364,13 @@ class Design:
         events = tokens[index + 3:close]
         end = block_end(tokens, close + 1)
         body = tokens[close + 1:end + 1]
-        edges = [(events[position], events[position + 1]) for position in range(len(events) - 1)
-                 if events[position] in ("posedge", "negedge")]
+        edges = []
+        for position, token in enumerate(events):
+            if token in ("posedge", "negedge"):
+                end_of_signal = position + 1
+                while end_of_signal < len(events) and events[end_of_signal] not in ("or", ","):
+                    end_of_signal += 1
+                edges.append((token, tuple(events[position + 1:end_of_signal])))
         if not edges:
             if tokens[index] == "always_ff":
                 raise ReadError(f"{module.file}: always_ff without an edge in {module.name}")
@@ -528,30 +534,62 @@ class Instance:
         self.connections = connections or {}
         self.evaluator = Evaluator(design, self.module, overrides or {}, parent.evaluator if parent else None)
         self.drivers = {}
+        self.assigns = {}
         self.children = []
         self.registers = {}
         self.expand(self.module.body, [], {})
 
+    def net(self, tokens, scope, prefix, genvars):
+        """A net of this instance by its declaring generate block, its name and constant selects, or None."""
+        if not tokens or not re.fullmatch(r"[A-Za-z_]\w*", tokens[0]):
+            return None
+        name = tokens[0]
+        owner = scope
+        while owner is not None and name not in owner.declared:
+            owner = owner.parent
+        text = ".".join(prefix[:depth_of(owner)] + [name]) if owner is not None else name
+        position = 1
+        while position < len(tokens):
+            if tokens[position] != "[":
+                return None
+            close = matching(tokens, position, "[", "]")
+            inner = tokens[position + 1:close]
+            if any(token in (":", "+:", "-:") for token in inner):
+                return None
+            try:
+                text += f"[{self.evaluator.value(inner, genvars)}]"
+            except ReadError:
+                return None
+            position = close + 1
+        return text
+
     def expand(self, scope, prefix, genvars):
-        for name, clock in scope.registers:
+        for name, clock_tokens in scope.registers:
             owner = scope
             while owner is not None and name not in owner.declared:
                 owner = owner.parent
             if owner is None:
                 raise ReadError(f"{self.module.name}: register {name} is not declared")
             local = ".".join(prefix[:depth_of(owner)] + [name])
-            known = self.registers.get(local)
-            if known and known["clock"] != clock:
-                raise ReadError(f"{self.module.name}: register {local} is assigned on {known['clock']} and {clock}")
-            self.registers[local] = {"unpacked": owner.declared[name], "clock": clock}
+            clock = self.net(list(clock_tokens), scope, prefix, genvars)
+            if clock is None:
+                raise ReadError(f"{self.module.name}: the clock '{' '.join(clock_tokens)}' of {local} is not a net")
+            entry = self.registers.setdefault(local, {"unpacked": owner.declared[name], "clocks": set()})
+            entry["clocks"].add(clock)
+        for target, source in scope.assigns:
+            target_net = self.net(target, scope, prefix, genvars)
+            source_net = self.net(source, scope, prefix, genvars)
+            if target_net and source_net:
+                self.assigns[target_net] = source_net
         for instance in scope.instances:
             entry = dict(instance)
             entry["scope_name"] = ".".join(prefix + [instance["name"]])
-            entry["genvars"] = dict(genvars)
+            entry["nets"] = {port: self.net(expression, scope, prefix, genvars)
+                             for port, expression in instance["connections"].items()}
             self.children.append(entry)
-            for port, expression in instance["connections"].items():
-                if len(expression) == 1:
-                    self.drivers.setdefault(expression[0], []).append((entry, port))
+            for port, net in entry["nets"].items():
+                if net:
+                    self.drivers.setdefault(net, []).append((entry, port))
         for child in scope.children:
             if child.kind == "for":
                 first = self.evaluator.value(child.first, genvars)
@@ -561,47 +599,46 @@ class Instance:
                     inner = dict(genvars)
                     inner[child.variable] = value
                     self.expand(child, prefix + [f"{child.label}[{value}]"], inner)
-            else:
-                if contains_state(child):
-                    raise ReadError(f"{self.module.name}: generate if block {child.label} holds registers or "
-                                    "instances, which the pairing does not read")
+            elif contains_state(child):
+                raise ReadError(f"{self.module.name}: generate if block {child.label} holds registers or "
+                                "instances, which the pairing does not read")
 
     def elaborate(self):
         for entry in self.children:
             if entry["module"] in self.design.modules:
                 child = Instance(self.design, entry["module"], self.path + [entry["scope_name"]], self,
-                                 entry["connections"], entry["overrides"])
+                                 entry["nets"], entry["overrides"])
                 entry["instance"] = child
                 child.elaborate()
         return self
 
-    def clock_root(self, name, seen=None):
+    def clock_root(self, net, seen=None):
         """Top-level clock port behind a clock net of this instance."""
         seen = seen or set()
-        key = (".".join(self.path), name)
+        key = (".".join(self.path), net)
         if key in seen:
-            raise ReadError(f"clock {name} of {key[0]} loops")
+            raise ReadError(f"clock {net} of {key[0]} loops")
         seen.add(key)
-        if self.module.ports.get(name) == "input":
+        if self.module.ports.get(net) == "input":
             if self.parent is None:
-                return name
-            expression = self.connections.get(name)
-            if not expression or len(expression) != 1:
-                raise ReadError(f"clock port {name} of {'.'.join(self.path)} is not connected to one net")
-            return self.parent.clock_root(expression[0], seen)
-        if name in self.module.assigns:
-            return self.clock_root(self.module.assigns[name], seen)
-        for entry, port in self.drivers.get(name, []):
+                return net
+            source = self.connections.get(net)
+            if not source:
+                raise ReadError(f"clock port {net} of {'.'.join(self.path)} is not connected to one net")
+            return self.parent.clock_root(source, seen)
+        if net in self.assigns:
+            return self.clock_root(self.assigns[net], seen)
+        for entry, port in self.drivers.get(net, []):
             if "instance" in entry:
                 child = entry["instance"]
                 if child.module.ports.get(port) == "output":
                     return child.clock_root(port, seen)
             elif entry["module"] in CLOCK_CELLS and port in CLOCK_CELLS[entry["module"]]:
-                source = entry["connections"].get(CLOCK_CELLS[entry["module"]][port])
-                if not source or len(source) != 1:
+                source = entry["nets"].get(CLOCK_CELLS[entry["module"]][port])
+                if not source:
                     raise ReadError(f"clock cell {entry['name']} in {'.'.join(self.path)} has no single clock")
-                return self.clock_root(source[0], seen)
-        raise ReadError(f"clock {name} of {'.'.join(self.path) or 'the top'} is not traced to a clock port")
+                return self.clock_root(source, seen)
+        raise ReadError(f"clock {net} of {'.'.join(self.path) or 'the top'} is not traced to a clock port")
 
     def walk(self):
         yield self
@@ -639,7 +676,10 @@ def registers_of(folder, top):
     for instance in root.walk():
         for local, register in instance.registers.items():
             name = ".".join(instance.path + [local])
-            table[name] = {"unpacked": register["unpacked"], "clock": instance.clock_root(register["clock"])}
+            roots = {instance.clock_root(clock) for clock in register["clocks"]}
+            if len(roots) != 1:
+                raise ReadError(f"register {name} is assigned on {' and '.join(sorted(roots))}")
+            table[name] = {"unpacked": register["unpacked"], "clock": roots.pop()}
     ports = [(name, root.module.ports[name], " ".join(root.module.port_types[name]) or "logic")
              for name in root.module.port_order]
     return design, table, ports
