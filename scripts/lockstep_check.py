@@ -19,8 +19,8 @@ PREFIX = "r12_"
 SRAM_CORES = ["RM_IHPSG13_1P_core_behavioral_bm_bist", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal"]
 MISMATCH = re.compile(r"^LOCKSTEP MISMATCH (\S+(?: \S+)?) at (\S+) cycle (\d+) \(([0-9.]+) ns\): new (\S+), "
                       r"release 1\.2 (\S+)$")
-SUMMARY = re.compile(r"^lockstep: (\d+) registers and the outputs compared at (.*) falling edges, "
-                     r"(\d+) mismatches in (\d+) registers$")
+SUMMARY = re.compile(r"^lockstep: (\d+) registers, the outputs and (\d+) SRAM ports compared at (.*) falling edges, "
+                     r"(\d+) accesses paired, (\d+) mismatches in (\d+) registers or ports$")
 
 
 class CheckError(Exception):
@@ -182,7 +182,7 @@ def judge(test, log, status, seconds, timeout_s):
     if bench != "BENCH PASS":
         return False, [f"FAIL {test}: the bench did not pass ({bench or 'no verdict'}), see {log}"]
     return True, [f"PASS {test} ({seconds:.1f} s): {summary.group(1)} registers and the outputs equal at "
-                  f"{summary.group(2)} falling edges"]
+                  f"{summary.group(3)} falling edges, {summary.group(4)} accesses of {summary.group(2)} SRAM ports"]
 
 
 def main():

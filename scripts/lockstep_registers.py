@@ -682,7 +682,25 @@ def registers_of(folder, top):
             table[name] = {"unpacked": register["unpacked"], "clock": roots.pop()}
     ports = [(name, root.module.ports[name], " ".join(root.module.port_types[name]) or "logic")
              for name in root.module.port_order]
-    return design, table, ports
+    return design, table, ports, memory_ports(root)
+
+
+def memory_ports(root):
+    """Every port of every SRAM macro: a kit cell with a clock and a memory enable per port letter."""
+    found = {}
+    for instance in root.walk():
+        for entry in instance.children:
+            if "instance" in entry:
+                continue
+            nets = entry["nets"]
+            for letter in "ABCD":
+                if f"{letter}_CLK" in nets and f"{letter}_MEN" in nets:
+                    if not nets[f"{letter}_CLK"]:
+                        raise ReadError(f"macro {entry['name']} port {letter} has no single clock")
+                    path = ".".join(instance.path + [entry["scope_name"]])
+                    found[f"{path}.{letter}"] = {"macro": path, "letter": letter,
+                                                 "clock": instance.clock_root(nets[f"{letter}_CLK"])}
+    return found
 
 
 def read_allow(path):
@@ -740,13 +758,16 @@ def all_instances(scope):
 
 def pair(new_folder, release_folder, allow, prefix, top="correlator"):
     """Registers of both sides paired by name, with what stands in the way of a full pairing."""
-    _, new_table, ports = registers_of(new_folder, top)
-    _, release_table, release_ports = registers_of(release_folder, prefix + top)
+    _, new_table, ports, memories = registers_of(new_folder, top)
+    _, release_table, release_ports, release_memories = registers_of(release_folder, prefix + top)
     allowed = read_allow(allow)
     problems = []
     notes = []
     if ports != release_ports:
         problems.append(f"ports of {top} differ from release 1.2's")
+    for port in sorted(set(memories) ^ set(release_memories)):
+        side = "the new RTL" if port in memories else "release 1.2"
+        problems.append(f"SRAM port only in {side}: {port}")
     for register in sorted(set(new_table) | set(release_table)):
         if register in new_table and register in release_table:
             if new_table[register]["clock"] != release_table[register]["clock"]:
@@ -771,6 +792,7 @@ def pair(new_folder, release_folder, allow, prefix, top="correlator"):
     notes.append(f"{len(new_table)} registers in the new RTL, {len(release_table)} in release 1.2, "
                  f"{len(paired)} paired ({counts})")
     return {"new": new_table, "release": release_table, "ports": ports, "paired": paired, "clocks": clocks,
+            "memories": {port: memories[port] for port in sorted(memories) if port in release_memories},
             "problems": problems, "notes": notes}
 
 
@@ -858,18 +880,70 @@ def compare_module(pairing, release_top, new_root, release_instance, name):
         lines.append("  end")
         lines.append("")
 
+    memories = pairing["memories"]
+    lines += memory_lines(memories, new_root, release_instance)
+
     edges = ", ".join(f"%0d {clock}" for clock in clocks)
     counts = ", ".join(f"{clock}_compared" for clock in clocks)
     total = sum(len(compared[clock]) for clock in clocks)
-    lines += ["  final begin",
-              f"    $display(\"lockstep: {total} registers and the outputs compared at {edges} falling edges, "
-              f"%0d mismatches in %0d registers\", {counts}, mismatches, registers_failed);",
+    lines += ["  final begin"]
+    for index, (port, entry) in enumerate(memories.items()):
+        clock = entry["clock"]
+        lines += [f"    if (new_access{index}.size() != release_access{index}.size())",
+                  f"      mismatch(\"sram {port}\", \"{clock}\", {clock}_cycle, "
+                  f"$sformatf(\"%0d_unpaired\", new_access{index}.size()), "
+                  f"$sformatf(\"%0d_unpaired\", release_access{index}.size()));"]
+    lines += [f"    $display(\"lockstep: {total} registers, the outputs and {len(memories)} SRAM ports compared at "
+              f"{edges} falling edges, %0d accesses paired, %0d mismatches in %0d registers or ports\", {counts}, "
+              "accesses, mismatches, registers_failed);",
               "    if (mismatches != 0) $error(\"lockstep: the designs differ\");",
               "  end",
               "",
               "endmodule",
               ""]
     return "\n".join(lines)
+
+
+def memory_lines(memories, new_root, release_instance):
+    """Every access of each SRAM port on both sides, paired in order: its edge, its kind, address and data."""
+    lines = ["  // SRAM accesses, each side's in order",
+             "  typedef struct packed {",
+             "    longint unsigned at;",
+             "    logic write;",
+             "    logic [15:0] address;",
+             "    logic [127:0] data;",
+             "  } access_t;",
+             "",
+             "  longint unsigned accesses = 0;",
+             "",
+             "  function automatic string access_text(input access_t access);",
+             "    return $sformatf(\"%s%0h:%0h@%0d\", access.write ? \"w\" : \"r\", access.address, access.data, access.at);",
+             "  endfunction",
+             ""]
+    for index, (port, entry) in enumerate(memories.items()):
+        letter = entry["letter"]
+        clock = entry["clock"]
+        sides = [("new", f"{new_root}.{entry['macro']}"), ("release", f"{release_instance}.{entry['macro']}")]
+        lines.append(f"  access_t new_access{index} [$];")
+        lines.append(f"  access_t release_access{index} [$];")
+        lines.append("")
+        for side, macro in sides:
+            lines += [f"  always @(posedge {macro}.{letter}_CLK)",
+                      f"    if ({macro}.{letter}_MEN === 1'b1)",
+                      f"      {side}_access{index}.push_back({{{clock}_cycle, {macro}.{letter}_WEN === 1'b1, "
+                      f"16'({macro}.{letter}_ADDR), {macro}.{letter}_WEN === 1'b1 ? 128'({macro}.{letter}_DIN) : 128'(0)}});",
+                      ""]
+        lines += [f"  always @(negedge {new_root}.{clock})",
+                  f"    while (new_access{index}.size() != 0 && release_access{index}.size() != 0) begin",
+                  f"      accesses++;",
+                  f"      if (new_access{index}[0] !== release_access{index}[0])",
+                  f"        mismatch(\"sram {port}\", \"{clock}\", {clock}_cycle, access_text(new_access{index}[0]), "
+                  f"access_text(release_access{index}[0]));",
+                  f"      void'(new_access{index}.pop_front());",
+                  f"      void'(release_access{index}.pop_front());",
+                  "    end",
+                  ""]
+    return lines
 
 
 def compare_lines(register, unpacked, new_root, release_instance, clock):
