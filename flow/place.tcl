@@ -221,6 +221,36 @@ proc clock_port {iterm} {
   return ""
 }
 
+# The clock gate nearest a flip-flop on its clock path, or the clock port where none is
+proc clock_gate_of {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[$driver findITerm GCLK] ne "NULL"} {
+      return [$driver getName]
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -245,12 +275,16 @@ foreach inst [$block getInsts] {
     error "scan: [$inst getName] is clocked from '$clock', neither clk nor ring_clk"
   }
   set location [$inst getLocation]
-  dict lappend domains $clock [list $inst [lindex $location 0] [lindex $location 1]]
+  set gate [clock_gate_of [$inst findITerm CLK]]
+  dict lappend domains $clock [list $inst [lindex $location 0] [lindex $location 1] $gate]
 }
 
 # Chains 0 to 6 share the core clock's flip-flops in columns of equal count, chain 7 takes the
 # ring clock's. Each column is walked in snakes about 20 um wide, an even number of them, so that
-# a chain starts and ends at its north edge, near the scan pins.
+# a chain starts and ends at its north edge, near the scan pins. Within a snake the flip-flops
+# behind one clock gate follow each other, the groups in the order of their first member along
+# the snake. A link between two gates' branches shares only the clock above the gates, and such
+# links took most of the hold buffers of run r45.
 set snake_width [expr {20 * $dbu}]
 set chains {}
 set clk_flops [lsort -integer -index 1 [dict get $domains clk]]
@@ -277,7 +311,14 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         lappend members $flop
       }
     }
-    lappend order {*}[lsort -integer [expr {$snake % 2 ? "-increasing" : "-decreasing"}] -index 2 $members]
+    set members [lsort -integer [expr {$snake % 2 ? "-increasing" : "-decreasing"}] -index 2 $members]
+    set groups [dict create]
+    foreach flop $members {
+      dict lappend groups [lindex $flop 3] $flop
+    }
+    dict for {gate group} $groups {
+      lappend order {*}$group
+    }
   }
 
   # A chain ends on a flip-flop that drives no port, is no synchronizer stage and has a reset, so
