@@ -246,7 +246,8 @@ def main():
         print(f"FAIL lockstep: {len(failed)} of {len(tests)} runs differ or failed"
               + (f", {len(problems)} pairing problems" if problems else ""))
         return 1
-    print(f"PASS lockstep: every register and output equal to release 1.2's in all {len(tests)} runs")
+    print(f"PASS lockstep: the registers, outputs and SRAM accesses equal to release 1.2's in all {len(tests)} runs "
+          f"(held and judged registers as the allow list says)")
     return 0
 
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Registers of two copies of the correlator RTL, paired by hierarchical name, and the lockstep comparison module."""
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -704,19 +705,30 @@ def memory_ports(root):
 
 
 def read_allow(path):
+    """Registers of one side only; with 'held' first, patterns of registers compared only where the new
+    RTL's register takes a new value; with 'judged' first, patterns of registers not compared themselves
+    but through the registers and SRAM writes that they feed. Each has its reason."""
     allowed = {}
+    held = {}
     if not path:
-        return allowed
+        return allowed, held
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             text = line.strip()
             if not text or text.startswith("#"):
                 continue
             parts = text.split(None, 1)
+            if parts[0] in ("held", "judged"):
+                kind = parts[0]
+                parts = parts[1].split(None, 1) if len(parts) > 1 else []
+                if len(parts) < 2:
+                    raise ReadError(f"{path}:{number}: a {kind} pattern without a reason")
+                held[parts[0]] = (kind, parts[1])
+                continue
             if len(parts) < 2:
                 raise ReadError(f"{path}:{number}: a register without a reason")
             allowed[parts[0]] = parts[1]
-    return allowed
+    return allowed, held
 
 
 def rename_modules(folder, prefix):
@@ -760,7 +772,7 @@ def pair(new_folder, release_folder, allow, prefix, top="correlator"):
     """Registers of both sides paired by name, with what stands in the way of a full pairing."""
     _, new_table, ports, memories = registers_of(new_folder, top)
     _, release_table, release_ports, release_memories = registers_of(release_folder, prefix + top)
-    allowed = read_allow(allow)
+    allowed, held_patterns = read_allow(allow)
     problems = []
     notes = []
     if ports != release_ports:
@@ -786,12 +798,27 @@ def pair(new_folder, release_folder, allow, prefix, top="correlator"):
             problems.append(f"allow entry {register} names a register of both sides")
 
     paired = sorted(name for name in new_table if name in release_table)
+    held = set()
+    judged = set()
+    for pattern, (kind, _) in held_patterns.items():
+        matched = [name for name in paired if fnmatch.fnmatchcase(name, pattern)]
+        if not matched:
+            problems.append(f"{kind} pattern {pattern} names no register of both sides")
+        (held if kind == "held" else judged).update(matched)
+    held -= judged
+    if held:
+        notes.append(f"{len(held)} registers compared only where they take a new value (held patterns)")
+    if judged:
+        notes.append(f"{len(judged)} registers judged by the registers and SRAM writes that they feed "
+                     f"(judged patterns)")
+    paired_compared = [name for name in paired if name not in judged]
     clocks = sorted({new_table[name]["clock"] for name in paired})
     counts = ", ".join(f"{sum(1 for name in paired if new_table[name]['clock'] == clock)} on {clock}"
                        for clock in clocks)
     notes.append(f"{len(new_table)} registers in the new RTL, {len(release_table)} in release 1.2, "
                  f"{len(paired)} paired ({counts})")
     return {"new": new_table, "release": release_table, "ports": ports, "paired": paired, "clocks": clocks,
+            "held": held, "compared": paired_compared,
             "memories": {port: memories[port] for port in sorted(memories) if port in release_memories},
             "problems": problems, "notes": notes}
 
@@ -856,8 +883,13 @@ def compare_module(pairing, release_top, new_root, release_instance, name):
               "  endfunction",
               ""]
 
+    lines += ["  // Held registers: the last value seen of each, and the one seen now",
+              "  string held_last [string];",
+              "  string held_now;",
+              ""]
+
     compared = {clock: [] for clock in clocks}
-    for register in pairing["paired"]:
+    for register in pairing["compared"]:
         compared[new_table[register]["clock"]].append(register)
 
     for clock in clocks:
@@ -865,7 +897,8 @@ def compare_module(pairing, release_top, new_root, release_instance, name):
         lines.append(f"  always @(negedge {new_root}.{clock}) begin")
         lines.append(f"    {clock}_compared++;")
         for register in compared[clock]:
-            lines += compare_lines(register, new_table[register]["unpacked"], new_root, release_instance, clock)
+            lines += compare_lines(register, new_table[register]["unpacked"], new_root, release_instance, clock,
+                                   register in pairing["held"])
         lines.append("  end")
         lines.append("")
 
@@ -946,7 +979,7 @@ def memory_lines(memories, new_root, release_instance):
     return lines
 
 
-def compare_lines(register, unpacked, new_root, release_instance, clock):
+def compare_lines(register, unpacked, new_root, release_instance, clock, held=False):
     new = f"{new_root}.{register}"
     old = f"{release_instance}.{register}"
     indent = "    "
@@ -966,6 +999,20 @@ def compare_lines(register, unpacked, new_root, release_instance, clock):
     label = f"\"{register}\""
     if labels:
         label = f"$sformatf(\"{register}" + "[%0d]" * len(labels) + "\", " + ", ".join(labels) + ")"
+    if held:
+        # A held register is compared when the new RTL's register first shows a value or takes a new
+        # one. Where its gate stays closed it keeps a value that nothing reads, while release 1.2's
+        # took whatever came.
+        lines.append(f"{indent}begin")
+        lines.append(f"{indent}  held_now = $sformatf(\"%h\", {new}{indices});")
+        lines.append(f"{indent}  if (!held_last.exists({label}) || held_last[{label}] != held_now) begin")
+        lines.append(f"{indent}    if ({new}{indices} !== {old}{indices})")
+        lines.append(f"{indent}      mismatch({label}, \"{clock}\", {clock}_cycle, "
+                     f"held_now, $sformatf(\"%h\", {old}{indices}));")
+        lines.append(f"{indent}    held_last[{label}] = held_now;")
+        lines.append(f"{indent}  end")
+        lines.append(f"{indent}end")
+        return lines
     lines.append(f"{indent}if ({new}{indices} !== {old}{indices})")
     lines.append(f"{indent}  mismatch({label}, \"{clock}\", {clock}_cycle, "
                  f"$sformatf(\"%h\", {new}{indices}), $sformatf(\"%h\", {old}{indices}));")
