@@ -33,10 +33,19 @@ step bench make bench
 step proof make proof
 step proof-faults make proof-bad
 
+# SRAM accesses of the workload against the function's needs
+step sram-access make sram-access
+step sram-access-faults make sram-access-bad
+
+# Every bench run in lockstep with release 1.2's RTL, both revisions, and the planted faults
+step lockstep make lockstep
+step lockstep-faults make lockstep-bad
+
 # Revision B: its sources from the patches, its model and cases, bench, coverage and mutants
 step doppler-model make doppler-model-test
 step doppler-cases make doppler-cases-check
 step doppler-bench make doppler-bench
+step doppler-lockstep make doppler-lockstep
 
 # Revision B1: its sources from revision B's and the patches of eco/doppler_b1, its model and
 # cases, bench, coverage and mutants
