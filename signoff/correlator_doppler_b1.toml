@@ -37,10 +37,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The plan's 34 nets, and up to 16 neighbours that the router may move to clear its own violations
+# The plan's 35 nets on release 1.3's revision B, and up to 16 neighbours that the router may move
+# to clear its own violations
 [[goal]]
 figure = "nets_rerouted"
-max = 50
+max = 51
 
 [[mode]]
 name = "func"
