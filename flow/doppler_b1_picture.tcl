@@ -17,7 +17,26 @@ foreach line [split [read [open $reports_dir/b1_nets.rpt]] "\n"] {
   }
 }
 
-# The whole block, then the ring node beside spare group west_6, where most of the change lies
+# The area of the used spares, with 20 um round it
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::change_area {}
+foreach name $::used_spares {
+  set box [[$block findInst $name] getBBox]
+  set corners [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  if {$::change_area eq ""} {
+    set ::change_area $corners
+  } else {
+    lassign $::change_area x0 y0 x1 y1
+    lassign $corners a0 b0 a1 b1
+    set ::change_area [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+  }
+}
+lassign $::change_area x0 y0 x1 y1
+set ::change_area [list [expr {$x0 - 20}] [expr {$y0 - 20}] [expr {$x1 + 20}] [expr {$y1 + 20}]]
+
+# The whole block, then the area of the change
 gui::show {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -32,5 +51,5 @@ gui::show {
   }
   puts "picture: [llength $::used_spares] spares and [llength $::routed_nets] nets highlighted"
   save_image -width $::picture_width $::reports_dir/b1_layout.png
-  save_image -area {250 1170 420 1290} -width $::picture_width $::reports_dir/b1_change.png
+  save_image -area $::change_area -width $::picture_width $::reports_dir/b1_change.png
 } false

@@ -150,7 +150,7 @@ reason = "loaded only while the handshake is idle, captured on the synchronized 
 # take_events[6] of the same snapshot, on the spare flip-flop that the change put to use
 [[crossing]]
 scheme = "qualified"
-from = ["spare_west_6_11"]
+from = ["spare_north_4_11"]
 reason = "take_events[6] of the status snapshot, on its gated clock: loaded only while the handshake is idle, captured on the synchronized request"
 
 # Resets, released through a synchronizer in each domain
