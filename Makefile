@@ -10,7 +10,7 @@ LAYOUT_DIR ?= $(BUILD)/layout
 PYTHON ?= python3
 
 .PHONY: all ci model model-test cases-check synth bench early signoff tools-check clean proof proof-bad views views-bad \
-  check-pin-order check-pin-order-bad decap-capacitance decap-capacitance-bad power-breakdown FORCE
+  check-pin-order check-pin-order-bad decap-capacitance decap-capacitance-bad power-breakdown sram-energy FORCE
 
 all: synth
 
@@ -79,6 +79,11 @@ proof-bad:
 # (an estimate for the specification), and a cell name that the kit lacks, which must fail
 decap-capacitance:
 	$(PYTHON) scripts/decap_capacitance.py $(BUILD)/decap
+
+# SRAM energy of the workload from the access counts of make sram-access and the macros' Liberty
+sram-energy:
+	$(PYTHON) scripts/sram_energy.py --log $(BUILD)/checks/sram_access/run.log \
+	  --liberty-dir $(KIT_REF)/sg13g2_sram/lib
 
 # Workload power of a signed-off layout by unit, clock gate and clock tree
 POWER_RUN ?= $(BUILD)/signoff/correlator
