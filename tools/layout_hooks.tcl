@@ -9,10 +9,9 @@ set cts_options {-max_skew 0.15}
 # 14% of the rows free (RSZ-9933). With set_opt_config -area_per_period 20 the global-route setup
 # slack went from -0.53 to -0.08 ns in a trial (run r17). Its repairs also move cells along late
 # paths and off sagging rails, registers too, away from their leaf buffers: -skip_cell_moves
-# keeps them (run r18). In release 1.3 its ECO stopped 0.038 ns short of its setup margin where
-# further steps gained less than they cost at 20 (run r48), so the price is 30.
+# keeps them (run r18).
 proc revision_repair_settings {} {
-  set_opt_config -area_per_period 30
+  set_opt_config -area_per_period 20
   set ::repair_options {-skip_cell_moves}
 }
 
