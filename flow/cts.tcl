@@ -22,11 +22,8 @@ detailed_placement
 # reads for the inverse engine, and the read takes 6.8 ns with 0.8 ns of wire. The accumulator's
 # 33-bit add then follows the selected word. A chain of clock buffers goes in front of the clock
 # pins of these registers, one chain for each leaf net, before the repairs, so that hold repair and
-# routing see the offset: three buffers (about 0.33 ns) for the sum registers (runs r10 and r11).
-# With the gates of release 1.3 the reads into the inverse engine's captures kept +0.022 ns and
-# those into the forward engines' captures +0.095 ns, while the paths that leave these captures
-# kept 2.3 and 3.2 ns (run r47). The inverse captures take five buffers (about 0.55 ns) and the
-# forward captures two (about 0.2 ns).
+# routing see the offset: four buffers (about 0.45 ns) for the read captures and three for the sum
+# registers (runs r10 and r11).
 set block [ord::get_db_block]
 set capture_pins [dict create]
 set capture_chains [dict create]
@@ -36,11 +33,9 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[string match {u_inverse_fft.read_capture*} $name]} {
-    set chain {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}
+    set chain {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}
   } elseif {[string match {u_accumulator.total_*} $name]} {
     set chain {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}
-  } elseif {[string match {u_*_engine.capture_q*} $name]} {
-    set chain {sg13g2_buf_2 sg13g2_buf_4}
   } else {
     continue
   }

@@ -14,8 +14,7 @@ proc build_clock_trees {} {
 }
 
 # Clock offsets of the inverse engine's read captures and the accumulator's sum registers, as in
-# the base, and of the forward engines' read captures, whose reads kept only +0.05 ns while the
-# paths that leave them kept 3.2 ns (run r48): a chain of clock buffers on each of their leaf nets
+# the base: a chain of clock buffers on each of their leaf nets
 proc insert_clock_offsets {suffix} {
   set capture_pins [dict create]
   set capture_chains [dict create]
@@ -28,8 +27,6 @@ proc insert_clock_offsets {suffix} {
       set chain {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}
     } elseif {[string match {u_accumulator.total_*} $name]} {
       set chain {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}
-    } elseif {[string match {u_*_engine.capture_q*} $name]} {
-      set chain {sg13g2_buf_2 sg13g2_buf_4}
     } else {
       continue
     }

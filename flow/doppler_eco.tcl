@@ -92,9 +92,9 @@ foreach inst [$block getInsts] {
 puts "eco: $delayed_inputs delay cells in front of scan inputs behind the clock offsets"
 
 # The hold buffers and the routing after the repairs took up to 0.06 ns from the read captures'
-# setup (trial r25, -0.009 ns from +0.049 ns on the first extraction), and the release's margin
-# is 0.1 ns, so setup repair aims at 0.15 ns.
-repair_timing -setup -setup_margin 0.15 {*}$repair_options
+# setup (trial r25, -0.009 ns from +0.049 ns on the first extraction), so setup repair aims at
+# 0.1 ns.
+repair_timing -setup -setup_margin 0.1 {*}$repair_options
 hold_register_sites
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 free_register_sites

@@ -60,10 +60,8 @@ set repair_options {}
 if {[info procs block_repair_settings] ne ""} {
   block_repair_settings
 }
-# Setup repair aims at 0.15 ns, so that 0.1 ns stays after routing: with 0.05 ns it ended at
-# +0.022 ns (run r47).
 repair_hold_margins
-repair_timing -setup -setup_margin 0.15 {*}$repair_options
+repair_timing -setup -setup_margin 0.05 {*}$repair_options
 hold_register_sites
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 free_register_sites
