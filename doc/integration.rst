@@ -35,6 +35,25 @@ that densely. The static drop limit is 3% of the supply on each rail, and
 the chip's own drop adds to it, so the chip's grid must keep its share
 within the chip's budget.
 
+The block's workload power (the bench's heaviest case: a coherent period
+of two frames, a dump every period, both channels streaming) is 24.5 mW in
+both revisions on sign-off's analysis at the typical corner, which takes
+the SRAMs at 3.7 mW (runs r51 and r48). Counted from their accesses, the
+SRAMs draw 25.5 mW, so the block draws about 46.3 mW, 38.6 mA from the
+1.2 V supply, or 0.51 mA at each of the 75 feed points on average. Release
+1.2 drew about 50.5 mW (base) and 51.5 mW (revision B) on the same basis.
+The groups, on sign-off's analysis:
+
+================ ============ ============
+Group            Base (r51)   Rev. B (r48)
+================ ============ ============
+clock tree       5.75 mW      5.31 mW
+flip-flops       10.33 mW     10.59 mW
+other logic      4.70 mW      4.89 mW
+SRAMs            3.71 mW      3.71 mW
+total            24.49 mW     24.50 mW
+================ ============ ============
+
 TopMetal2 is free for the chip over the whole block. Its straps there must
 keep the kit's rule TM2.bR, 5 um between lines of which one is wider than
 5 um where they run side by side for more than 50 um. The block draws
@@ -51,10 +70,10 @@ two cycles of their own clock. The interface document gives what a reset of
 one domain alone does.
 
 The clock trees are inside the block. At the slow corner the mean
-insertion delay of ``clk`` is 3.49 ns and that of ``ring_clk`` 1.22 ns
-(run r29), and the port budgets count from the trees' mean arrival, so the
+insertion delay of ``clk`` is 2.65 ns and that of ``ring_clk`` 1.44 ns
+(run r51), and the port budgets count from the trees' mean arrival, so the
 chip balances its own clock against the block's clock pins with these
-figures (1.40 ns and 0.51 ns at the fast corner).
+figures (1.13 ns and 0.57 ns at the fast corner).
 
 Port budgets
 ------------
@@ -91,7 +110,8 @@ Hand-off views
 the base's into ``build/views/correlator``, revision B's into
 ``build/views/correlator_doppler`` and revision B1's into
 ``build/views/correlator_doppler_b1``. They describe the layouts of runs
-r29 (base), r35 (revision B) and r39 (revision B1), which are signed off.
+r51 (base), r48 (revision B) and r49 (revision B1) of release 1.3, which
+are signed off.
 
 ============================ ======================================= =================================
 View                         Files                                   Used for
@@ -181,9 +201,9 @@ which moves no figure at the ports: the frame interval and the inverse
 time are the same, and each dump leaves two cycles later.
 
 Revision B's clock trees differ from the base's. The mean insertion delay
-of ``clk`` is 2.61 ns at the slow corner and 1.05 ns at the fast corner,
-0.88 and 0.35 ns less than the base's, and that of ``ring_clk`` 1.34 and
-0.55 ns (run r35), so the chip must balance its clock to the revision that
+of ``clk`` is 3.73 ns at the slow corner and 1.50 ns at the fast corner,
+1.08 and 0.38 ns more than the base's, and that of ``ring_clk`` 2.20 and
+0.87 ns (run r48), so the chip must balance its clock to the revision that
 it carries.
 
 Revision B1

@@ -506,7 +506,9 @@ Scan
 Every flip-flop is swapped for its scan twin after the floorplan. Eight
 chains are stitched by location after global placement: chains 0 to 6
 hold the core clock domain, chain 7 the ring domain, and no chain ends on a
-synchronizer's first stage. scan_en gets its own buffer tree.
+synchronizer's first stage. Within a chain's snakes the flip-flops of one
+clock gate are kept together (see *Power*). scan_en gets its own buffer
+tree.
 
 Clock trees
 -----------
@@ -816,11 +818,77 @@ neighbours on different branches, which adds clock pessimism to the shift
 paths at the fast corner. The flow leaves the scan enable free, so hold
 repair sees the shift paths, and revision B has about 3,400 um2 before its
 final bound of 62% for the hold cells and branch buffers that this costs.
+Within each snake of a chain, the flip-flops behind one gate follow each
+other, so that few links cross from one gate's branch to another's. With
+the chains stitched by location alone the base's ECO added 1,601 hold
+buffers, and with them ordered by gate 733 (runs r45 and r47).
 
 The settings control's status event registers stay on the frame control's
 own gate, because revision B1 joins the NCO's load to status event 6 in
 metal, on spare cells beside those registers. Revision B1 is made again by
 its ECO stage on the final layout of the new revision B.
+
+Result
+~~~~~~
+
+Runs r47 (base) and r48 (revision B) are the layouts of this plan, and run
+r51 built the base again from the same flow. Sign-off's workload power and
+its groups:
+
+======================== ============ ============ ============ ============
+Figure                   Base 1.2     Base 1.3     Rev. B 1.2   Rev. B 1.3
+                         (r29)        (r47)        (r35)        (r48)
+======================== ============ ============ ============ ============
+power, sign-off          35.48 mW     24.49 mW     36.42 mW     24.50 mW
+clock tree               6.14         5.75         6.61         5.31
+flip-flops and gates     13.83        10.33        14.16        10.59
+other logic              4.78         4.70         4.91         4.89
+SRAMs, sign-off          10.73        3.71         10.74        3.71
+setup slack, slow        +0.202 ns    +0.022 ns    +0.118 ns    +0.026 ns
+hold slack               +0.031 ns    +0.037 ns    +0.047 ns    +0.037 ns
+placed utilization,      51.49%       50.83%       55.94%       55.26%
+with spares (without)    (51.10%)     (50.44%)     (55.55%)     (54.86%)
+final utilization        58.47%       59.00%       61.75%       61.39%
+======================== ============ ============ ============ ============
+
+The registers and the clock tree gave 3.9 mW in the base and 4.9 mW in
+revision B, 11% and 13% of release 1.2's figure, against the 5.8 mW that
+P1 to P8 were estimated at. The largest part came from the frame control
+(2.94 to 0.89 mW with its tree share) and the forward engines (5.1 to
+4.6 mW each without their SRAMs). Half of the registers now stand behind a
+gate of their own group (49% in the base, 51% in revision B, against 4% and
+6%).
+
+The SRAM figure fell for another reason. Sign-off's power analysis takes
+a macro's select and its read or write enable as independent signals, so
+once the enables follow the select (P9) it counts the square of the
+select's probability where the accesses happen with its probability. The
+real saving of P9 is the deselected edges, 0.25 mW. Counted from the
+accesses (``make sram-access``, ``make sram-energy``), the SRAMs draw
+25.78 mW on release 1.2's RTL and 25.53 mW on release 1.3's, far above
+sign-off's estimate in either release. So the block's power is given on
+three bases:
+
+========================================= ============== ==============
+Basis                                     Base           Revision B
+========================================= ============== ==============
+sign-off's power_mw                       -31.0%         -32.7%
+sign-off's, SRAMs at release 1.2's        -11.2%         -13.4%
+estimate (31.51 and 31.52 mW)
+SRAMs from the counted accesses           -8.4%          -10.0%
+(50.53 to 46.31 mW, 51.47 to 46.32 mW)
+========================================= ============== ==============
+
+The goal in sign-off's configuration (31.9 and 32.8 mW) is met on the
+first two bases. On the third, which no sign-off figure uses, the base
+misses 10%, because the SRAMs' accesses are the function's and take more
+than half of the block's power.
+
+Setup kept +0.022 ns in the base and +0.026 ns in revision B, below the
+release's margin of 0.1 ns. The worst paths are SRAM reads into the read
+captures and, in revision B, an accumulator write-data pin. A run with
+more clock offset on the captures and a higher ECO margin failed sign-off
+(run r50), so the margin stands open.
 
 Revision B: Doppler removal
 ---------------------------
