@@ -1204,23 +1204,29 @@ Each new gate takes the free spare of its type nearest to the logic it
 serves (the register that it feeds, or the pin where it joins), in the
 order of the table. A group holds one NAND2, one NOR2 and one MUX2, so the
 eight two-input functions are spread over three groups, with the MUX2 used
-as an AND or OR where the polarities call for it. Run r38:
+as an AND or OR where the polarities call for it. On release 1.3's
+revision B (run r49):
 
 ======================= ======================================= ================= =========
 Gate                    Function                                Spare             Distance
 ======================= ======================================= ================= =========
-buffer of the load      drives the 660 um to status_events[6]   spare_north_2_9   190 um
-take_events[6]          sg13g2_dfrbp_1, Q_N used                spare_west_6_11   23 um
-NOR2, inverter          events_seen[6] OR status_events[6]      spare_west_6_2/7  31, 16 um
-MUX2                    NOT (write strobe AND data bit 6)       spare_west_6_5    34 um
-NAND2                   NOT (status_sticky[6] AND NOT clear)    spare_west_6_1    23 um
-NOR2                    take AND take_events[6]                 spare_west_5_2    206 um
-MUX2                    next status_sticky[6]                   spare_west_5_5    215 um
-NAND2                   NOT ((address = STATUS) AND bit 6)      spare_north_1_1   171 um
-MUX2                    read value bit 6                        spare_north_1_5   182 um
-inverter, NOR2          read value bit 0 at IDENTITY            spare_west_6_6,   12, 220 um
-                                                                spare_north_1_2
+buffer of the load      drives the 680 um to status_events[6]   spare_east_5_9    31 um
+take_events[6]          sg13g2_dfrbp_1, Q_N used                spare_north_4_11  79 um
+NOR2, inverter          events_seen[6] OR status_events[6]      spare_north_4_2/7 31, 16 um
+MUX2                    NOT (write strobe AND data bit 6)       spare_north_5_5   168 um
+NAND2                   NOT (status_sticky[6] AND NOT clear)    spare_north_5_1   157 um
+NOR2                    take AND take_events[6]                 spare_north_5_2   159 um
+MUX2                    next status_sticky[6]                   spare_east_6_5    169 um
+NAND2                   NOT ((address = STATUS) AND bit 6)      spare_east_6_1    105 um
+MUX2                    read value bit 6                        spare_east_5_5    324 um
+inverter, NOR2          read value bit 0 at IDENTITY            spare_east_6_6,   104, 91 um
+                                                                spare_east_6_2
 ======================= ======================================= ================= =========
+
+Release 1.2's revision B placed the ring node beside group west_6, and
+its B1 took six spares there (run r38). The gated revision B placed it
+further east, so the same stage took groups north_4, north_5, east_5 and
+east_6.
 
 The distance is from the gate's anchor to the spare, along the axes. The
 MUX2s that need a constant 1 take it from the nearest shared tie-high cell.
@@ -1233,7 +1239,7 @@ snapshot's gated clock in the same cycle as every other take_* register,
 only while the handshake is idle, and the ring side reads it in the cycle
 in which its synchronized request rises. The spare's CLK is wired to the
 leaf net of the snapshot's clock tree that clocks take_events[9], the
-nearest take_* register whose leaf has room (3 loads, then 4). Like every
+nearest take_* register whose leaf has room (5 loads, then 6). Like every
 take_* register it has no reset in the RTL, so its RESET_B goes to the
 tie-high net that holds take_events[9]'s RESET_B, and it is unknown after
 a reset until the first snapshot loads it, as its neighbours are.
@@ -1242,9 +1248,9 @@ crossing rule for the snapshot names the take_* registers, and revision
 B1's configuration adds the same rule for the spare by its instance name,
 because a spare keeps the name that the floorplan gave it.
 
-The pictures show the final layout of run r38 with the nets that the
-change routed in green: the whole block, and the ring node around group
-west_6, whose six used spares are drawn in purple.
+The pictures show the final layout of run r49 with the nets that the
+change routed in green: the whole block, and the area of the twelve used
+spares, which are drawn in purple.
 
 .. image:: images/b1_layout.png
    :width: 480
@@ -1258,18 +1264,18 @@ Timing, wires and masks
 The plan's wire is the half perimeter of each net's pins, and its slack is
 taken on placement estimates before routing. The measured figures are the
 routed wire and the slack on the parasitics that sign-off extracted, with
-the same 5% OCV and clock uncertainty (run r38):
+the same 5% OCV and clock uncertainty (run r49):
 
 ===================== ========= ========= ======== ======== ======= =======
 New net               Plan wire Routed    Setup    Setup    Hold    Hold
                       (um)      (um)      plan     measured plan    measured
 ===================== ========= ========= ======== ======== ======= =======
-b1_loaded             663       657       4.358    4.526    0.652   0.527
-b1_take_event_6_d     16        12        7.099    7.056    0.144   0.157
-b1_take_event_6_n     212       231       6.884    6.807    --      --
-b1_status_sticky_6_d  215       226       6.884    6.807    0.561   0.529
-b1_read_value_6       182       200       27.661   27.190   0.514   0.494
-b1_read_part_0_n      220       220       27.919   27.359   0.641   0.615
+b1_loaded             678       684       4.532    4.607    0.759   0.651
+b1_take_event_6_d     16        9         7.005    6.887    0.137   0.122
+b1_take_event_6_n     420       425       6.208    6.124    --      --
+b1_status_sticky_6_d  169       179       6.208    6.124    0.579   0.540
+b1_read_value_6       324       332       27.428   27.223   0.707   0.635
+b1_read_part_0_n      91        92        28.339   28.104   0.460   0.461
 ===================== ========= ========= ======== ======== ======= =======
 
 Slacks are in ns, setup at the slow corner and hold at the fast one. Paths
@@ -1277,13 +1283,13 @@ from take_events[6] into the ring domain are held to one core period by the
 constraints and have no hold check, like every crossing. The core's load
 path is the only one in a fast clock, and it keeps 4.5 ns.
 
-The change touches 34 nets: 12 new ones, 17 that gain or lose a pin
-(among them the two tie-low nets that held status_events[6] and
-status_sticky[6], and three shared tie-high nets) and 5 tie nets of the
-spare groups. The router moved 10 neighbouring nets as well to clear its
-first pass's 18 violations, so sign-off counts 44 nets routed again (run
-r38). Revision B1's goal allows 50: the 34 and 16 for such neighbours.
-The routed layers are Metal1 to Metal5 and Via1 to Via4 (Metal1 for the
-new pin connections), so nine masks are made again. Revision B's setup
-(+0.118 ns) and clock slew (61 ps) are unchanged, its worst hold moved by
-0.1 ps, and its wire grew by 3,321 um.
+The change touches 35 nets, the same kinds as on release 1.2's revision
+B (12 new ones, the nets that gain or lose a pin among them the tie nets
+that held status_events[6] and status_sticky[6], and the spare groups'
+tie nets), and sign-off counts 41 nets routed again, the router having
+moved 6 neighbours (run r49). Revision B1's goal allows 51: the 35 of the
+plan and 16 for such neighbours. The routed layers are Metal1 to Metal5
+and Via1 to Via4, so nine masks are made again (``make doppler-b1-masks``).
+Revision B's setup (+0.026 ns) and clock slew (72 ps) are unchanged, its
+worst hold is the same to 0.1 ps, its power grew by 0.001 mW and its wire
+by 3,715 um.
