@@ -58,4 +58,13 @@ r40   (same runs)               revision B1      +0.118    0.00      +0.046    n
 r41   fresh clone, all three    base             +0.202    0.00      +0.031    27         pass      788,482
 r41   (same run)                revision B       +0.118    0.00      +0.047    226        pass      832,746
 r41   (same run)                revision B1      +0.118    0.00      +0.046    n/a (ECO)  pass      832,746
+r42   power record, no run      r29 and r35      --        --        --        --         --        --
+r43   gated base (FAIL)         gated base       -0.162    -0.31     not read  not read   not read  not read
+r44   gated B, stopped          gated B          not read  not read  not read  not read   not run   not read
+r45   base, registers held      gated base       -0.387    -2.46     not read  not read   not read  not read
+r46   B, registers held         gated B          pass      0.00      pass      not read   not run   not read
+r47   base (PASS)               gated base       +0.022    0.00      +0.037    not read   pass      795,694
+r48   B (PASS)                  gated B          +0.026    0.00      +0.037    not read   pass      827,954
+r49   B1 (PASS)                 revision B1      +0.026    0.00      +0.037    n/a (ECO)  pass      827,954
+r50   base, more offset (FAIL)  gated base       -3.585    -10.13    not read  not read   not run   not read
 ===== ========================= ================ ========= ========= ========= ========== ========= =================
