@@ -832,7 +832,7 @@ Result
 ~~~~~~
 
 Runs r47 (base) and r48 (revision B) are the layouts of this plan, and run
-r51 built the base again from the same flow. Sign-off's workload power and
+r51 built the base again from the same flow, with every figure equal. Sign-off's workload power and
 its groups:
 
 ======================== ============ ============ ============ ============
@@ -888,7 +888,9 @@ Setup kept +0.022 ns in the base and +0.026 ns in revision B, below the
 release's margin of 0.1 ns. The worst paths are SRAM reads into the read
 captures and, in revision B, an accumulator write-data pin. A run with
 more clock offset on the captures and a higher ECO margin failed sign-off
-(run r50), so the margin stands open.
+(run r50), so the margin stands open. P11, smaller clock buffers, was not
+tried, because it would have taken more of the setup that was already
+short.
 
 Revision B: Doppler removal
 ---------------------------
