@@ -67,4 +67,8 @@ r47   base (PASS)               gated base       +0.022    0.00      +0.037    n
 r48   B (PASS)                  gated B          +0.026    0.00      +0.037    not read   pass      827,954
 r49   B1 (PASS)                 revision B1      +0.026    0.00      +0.037    n/a (ECO)  pass      827,954
 r50   base, more offset (FAIL)  gated base       -3.585    -10.13    not read  not read   not run   not read
+r51   base again (PASS), final  gated base       +0.022    0.00      +0.037    not read   pass      795,694
+r52   release runs, all three   gated base       +0.022    0.00      +0.037    not read   pass      795,694
+r52   (same runs)               gated B          +0.026    0.00      +0.037    not read   pass      827,954
+r52   (same runs)               revision B1      +0.026    0.00      +0.037    n/a (ECO)  pass      827,954
 ===== ========================= ================ ========= ========= ========= ========== ========= =================
