@@ -71,4 +71,7 @@ r51   base again (PASS), final  gated base       +0.022    0.00      +0.037    n
 r52   release runs, all three   gated base       +0.022    0.00      +0.037    not read   pass      795,694
 r52   (same runs)               gated B          +0.026    0.00      +0.037    not read   pass      827,954
 r52   (same runs)               revision B1      +0.026    0.00      +0.037    n/a (ECO)  pass      827,954
+r53   fresh clone, all three    gated base       +0.022    0.00      +0.037    not read   pass      795,694
+r53   (same run)                gated B          +0.026    0.00      +0.037    not read   pass      827,954
+r53   (same run)                revision B1      +0.026    0.00      +0.037    n/a (ECO)  pass      827,954
 ===== ========================= ================ ========= ========= ========= ========== ========= =================
