@@ -1,5 +1,6 @@
 # Timing ECO of revision B on the sign-off parasitics, with the repair settings of its clock-tree stage
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/setup_margin.tcl
 
 set spef_dir $::env(ECO_SPEF_DIR)
 set ::clock_tree_built 1
@@ -95,6 +96,11 @@ puts "eco: $delayed_inputs delay cells in front of scan inputs behind the clock 
 # setup (trial r25, -0.009 ns from +0.049 ns on the first extraction), so setup repair aims at
 # 0.1 ns.
 repair_timing -setup -setup_margin 0.1 {*}$repair_options
+# The specification's setup margin of 0.1 ns: the repair above stops short of it in the read paths
+# of crowded rows (runs r48 and r51), so the cells there get other drive strengths, and the clock
+# buffers ahead of the capturing registers weaker ones (flow/setup_margin.tcl). The target
+# leaves 0.06 ns for the difference between these parasitics and the final extraction.
+raise_setup_margin 0.16
 hold_register_sites
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 free_register_sites
@@ -112,7 +118,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set touched [$net getName] $net
     }
   }

@@ -1,5 +1,6 @@
 # Timing ECO of the routed correlator on the sign-off parasitics
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/setup_margin.tcl
 
 set spef_dir $::env(ECO_SPEF_DIR)
 set ::clock_tree_built 1
@@ -62,6 +63,11 @@ if {[info procs block_repair_settings] ne ""} {
 }
 repair_hold_margins
 repair_timing -setup -setup_margin 0.05 {*}$repair_options
+# The specification's setup margin of 0.1 ns: the repair above stops short of it in the read paths
+# of crowded rows (runs r48 and r51), so the cells there get other drive strengths, and the clock
+# buffers ahead of the capturing registers weaker ones (flow/setup_margin.tcl). The target
+# leaves 0.06 ns for the difference between these parasitics and the final extraction.
+raise_setup_margin 0.16
 hold_register_sites
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 free_register_sites
@@ -77,7 +83,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set touched [$net getName] $net
     }
   }

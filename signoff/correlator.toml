@@ -92,6 +92,15 @@ sources.VSS = [
 figure = "power_mw"
 max = 31.9
 
+# Timing margins of release 1.3 (specification, Power): the power measures may not spend them
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.03
+
 # Settings from the ring to the core: request, acknowledge and copy request by synchronizers,
 # the snapshot held still by the handshake
 [[crossing]]
