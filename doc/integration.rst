@@ -38,20 +38,21 @@ within the chip's budget.
 The block's workload power (the bench's heaviest case: a coherent period
 of two frames, a dump every period, both channels streaming) is 24.5 mW in
 both revisions on sign-off's analysis at the typical corner, which takes
-the SRAMs at 3.7 mW (runs r51 and r48). Counted from their accesses, the
+the SRAMs at 3.7 mW (run r54). Counted from their accesses, the
 SRAMs draw 25.5 mW, so the block draws about 46.3 mW, 38.6 mA from the
 1.2 V supply, or 0.51 mA at each of the 75 feed points on average. Release
 1.2 drew about 50.5 mW (base) and 51.5 mW (revision B) on the same basis.
 The groups, on sign-off's analysis:
 
 ================ ============ ============
-Group            Base (r51)   Rev. B (r48)
+Group            Base (r54)   Rev. B (r54)
 ================ ============ ============
-clock tree       5.75 mW      5.31 mW
+clock tree       5.75 mW      5.29 mW
 flip-flops       10.33 mW     10.59 mW
 other logic      4.70 mW      4.89 mW
 SRAMs            3.71 mW      3.71 mW
-total            24.49 mW     24.50 mW
+leakage          0.02 mW      0.02 mW
+total            24.48 mW     24.48 mW
 ================ ============ ============
 
 TopMetal2 is free for the chip over the whole block. Its straps there must
@@ -70,8 +71,8 @@ two cycles of their own clock. The interface document gives what a reset of
 one domain alone does.
 
 The clock trees are inside the block. At the slow corner the mean
-insertion delay of ``clk`` is 2.65 ns and that of ``ring_clk`` 1.44 ns
-(run r51), and the port budgets count from the trees' mean arrival, so the
+insertion delay of ``clk`` is 2.65 ns and that of ``ring_clk`` 1.45 ns
+(run r54), and the port budgets count from the trees' mean arrival, so the
 chip balances its own clock against the block's clock pins with these
 figures (1.13 ns and 0.57 ns at the fast corner).
 
@@ -110,8 +111,8 @@ Hand-off views
 the base's into ``build/views/correlator``, revision B's into
 ``build/views/correlator_doppler`` and revision B1's into
 ``build/views/correlator_doppler_b1``. They describe the layouts of runs
-r51 (base), r48 (revision B) and r49 (revision B1) of release 1.3, which
-are signed off.
+r54 of release 1.3 (base, revision B and revision B1), which are signed
+off.
 
 ============================ ======================================= =================================
 View                         Files                                   Used for
@@ -201,9 +202,9 @@ which moves no figure at the ports: the frame interval and the inverse
 time are the same, and each dump leaves two cycles later.
 
 Revision B's clock trees differ from the base's. The mean insertion delay
-of ``clk`` is 3.73 ns at the slow corner and 1.50 ns at the fast corner,
-1.08 and 0.38 ns more than the base's, and that of ``ring_clk`` 2.20 and
-0.87 ns (run r48), so the chip must balance its clock to the revision that
+of ``clk`` is 3.74 ns at the slow corner and 1.51 ns at the fast corner,
+1.09 and 0.38 ns more than the base's, and that of ``ring_clk`` 2.20 and
+0.87 ns (run r54), so the chip must balance its clock to the revision that
 it carries.
 
 Revision B1
@@ -221,12 +222,16 @@ relies on the bit should check the revision first.
 
 The masks to make again are those of Metal1, Via1, Metal2, Via2, Metal3,
 Via3, Metal4, Via4 and Metal5 (``make doppler-b1-masks``, a per-layer
-comparison of revision B's GDS with B1's, run r38). The base layers,
+comparison of revision B's GDS with B1's, runs r38 and r54). The base layers,
 TopVia1 and TopMetal1 are unchanged, which sign-off's frozen check
 confirms against revision B's final layout.
 
-The change uses 12 of the 312 spare cells, in groups west_6 (six cells),
-north_1 (three), west_5 (two) and north_2 (one), and the spare list of B1
-marks them as used and counts the cells left free in each group. Group
-west_6, beside the ring node, has 4 of its 10 logic cells left. The
-insertion delays of both clocks are revision B's to within 2 ps (run r38).
+The change uses 12 of the 312 spare cells, in groups east_6 (four cells),
+north_4 (three), north_5 (three) and east_5 (two), and the spare list of
+B1 marks them as used and counts the cells left free in each group: 6 of
+10 in east_6, 7 in north_4 and north_5, and 8 in east_5 (run r54).
+Release 1.2's B1 took groups west_6, north_1, west_5 and north_2 (run
+r38), because its revision B had placed the ring node further west. The
+mean insertion delay of ``clk`` is revision B's to within 0.1 ps, and
+that of ``ring_clk`` is 10 ps later at the slow corner (2.21 ns) and 3 ps
+at the fast one (run r54).

@@ -884,13 +884,86 @@ first two bases. On the third, which no sign-off figure uses, the base
 misses 10%, because the SRAMs' accesses are the function's and take more
 than half of the block's power.
 
-Setup kept +0.022 ns in the base and +0.026 ns in revision B, below the
-release's margin of 0.1 ns. The worst paths are SRAM reads into the read
-captures and, in revision B, an accumulator write-data pin. A run with
-more clock offset on the captures and a higher ECO margin failed sign-off
-(run r50), so the margin stands open. P11, smaller clock buffers, was not
-tried, because it would have taken more of the setup that was already
-short.
+Setup kept +0.022 ns in the base and +0.026 ns in revision B (runs r51
+and r48), below the release's margin of 0.1 ns. A run with more clock
+offset on the captures and a higher ECO margin failed sign-off (run r50).
+P11, smaller clock buffers, was not tried as a power measure, because it
+would have taken more of the setup that was already short. The next
+subsection gives how the margin was then met.
+
+Setup margin
+~~~~~~~~~~~~
+
+The short paths of runs r51 and r48 were of three kinds, all at the
+SRAMs' data pins:
+
+- SRAM reads into the inverse engine's read captures, through a buf_1 on
+  about 50 fF and two nand2_1 (+0.022 ns in the base);
+- SRAM reads into the forward engines' captures across bank channel 0, on
+  a chain of six inv_8 that is already strong (+0.051 ns in revision B);
+- in revision B, write data into the accumulator's set 1, bank 0, behind
+  two inv_1 that drive 178 fF and 136 fF (+0.026 ns).
+
+The ECO's own setup repair weighs area against slack and stopped at its
+margin. The rows around these pins are full: a 100 um square at a read
+capture has no free site once the fill and decap cells are out, and a
+larger repair margin let the repair put resized cells far from their nets
+(runs r45 and r50).
+
+Both revisions' ECO stages therefore end their setup repair with a pass of
+the project's own (``flow/setup_margin.tcl``). It takes each endpoint under
+0.16 ns at the slow corner in turn, the worst first, on the parasitics that
+the ECO reads, and:
+
+- tries the other drive strengths of each gate on the endpoint's data path,
+  where the wider cell fits on the free sites beside it or within 10 um
+  (30 um where it gains at least 0.1 ns);
+- where that leaves the endpoint short, gives the clock buffers between the
+  capturing register (or SRAM) and its clock gate a weaker cell of the same
+  kind, which delays the capture; a narrower cell always fits in place;
+- keeps a change only if the endpoint gains and nothing else gets worse: no
+  setup slack below the lesser of 0.16 ns and the worst before, no hold
+  slack below the lesser of 0.05 ns and the worst before, no new slew or
+  capacitance violation, and at most 0.11 ns of slew at the slow corner at
+  the registers, and 0.3 ns at the buffers, that a weakened clock buffer
+  drives.
+
+No other cell moves. The 0.06 ns above the margin covers the difference
+between the ECO's timing and the final extraction's (+0.011 ns in run r51,
+-0.036 ns in run r48). A delayed capture keeps its hold: timed on run r51's
+final parasitics, hold from the SRAMs into these registers had 1.0 ns or
+more at the fast corner, and their scan inputs are in the ECO's hold
+repair, which follows the pass. The paths that leave the captures have
+over 2 ns to spare.
+
+Run r54 built both revisions again with the pass and signed them off,
+with revision B1 made again on the new revision B (``make signoff`` on
+commit 634cb59, an empty build folder):
+
+=============================== ============ ============ ============ ============
+Figure                          Base (r51)   Base (r54)   Rev. B (r48) Rev. B (r54)
+=============================== ============ ============ ============ ============
+cells resized by the pass       --           8            --           20
+of them clock buffers           --           8            --           19
+ECO's worst slack after it      --           +0.161 ns    --           +0.095 ns
+setup slack, slow, sign-off     +0.022 ns    +0.147 ns    +0.026 ns    +0.186 ns
+hold slack, sign-off            +0.037 ns    +0.032 ns    +0.037 ns    +0.047 ns
+clock slew at registers         70 ps        70 ps        72 ps        71 ps
+mean clk insertion, slow        2.65 ns      2.65 ns      3.73 ns      3.74 ns
+power, workload                 24.489 mW    24.484 mW    24.501 mW    24.481 mW
+cell area                       795,694 um2  795,763 um2  827,954 um2  827,967 um2
+=============================== ============ ============ ============ ============
+
+In revision B the pass left one endpoint under 0.16 ns in the ECO's view,
+the accumulator's memory clock gate (its GATE pin at +0.095 ns), whose
+clock it had delayed by two weaker buffers. On sign-off's extraction no
+endpoint of revision B has less than +0.186 ns. The only data-path cell
+that the pass changed is revision B's ``rebuffer38872`` (sg13g2_inv_1 to
+sg13g2_inv_4), the first of the two inverters in front of the
+accumulator's write data. Both revisions' power moved by less than
+0.03 mW, so the bases of *Result* stand. The goals on setup slack
+(0.10 ns) and hold slack (0.03 ns) are now in each revision's sign-off
+configuration beside the one on power.
 
 Revision B: Doppler removal
 ---------------------------
@@ -1207,7 +1280,7 @@ serves (the register that it feeds, or the pin where it joins), in the
 order of the table. A group holds one NAND2, one NOR2 and one MUX2, so the
 eight two-input functions are spread over three groups, with the MUX2 used
 as an AND or OR where the polarities call for it. On release 1.3's
-revision B (run r49):
+revision B (runs r49 and r54, which took the same spares):
 
 ======================= ======================================= ================= =========
 Gate                    Function                                Spare             Distance
@@ -1250,7 +1323,7 @@ crossing rule for the snapshot names the take_* registers, and revision
 B1's configuration adds the same rule for the spare by its instance name,
 because a spare keeps the name that the floorplan gave it.
 
-The pictures show the final layout of run r49 with the nets that the
+The pictures show the final layout of run r54 with the nets that the
 change routed in green: the whole block, and the area of the twelve used
 spares, which are drawn in purple.
 
@@ -1266,18 +1339,19 @@ Timing, wires and masks
 The plan's wire is the half perimeter of each net's pins, and its slack is
 taken on placement estimates before routing. The measured figures are the
 routed wire and the slack on the parasitics that sign-off extracted, with
-the same 5% OCV and clock uncertainty (run r49):
+the same 5% OCV and clock uncertainty (run r54, on the revision B that
+the setup-margin pass made):
 
 ===================== ========= ========= ======== ======== ======= =======
 New net               Plan wire Routed    Setup    Setup    Hold    Hold
                       (um)      (um)      plan     measured plan    measured
 ===================== ========= ========= ======== ======== ======= =======
-b1_loaded             678       684       4.532    4.607    0.759   0.651
-b1_take_event_6_d     16        9         7.005    6.887    0.137   0.122
-b1_take_event_6_n     420       425       6.208    6.124    --      --
-b1_status_sticky_6_d  169       179       6.208    6.124    0.579   0.540
-b1_read_value_6       324       332       27.428   27.223   0.707   0.635
-b1_read_part_0_n      91        92        28.339   28.104   0.460   0.461
+b1_loaded             678       684       4.532    4.595    0.780   0.682
+b1_take_event_6_d     16        10        7.005    6.906    0.137   0.127
+b1_take_event_6_n     420       425       6.208    6.171    --      --
+b1_status_sticky_6_d  169       177       6.208    6.171    0.579   0.532
+b1_read_value_6       324       326       27.428   27.218   0.707   0.633
+b1_read_part_0_n      91        91        28.339   28.105   0.460   0.460
 ===================== ========= ========= ======== ======== ======= =======
 
 Slacks are in ns, setup at the slow corner and hold at the fast one. Paths
@@ -1289,9 +1363,9 @@ The change touches 35 nets, the same kinds as on release 1.2's revision
 B (12 new ones, the nets that gain or lose a pin among them the tie nets
 that held status_events[6] and status_sticky[6], and the spare groups'
 tie nets), and sign-off counts 41 nets routed again, the router having
-moved 6 neighbours (run r49). Revision B1's goal allows 51: the 35 of the
-plan and 16 for such neighbours. The routed layers are Metal1 to Metal5
-and Via1 to Via4, so nine masks are made again (``make doppler-b1-masks``).
-Revision B's setup (+0.026 ns) and clock slew (72 ps) are unchanged, its
-worst hold is the same to 0.1 ps, its power grew by 0.001 mW and its wire
-by 3,715 um.
+moved 6 neighbours (runs r49 and r54). Revision B1's goal allows 51: the
+35 of the plan and 16 for such neighbours, fixed before each run. The
+routed layers are Metal1 to Metal5 and Via1 to Via4, so nine masks are
+made again (``make doppler-b1-masks``). In run r54 revision B's setup
+(+0.186 ns) and clock slew (71 ps) are unchanged, its worst hold is the
+same to 0.1 ps, its power grew by 0.001 mW and its wire by 3,699 um.

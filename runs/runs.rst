@@ -74,4 +74,10 @@ r52   (same runs)               revision B1      +0.026    0.00      +0.037    n
 r53   fresh clone, all three    gated base       +0.022    0.00      +0.037    not read   pass      795,694
 r53   (same run)                gated B          +0.026    0.00      +0.037    not read   pass      827,954
 r53   (same run)                revision B1      +0.026    0.00      +0.037    n/a (ECO)  pass      827,954
+r54   setup margin, all three   gated base       +0.147    0.00      +0.032    not read   pass      795,763
+r54   (same run)                gated B          +0.186    0.00      +0.047    not read   pass      827,967
+r54   (same run)                revision B1      +0.186    0.00      +0.047    n/a (ECO)  pass      827,967
+r55   release runs, all three   gated base       +0.147    0.00      +0.032    not read   pass      795,763
+r55   (same runs)               gated B          +0.186    0.00      +0.047    not read   pass      827,967
+r55   (same runs)               revision B1      +0.186    0.00      +0.047    n/a (ECO)  pass      827,967
 ===== ========================= ================ ========= ========= ========= ========== ========= =================
