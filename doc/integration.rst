@@ -234,4 +234,9 @@ Release 1.2's B1 took groups west_6, north_1, west_5 and north_2 (run
 r38), because its revision B had placed the ring node further west. The
 mean insertion delay of ``clk`` is revision B's to within 0.1 ps, and
 that of ``ring_clk`` is 10 ps later at the slow corner (2.21 ns) and 3 ps
-at the fast one (run r54).
+at the fast one (run r54). Its cause was not found: of the 41 nets that
+the change routed again, the two clock nets (``clknet_leaf_0__00913_``,
+which gains the spare flip-flop, and ``clknet_leaf_11__00915_``) are leaves
+of ``clk``, and no net of the ``ring_clk`` tree differs between revision
+B's final DEF and B1's. A chip that carries B1 should balance its ring
+clock to B1's figure.
