@@ -80,4 +80,7 @@ r54   (same run)                revision B1      +0.186    0.00      +0.047    n
 r55   release runs, all three   gated base       +0.147    0.00      +0.032    not read   pass      795,763
 r55   (same runs)               gated B          +0.186    0.00      +0.047    not read   pass      827,967
 r55   (same runs)               revision B1      +0.186    0.00      +0.047    n/a (ECO)  pass      827,967
+r56   fresh clone, all three    gated base       +0.147    0.00      +0.032    not read   pass      795,763
+r56   (same run)                gated B          +0.186    0.00      +0.047    not read   pass      827,967
+r56   (same run)                revision B1      +0.186    0.00      +0.047    n/a (ECO)  pass      827,967
 ===== ========================= ================ ========= ========= ========= ========== ========= =================
