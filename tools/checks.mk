@@ -15,7 +15,7 @@ FOUR_STATE_SEED ?= 1
 $(LAYOUT_DIR)/3_place.v $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/reports/scan_chains.rpt: $(LAYOUT_DIR)/3_place.odb ;
 
 .PHONY: checks checks-bad scan-sim scan-sim-bad four-state-sim four-state-sim-bad check-topmetal2 \
-  check-topmetal2-bad block-figures block-figures-bad sram-access sram-access-bad
+  check-topmetal2-bad block-figures block-figures-bad sram-access sram-access-bad doppler-sram-access
 
 checks: scan-sim four-state-sim check-topmetal2 block-figures
 checks-bad: scan-sim-bad four-state-sim-bad check-topmetal2-bad block-figures-bad
@@ -124,6 +124,11 @@ SRAM_ACCESS_SIM = taskset -c $(CHECK_CPUS) poppy sim --threads 1 -nospecify --ti
 
 sram-access:
 	SIMULATE="$(SRAM_ACCESS_SIM)" $(PYTHON) scripts/sram_access.py --test workload --build $(CHECKS_DIR)/sram_access
+
+# Revision B's accesses on the same workload, from its sources
+doppler-sram-access: doppler-source
+	SIMULATE="$(SRAM_ACCESS_SIM)" $(PYTHON) scripts/sram_access.py --design design_doppler.json --test workload \
+	  --build $(CHECKS_DIR)/doppler_sram_access
 
 # A probe line taken out of the run's log, and a read count raised by one, must each fail
 sram-access-bad:
