@@ -10,7 +10,8 @@ LAYOUT_DIR ?= $(BUILD)/layout
 PYTHON ?= python3
 
 .PHONY: all ci model model-test cases-check synth bench early signoff tools-check clean proof proof-bad views views-bad \
-  check-pin-order check-pin-order-bad decap-capacitance decap-capacitance-bad power-breakdown sram-energy FORCE
+  check-pin-order check-pin-order-bad decap-capacitance decap-capacitance-bad power-breakdown sram-energy sram-macro-power sram-macro-power-check \
+  sram-macro-power-bad FORCE
 
 all: synth
 
@@ -85,10 +86,46 @@ sram-energy:
 	$(PYTHON) scripts/sram_energy.py --log $(BUILD)/checks/sram_access/run.log \
 	  --liberty-dir $(KIT_REF)/sg13g2_sram/lib
 
-# Workload power of a signed-off layout by unit, clock gate and clock tree
+# Power that sign-off adds to each SRAM macro (macro_mw), from the counted accesses of each revision
+# and the Liberty charge of a sign-off run (tests/power/sram_charge.csv). sram-macro-power writes
+# the configuration parts; the check makes them again from a fresh count and fails where they
+# differ, and the bad check must fail on a count with one read more.
+SRAM_CHARGE := tests/power/sram_charge.csv
+SRAM_MACRO_POWER = $(PYTHON) scripts/sram_macro_power.py --liberty-dir $(KIT_REF)/sg13g2_sram/lib --charge $(SRAM_CHARGE)
+SRAM_POWER_DIR = $(BUILD)/sram_macro_power
+
+sram-macro-power: sram-access doppler-sram-access
+	$(SRAM_MACRO_POWER) --level base --log $(CHECKS_DIR)/sram_access/run.log --out signoff/correlator.sram_power.toml
+	$(SRAM_MACRO_POWER) --level revision_b --log $(CHECKS_DIR)/doppler_sram_access/run.log \
+	  --out signoff/correlator_doppler.sram_power.toml
+
+sram-macro-power-check: sram-access doppler-sram-access
+	@mkdir -p $(SRAM_POWER_DIR)
+	$(SRAM_MACRO_POWER) --level base --log $(CHECKS_DIR)/sram_access/run.log --out $(SRAM_POWER_DIR)/base.toml
+	$(SRAM_MACRO_POWER) --level revision_b --log $(CHECKS_DIR)/doppler_sram_access/run.log \
+	  --out $(SRAM_POWER_DIR)/revision_b.toml
+	diff signoff/correlator.sram_power.toml $(SRAM_POWER_DIR)/base.toml
+	diff signoff/correlator_doppler.sram_power.toml $(SRAM_POWER_DIR)/revision_b.toml
+	@echo "PASS sram-macro-power-check: the committed macro_mw values follow from the counts"
+
+sram-macro-power-bad:
+	@test -f $(CHECKS_DIR)/sram_access/run.log || { echo "FAIL sram-macro-power-bad: no log, make sram-access first"; exit 1; }
+	@mkdir -p $(SRAM_POWER_DIR)
+	@awk '$$2 == "u_accumulator.u_set1_bank0" && $$7 == "read" { $$8 = $$8 + 1 } { print }' \
+	  $(CHECKS_DIR)/sram_access/run.log > $(SRAM_POWER_DIR)/one_read_more.log
+	@$(SRAM_MACRO_POWER) --level base --log $(SRAM_POWER_DIR)/one_read_more.log --out $(SRAM_POWER_DIR)/bad.toml
+	@if diff -q signoff/correlator.sram_power.toml $(SRAM_POWER_DIR)/bad.toml > /dev/null; then \
+	  echo "FAIL sram-macro-power-bad: a count with one read more gave the committed values"; exit 1; fi
+	@diff signoff/correlator.sram_power.toml $(SRAM_POWER_DIR)/bad.toml | grep "^>.*512x64.*=" || { \
+	  echo "FAIL sram-macro-power-bad: the changed count did not change the accumulator's value"; exit 1; }
+	@echo "PASS sram-macro-power-bad: one read more changed the accumulator macros' value"
+
+# Workload power of a signed-off layout by unit, clock gate and clock tree, the SRAMs
+# with the power that the run's configuration added to each SRAM macro (POWER_SRAM).
 POWER_RUN ?= $(BUILD)/signoff/correlator
+POWER_SRAM ?= signoff/correlator.sram_power.toml
 power-breakdown:
-	$(PYTHON) scripts/power_breakdown.py --report $(POWER_RUN)/report.json \
+	$(PYTHON) scripts/power_breakdown.py --report $(POWER_RUN)/report.json --sram-power $(POWER_SRAM) \
 	  --instances $(POWER_RUN)/power/instances.tsv --activity $(POWER_RUN)/activity/activity.tcl \
 	  --netlist $(POWER_RUN)/layout/final.v \
 	  --liberty $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -275,3 +312,6 @@ release-patches:
 	$(PYTHON) scripts/release_rtl_patch.py
 
 include tools/lockstep.mk
+
+# COUNTS and FRAMES read at every dump of the bench runs against the reference model
+include tools/status_counters.mk

@@ -100,6 +100,7 @@ def main():
     parser.add_argument("--liberty", required=True, help="standard cell Liberty")
     parser.add_argument("--groups", type=int, default=0, help="list this many register groups")
     parser.add_argument("--json", help="write the figures here too")
+    parser.add_argument("--sram-power", help="configuration part with the power added to each SRAM macro")
     args = parser.parse_args()
 
     figures = json.load(open(args.report))["figures"]
@@ -112,6 +113,18 @@ def main():
         for row in csv.DictReader(table, delimiter="\t"):
             power[row["instance"]] = (float(row["internal_w"]), float(row["switching_w"]),
                                       float(row["total_w"]))
+    added = {}
+    if args.sram_power:
+        for line in open(args.sram_power):
+            match = re.match(r"\s*macro_mw\.(\w+)\s*=\s*([0-9.eE+-]+)", line)
+            if match:
+                added[match.group(1)] = float(match.group(2)) * 1e-3
+        if not added:
+            fail(f"no macro_mw in {args.sram_power}")
+        for name, (cell, pins) in instances.items():
+            if cell in added and name in power:
+                internal, switching, total = power[name]
+                power[name] = (internal + added[cell], switching, total + added[cell])
     missing = [name for name in instances if name not in power]
     if missing:
         fail(f"{len(missing)} netlist instances have no power row, e.g. {missing[0]}")
@@ -145,6 +158,8 @@ def main():
     gate_of_register = {}
     sinks_below = collections.defaultdict(collections.Counter)
     gate_root = {}
+    level_of = {}
+    gated_cells = set()
     frontier = [(net, None, [], net) for net in CLOCK_PORTS]
     while frontier:
         net, gate, path, root = frontier.pop()
@@ -154,9 +169,13 @@ def main():
                 for cell_name in path:
                     sinks_below[cell_name][unit_of(name)] += 1
                 gate_root[name] = root
+                level_of[name] = len(path) + (level_of[gate] if gate in level_of else 0)
                 frontier.append((pins["GCLK"], name, [], root))
             elif is_buffer(cell) and pin == "A":
                 clock_cells.add(name)
+                level_of[name] = len(path) + 1 + (level_of[gate] if gate in level_of else 0)
+                if gate is not None:
+                    gated_cells.add(name)
                 output = pins.get("X", pins.get("Y"))
                 frontier.append((output, gate, path + [name], root))
             elif pin in ("CLK", "A_CLK", "B_CLK"):
@@ -302,6 +321,25 @@ def main():
     print()
     print(f"Clock tree buffers: {tree_power:.3f} mW, {100*tree_power/figures['clock_power_mw']:.1f}% "
           f"of clock power ({figures['clock_power_mw']:.3f} mW) and {100*tree_power/total_power:.1f}% of the total")
+
+    # clock tree by level from the clock port, gates counted as levels, free or behind a gate
+    levels = collections.defaultdict(lambda: [0, 0.0, 0, 0.0])
+    for name in clock_cells:
+        entry = levels[level_of[name]]
+        column = 2 if name in gated_cells else 0
+        entry[column] += 1
+        entry[column + 1] += power[name][2]
+    print()
+    print("Clock tree by level")
+    print()
+    rule = "===== ====== ======== ====== ========"
+    print(rule)
+    print("Level Free   Free mW  Gated  Gated mW")
+    print(rule)
+    for level in sorted(levels):
+        free, free_watts, gated, gated_watts = levels[level]
+        print(f"{level:5d} {free:6d} {free_watts*1e3:8.3f} {gated:6d} {gated_watts*1e3:8.3f}")
+    print(rule)
 
     # register groups: a register's name without its bit indices
     if args.groups:

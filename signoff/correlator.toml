@@ -1,5 +1,5 @@
 # Sign-off configuration of the correlator, flat block
-include = "signoff/correlator.limits.toml"
+include = ["signoff/correlator.limits.toml", "signoff/correlator.sram_power.toml"]
 design = "design.json"
 
 [vars]
@@ -87,10 +87,11 @@ sources.VSS = [
   ["TopMetal1", 2140.48, 150.0], ["TopMetal1", 2140.48, 450.0], ["TopMetal1", 2140.48, 750.0], ["TopMetal1", 2140.48, 1050.0], ["TopMetal1", 2140.48, 1350.0],
 ]
 
-# Workload power of release 1.3: at least 10% below release 1.2's 35.48 mW
+# Workload power of release 1.4, with the SRAMs at their counted access energy: at least 10% below
+# release 1.2's 50.53 mW on that basis
 [[goal]]
 figure = "power_mw"
-max = 31.9
+max = 45.4
 
 # Timing margins of release 1.3 (specification, Power): the power measures may not spend them
 [[goal]]

@@ -1,5 +1,5 @@
 # Sign-off configuration of the correlator with Doppler removal (revision B), flat block
-include = "signoff/correlator_doppler.limits.toml"
+include = ["signoff/correlator_doppler.limits.toml", "signoff/correlator_doppler.sram_power.toml"]
 design = "design_doppler.json"
 
 [vars]
@@ -94,10 +94,11 @@ sources.VSS = [
   ["TopMetal1", 2140.48, 150.0], ["TopMetal1", 2140.48, 450.0], ["TopMetal1", 2140.48, 750.0], ["TopMetal1", 2140.48, 1050.0], ["TopMetal1", 2140.48, 1350.0],
 ]
 
-# Workload power of release 1.3: at least 10% below release 1.2's 36.42 mW
+# Workload power of release 1.4, with the SRAMs at their counted access energy: at least 10% below
+# release 1.2's 51.47 mW on that basis
 [[goal]]
 figure = "power_mw"
-max = 32.8
+max = 46.3
 
 # Timing margins of release 1.3 (specification, Power): the power measures may not spend them
 [[goal]]
