@@ -55,7 +55,7 @@ $(LAYOUT_DIR)/7_final.odb: flow/finish.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/6_rout
 
 # Timing ECO on the parasitics of a sign-off run of the final database
 ECO_SPEF_DIR ?= build/signoff/correlator/parasitics
-$(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_ECO) flow/setup_margin.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/7_final.odb
+$(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_ECO) flow/setup_margin.tcl flow/clock_power.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/7_final.odb
 	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/8_eco.log $(LAYOUT_ECO)
 
 # Last routing violations that the ECO left, routed again by name
