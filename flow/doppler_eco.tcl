@@ -1,6 +1,7 @@
 # Timing ECO of revision B on the sign-off parasitics, with the repair settings of its clock-tree stage
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/setup_margin.tcl
+source [file dirname [info script]]/clock_power.tcl
 
 set spef_dir $::env(ECO_SPEF_DIR)
 set ::clock_tree_built 1
@@ -104,6 +105,9 @@ raise_setup_margin 0.16
 hold_register_sites
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 free_register_sites
+# Clock tree power: each clock buffer gets the weakest cell of its kind that keeps the margins
+# (flow/clock_power.tcl), with the memories' hold margin still in force.
+lower_clock_power 0.16
 clear_hold_margins
 # A buffer that this repair put on a read capture's 1,900 um net from bank channel 1 to bank channel 0
 # drove 315 fF on the routed wire against its limit of 300 fF (run r29), so loads get 10% in hand too.

@@ -1,0 +1,90 @@
+# Clock tree power on the routed design, for the ECO stages
+#
+# The tree builder sizes its buffers for delay: in run r54 the base's tree had 84 buf_16 and 287
+# buf_8, a buf_16 at the root of every gated net, and the buffers' own internal power was 2.9 of
+# the tree's 5.6 mW. lower_clock_power gives each clock buffer, the strongest first, the weakest
+# cell of its kind that keeps the guards of the setup-margin pass: no setup slack below the lesser
+# of the target and the worst before, no hold slack below the lesser of the hold floor and the
+# worst before, no new slew or capacitance violation, and the clock slew bounds at the sinks and
+# buffers that the weaker buffer drives. Base hold was 2 ps over its margin at sign-off (run r54),
+# so no change may add an endpoint under the hold floor either. A narrower cell always fits in
+# place, so no cell moves.
+
+namespace eval clock_power {
+  variable changed {}
+}
+
+# Endpoints with less hold slack than the floor (ns), at any corner
+proc clock_power::short_holds {} {
+  set count 0
+  foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $setup_margin::hold_floor] {
+    incr count
+  }
+  return $count
+}
+
+# The tree's buffers, strongest first, then by name so that runs repeat
+proc clock_power::buffers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_buf_([0-9]+)$} $master -> size] || $size < 4} {
+      continue
+    }
+    if {![string match clkbuf_* $name] && ![string match skew_buffer_* $name]} {
+      continue
+    }
+    lappend found [list $name $size]
+  }
+  return [lsort -integer -decreasing -index 1 [lsort -index 0 $found]]
+}
+
+proc lower_clock_power {target} {
+  set block [ord::get_db_block]
+  set tried 0
+  set start [clock seconds]
+  set short_holds [clock_power::short_holds]
+  set holds_before $short_holds
+  foreach entry [clock_power::buffers] {
+    lassign $entry inst_name size
+    set inst [$block findInst $inst_name]
+    set original [[$inst getMaster] getName]
+    set weaker {}
+    foreach variant [setup_margin::variants $original] {
+      if {[regexp {_([0-9]+)$} $variant -> other] && $other < $size && $other >= 2} {
+        lappend weaker $variant
+      }
+    }
+    set guards [setup_margin::guards $target]
+    set kept $original
+    foreach variant $weaker {
+      incr tried
+      replace_cell [setup_margin::cell $inst_name] $variant
+      if {[setup_margin::guards_hold $guards] && [setup_margin::clock_slew_holds $inst]} {
+        set holds [clock_power::short_holds]
+        if {$holds <= $short_holds} {
+          set short_holds $holds
+          set kept $variant
+          break
+        }
+      }
+      replace_cell [setup_margin::cell $inst_name] $original
+    }
+    if {$kept ne $original} {
+      dict set clock_power::changed $inst_name [list $original $kept]
+    }
+  }
+  set counts [dict create]
+  dict for {name change} $clock_power::changed {
+    dict incr counts [join $change " -> "]
+  }
+  dict for {change count} $counts {
+    puts "clock power: $count x $change"
+  }
+  puts [format "clock power: %d buffers weaker after %d trials in %d s, worst setup %.3f ns, worst hold %.3f ns" \
+    [dict size $clock_power::changed] $tried [expr {[clock seconds] - $start}] \
+    [setup_margin::worst_slack] [expr {1e9 * [sta::worst_slack_cmd min]}]]
+  puts "clock power: endpoints under $setup_margin::hold_floor ns of hold $holds_before before, $short_holds after"
+}
