@@ -448,6 +448,7 @@ class Correlator:
         self.generation = 0
         self.scheduled_passes = []
         self.copy_time = None
+        self.counts = []
         self.core_clear()
         self.ready = True
         self.take_group(dict(self.committed))
@@ -477,6 +478,12 @@ class Correlator:
         self.dropped = 0
         self.dump_end = None
         self.last_dump = None
+        self.frames_accumulated = 0
+        self.passes_dropped = 0
+
+    def count_changed(self, time):
+        """Log the core's COUNTS and FRAMES as they stand from this time on."""
+        self.counts.append((time, self.dump_index, self.passes_dropped, self.frames_accumulated))
 
     def set_status(self, bit):
         self.status |= 1 << bit
@@ -567,6 +574,7 @@ class Correlator:
                 self.margins.append(("core reset against pass end", abs(pass_time - time)))
         self.generation += 1
         self.core_clear()
+        self.count_changed(time)
         self.push(time + length + CROSSING_CYCLES, 1, "copy", self.generation)
 
     # framing
@@ -686,6 +694,8 @@ class Correlator:
         period.good += 1
         period.flags |= flags
         self.status |= flags << 8
+        self.frames_accumulated = (self.frames_accumulated + 1) & 0xFFFFFFFF
+        self.count_changed(time)
 
     def on_swap(self, time, payload):
         period, generation = payload
@@ -712,6 +722,8 @@ class Correlator:
         if self.dump_end is not None and self.dump_end > time:
             self.set_status(DUMP_OVERRUN)
             self.dropped = min(255, self.dropped + 1)
+            self.passes_dropped = min(255, self.passes_dropped + 1)
+            self.count_changed(time)
             period.pass_accepted = False
         else:
             period.pass_accepted = True
@@ -742,6 +754,7 @@ class Correlator:
             return
         index = self.dump_index
         self.dump_index = (self.dump_index + 1) % 65536
+        self.count_changed(time)
         if not interval.accepted:
             return
         header = (index << 16) | (self.dropped << 8) | interval.flags

@@ -326,6 +326,36 @@ def test_overwrite_after_dropped_pass():
     assert status_bits(model) == [cm.DUMP_OVERRUN]
 
 
+# COUNTS and FRAMES as (time, intervals ended, passes dropped, frames accumulated)
+
+def test_counts_after_dropped_pass():
+    case = noise_case("drop", 10)
+    case.write(cm.REG_DUMP_PERIODS, 1)
+    case.ring_write(1430, cm.REG_DUMP_PERIODS, 4)
+    case.ring_write(1430, cm.REG_APPLY, 1)
+    case.event(4000, cm.EVENT_STALL, 20000)
+    model = run_timeline(case)
+    assert model.counts[-1][1:] == (2, 1, 10)
+
+
+def test_bad_frame_is_not_counted():
+    case = zero_case(2, skew=2)
+    case.event(100, cm.EVENT_MISSING, 1)
+    model = run_timeline(case)
+    assert [entry[1:] for entry in model.counts] == [(0, 0, 1), (1, 0, 1)]
+
+
+def test_core_reset_clears_counts():
+    case = noise_case("reset", 8)
+    case.event(2048 + 3000, cm.EVENT_CORE_RESET, 20)
+    case.event(5500, cm.EVENT_EPOCH, 1)
+    model = run_timeline(case)
+    reset_time = model.pair_times[2048 + 3000]
+    cleared = [entry for entry in model.counts if entry[0] == reset_time]
+    assert [entry[1:] for entry in cleared] == [(0, 0, 0)]
+    assert model.counts[-1][1:] == (1, 0, 2)
+
+
 def main():
     tests = [(name, function) for name, function in sorted(globals().items())
              if name.startswith("test_") and callable(function)]
