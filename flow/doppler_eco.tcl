@@ -149,4 +149,6 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-write_stage 8_eco
+# The second round (flow/touch_up.tcl) reads sign-off's extraction of this database and writes
+# the stage's result.
+write_stage [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "8_eco"}]

@@ -76,7 +76,9 @@ free_register_sites
 # (flow/clock_power.tcl), with the memories' hold margin still in force.
 lower_clock_power 0.16
 clear_hold_margins
-repair_design -slew_margin 10
+# Loads get 10% in hand, as in revision B: a read capture's net came out at 312.8 fF against its
+# limit of 300 fF once the clock power pass's nets were routed again (trial on run r54's base).
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 
 set touched [dict create]
@@ -112,4 +114,6 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-write_stage 8_eco
+# The second round (flow/touch_up.tcl) reads sign-off's extraction of this database and writes
+# the stage's result.
+write_stage [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "8_eco"}]
