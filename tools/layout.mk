@@ -53,10 +53,22 @@ $(LAYOUT_DIR)/6_route.odb: flow/route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/5_cts.o
 $(LAYOUT_DIR)/7_final.odb: flow/finish.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/6_route.odb
 	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/7_final.log flow/finish.tcl
 
-# Timing ECO on the parasitics of a sign-off run of the final database
+# Timing ECO on the parasitics of a sign-off run of the final database, in two rounds: the second
+# reads sign-off's extraction of the first round's routed database (ECO_SIGNOFF_CONFIG, with the
+# layout variable pointed at a copy of its DEF).
 ECO_SPEF_DIR ?= build/signoff/correlator/parasitics
-$(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_ECO) flow/setup_margin.tcl flow/clock_power.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/7_final.odb
-	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/8_eco.log $(LAYOUT_ECO)
+ECO_SIGNOFF_CONFIG ?= signoff/correlator.toml
+ECO_REVISION ?= base
+ECO_POST_DIR = $(abspath $(BUILD))/signoff-post-eco/$(ECO_REVISION)
+$(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_ECO) flow/setup_margin.tcl flow/clock_power.tcl flow/touch_up.tcl $(LAYOUT_COMMON) \
+  $(LAYOUT_DIR)/7_final.odb
+	ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_OUTPUT=8_eco_first $(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/8_eco.log $(LAYOUT_ECO)
+	mkdir -p $(LAYOUT_DIR)/post_eco
+	cp $(LAYOUT_DIR)/8_eco_first.def $(LAYOUT_DIR)/post_eco/final.def
+	signoff run $(ECO_SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR)/post_eco --only parasitics -j 4 --out $(ECO_POST_DIR) \
+	  || test -f $(ECO_POST_DIR)/parasitics/slow_1p08V_125C.spef
+	TOUCH_SPEF_DIR=$(ECO_POST_DIR)/parasitics TOUCH_REVISION=$(ECO_REVISION) $(LAYOUT_RUN) \
+	  -log $(LAYOUT_DIR)/logs/8_touch.log flow/touch_up.tcl
 
 # Last routing violations that the ECO left, routed again by name
 $(LAYOUT_DIR)/9_fix.odb: flow/fix_routes.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/8_eco.odb
