@@ -151,7 +151,8 @@ DOPPLER_LAYOUT = LAYOUT_DIR=$(DOPPLER_LAYOUT_DIR) LAYOUT_NETLIST=$(DOPPLER_SYNTH
   LAYOUT_FLOORPLAN=flow/doppler_floorplan.tcl LAYOUT_BASE_DEF=$(LAYOUT_DIR)/1_floorplan.def \
   LAYOUT_UTILIZATION_TARGET=55 LAYOUT_PLACE=flow/doppler_place.tcl LAYOUT_GROUTE=flow/doppler_groute.tcl \
   LAYOUT_CTS=flow/doppler_cts.tcl \
-  LAYOUT_ECO=flow/doppler_eco.tcl LAYOUT_STAGE_DEPS=flow/doppler_clock.tcl
+  LAYOUT_ECO=flow/doppler_eco.tcl LAYOUT_STAGE_DEPS=flow/doppler_clock.tcl \
+  ECO_SIGNOFF_CONFIG=$(DOPPLER_CONFIG) ECO_REVISION=doppler
 
 .PHONY: doppler-source doppler-synth doppler-place doppler-bench doppler-early signoff-base signoff-doppler \
   doppler-model-test doppler-cases-check
