@@ -9,8 +9,9 @@ independent signals, and adds [power] macro_mw to each instance of a type. For e
 where counted is the type's access energy over the workload from the probe's counts (reads,
 writes and deselected edges with an enable high, at the typical Liberty's clock energies, as in
 scripts/sram_energy.py), and charged is what a sign-off run's power/instances.tsv gave those
-instances without the addition. The margin keeps the group above the count when a new layout's
-slews move the Liberty charge a little.
+instances without the addition. The macros' Liberty energies are plain numbers, so a new layout
+moves the charge only through the switching of the wires at the macros' pins (0.03 mW in all in
+run r57); the margin keeps the group above the count for that.
 """
 import argparse
 import collections
@@ -22,7 +23,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import sram_access  # noqa: E402
 import sram_energy  # noqa: E402
 
-MARGIN = 0.005
+MARGIN = 0.001
 DIGITS = 6
 
 
