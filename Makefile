@@ -11,7 +11,7 @@ PYTHON ?= python3
 
 .PHONY: all ci model model-test cases-check synth bench early signoff tools-check clean proof proof-bad views views-bad \
   check-pin-order check-pin-order-bad decap-capacitance decap-capacitance-bad power-breakdown sram-energy sram-macro-power sram-macro-power-check \
-  sram-macro-power-bad FORCE
+  sram-macro-power-bad sram-macro-power-run sram-macro-power-run-bad FORCE
 
 all: synth
 
@@ -119,6 +119,22 @@ sram-macro-power-bad:
 	@diff signoff/correlator.sram_power.toml $(SRAM_POWER_DIR)/bad.toml | grep "^>.*512x64.*=" || { \
 	  echo "FAIL sram-macro-power-bad: the changed count did not change the accumulator's value"; exit 1; }
 	@echo "PASS sram-macro-power-bad: one read more changed the accumulator macros' value"
+
+# The SRAM group of a sign-off run against the count, by type (POWER_RUN, POWER_SRAM, and the
+# count's log), and a run whose accumulator macros were charged 0.1 mW less, which must fail
+SRAM_RUN_LOG ?= $(CHECKS_DIR)/sram_access/run.log
+sram-macro-power-run:
+	$(SRAM_MACRO_POWER) --level any --check-run $(POWER_RUN)/power/instances.tsv --part $(POWER_SRAM) --log $(SRAM_RUN_LOG)
+
+sram-macro-power-run-bad:
+	@mkdir -p $(SRAM_POWER_DIR)
+	@awk -F'\t' 'BEGIN { OFS = "\t" } $$2 == "RM_IHPSG13_1P_512x64_c2_bm_bist" { $$6 = $$6 - 2.5e-5 } { print }' \
+	  $(POWER_RUN)/power/instances.tsv > $(SRAM_POWER_DIR)/charged_less.tsv
+	@if $(SRAM_MACRO_POWER) --level any --check-run $(SRAM_POWER_DIR)/charged_less.tsv --part $(POWER_SRAM) \
+	  --log $(SRAM_RUN_LOG) > $(SRAM_POWER_DIR)/charged_less.out; then \
+	  echo "FAIL sram-macro-power-run-bad: a run with the accumulator macros charged less passed"; exit 1; fi
+	@grep "^outside: RM_IHPSG13_1P_512x64" $(SRAM_POWER_DIR)/charged_less.out
+	@echo "PASS sram-macro-power-run-bad: the check failed on the accumulator macros charged 0.1 mW less"
 
 # Workload power of a signed-off layout by unit, clock gate and clock tree, the SRAMs
 # with the power that the run's configuration added to each SRAM macro (POWER_SRAM).

@@ -88,6 +88,47 @@ def read_charge(path, level):
     return rows
 
 
+def check_run(arguments):
+    """The run's SRAM group of each type must lie between the count and 1% above it."""
+    if not (arguments.log and arguments.liberty_dir and arguments.part):
+        fail("--check-run needs --log, --liberty-dir and --part")
+    counted, instances = counted_by_type(arguments.log, arguments.liberty_dir)
+    added = {}
+    for line in open(arguments.part):
+        if line.startswith("macro_mw."):
+            name, value = line[len("macro_mw."):].split("=")
+            added[name.strip()] = float(value)
+    charged = collections.Counter()
+    number = collections.Counter()
+    with open(arguments.check_run) as table:
+        for row in csv.DictReader(table, delimiter="\t"):
+            if row["cell"].startswith("RM_IHPSG13_"):
+                charged[row["cell"]] += float(row["total_w"]) * 1e3
+                number[row["cell"]] += 1
+    if set(charged) != set(counted) or set(added) != set(counted):
+        fail(f"types differ: counted {sorted(counted)}, run {sorted(charged)}, part {sorted(added)}")
+    problems = 0
+    print("================================ ========= ========= ========= ========= ======")
+    print("Type                             Counted   Charged   Added     Group     Ratio")
+    print("================================ ========= ========= ========= ========= ======")
+    for master in sorted(counted):
+        if number[master] != instances[master]:
+            fail(f"{master}: {instances[master]} instances counted, {number[master]} in the run")
+        group = charged[master] + number[master] * added[master]
+        ratio = group / counted[master]
+        print(f"{master:<32} {counted[master]:9.4f} {charged[master]:9.4f} {number[master] * added[master]:9.4f} "
+              f"{group:9.4f} {ratio:6.4f}")
+        if ratio < 1.0 or ratio > 1.01:
+            print(f"outside: {master} group {group:.4f} mW against the count {counted[master]:.4f} mW")
+            problems += 1
+    print("================================ ========= ========= ========= ========= ======")
+    if problems:
+        print(f"FAIL sram macro power: {problems} types outside the count to 1% above it")
+        return 1
+    print("PASS sram macro power: every type's group between the count and 1% above it")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--level", required=True, help="the level's name, as in the charge table")
@@ -97,7 +138,13 @@ def main():
     parser.add_argument("--liberty-dir", help="folder of the macros' typical Liberty")
     parser.add_argument("--charge", help="the charge table")
     parser.add_argument("--out", help="the configuration part to write")
+    parser.add_argument("--check-run", help="a sign-off run's power/instances.tsv: its SRAM group by type "
+                        "against the count, with the configuration part given by --part")
+    parser.add_argument("--part", help="the configuration part that the run took")
     arguments = parser.parse_args()
+
+    if arguments.check_run:
+        return check_run(arguments)
 
     if arguments.charge_from:
         if not arguments.run:
