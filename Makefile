@@ -11,7 +11,7 @@ PYTHON ?= python3
 
 .PHONY: all ci model model-test cases-check synth bench early signoff tools-check clean proof proof-bad views views-bad \
   check-pin-order check-pin-order-bad decap-capacitance decap-capacitance-bad power-breakdown sram-energy sram-macro-power sram-macro-power-check \
-  sram-macro-power-bad sram-macro-power-run sram-macro-power-run-bad FORCE
+  sram-macro-power-bad sram-macro-power-run sram-macro-power-runs sram-macro-power-run-bad FORCE
 
 all: synth
 
@@ -125,6 +125,14 @@ sram-macro-power-bad:
 SRAM_RUN_LOG ?= $(CHECKS_DIR)/sram_access/run.log
 sram-macro-power-run:
 	$(SRAM_MACRO_POWER) --level any --check-run $(POWER_RUN)/power/instances.tsv --part $(POWER_SRAM) --log $(SRAM_RUN_LOG)
+
+# The three levels' final sign-off runs, as make signoff leaves them
+sram-macro-power-runs: sram-access doppler-sram-access
+	$(MAKE) sram-macro-power-run POWER_RUN=$(BUILD)/signoff/correlator POWER_SRAM=signoff/correlator.sram_power.toml
+	$(MAKE) sram-macro-power-run POWER_RUN=$(BUILD)/signoff/correlator_doppler \
+	  POWER_SRAM=signoff/correlator_doppler.sram_power.toml SRAM_RUN_LOG=$(CHECKS_DIR)/doppler_sram_access/run.log
+	$(MAKE) sram-macro-power-run POWER_RUN=$(BUILD)/signoff/correlator_doppler_b1 \
+	  POWER_SRAM=signoff/correlator_doppler.sram_power.toml SRAM_RUN_LOG=$(CHECKS_DIR)/doppler_sram_access/run.log
 
 sram-macro-power-run-bad:
 	@mkdir -p $(SRAM_POWER_DIR)
@@ -249,8 +257,9 @@ signoff-doppler: $(DOPPLER_SYNTH_NETLIST)
 
 signoff:
 	$(MAKE) signoff-base; base=$$?; $(MAKE) signoff-doppler; doppler=$$?; $(MAKE) signoff-doppler-b1; b1=$$?; \
-	  echo "sign-off: base exit $$base, revision B exit $$doppler, revision B1 exit $$b1"; \
-	  [ $$base -eq 0 ] && [ $$doppler -eq 0 ] && [ $$b1 -eq 0 ]
+	  $(MAKE) sram-macro-power-runs; sram=$$?; \
+	  echo "sign-off: base exit $$base, revision B exit $$doppler, revision B1 exit $$b1, SRAM groups exit $$sram"; \
+	  [ $$base -eq 0 ] && [ $$doppler -eq 0 ] && [ $$b1 -eq 0 ] && [ $$sram -eq 0 ]
 
 # Revision B1: a metal-only change of revision B. Its sources are revision B's patched copy with
 # the patches of eco/doppler_b1 applied, and its layout is an ECO stage on revision B's final
