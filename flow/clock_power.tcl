@@ -12,6 +12,40 @@
 
 namespace eval clock_power {
   variable changed {}
+  # Registers whose clock buffers, up to their clock gate, keep their cells (glob patterns)
+  variable keep_sinks {}
+}
+
+# Whether a buffer's branch, down to the clock pins and gates that it reaches through buffers,
+# clocks a register that keep_sinks names
+proc clock_power::kept {inst} {
+  variable keep_sinks
+  if {[llength $keep_sinks] == 0} {
+    return 0
+  }
+  set pending [list [[$inst findITerm X] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        lappend pending [[$load findITerm X] getNet]
+        continue
+      }
+      foreach pattern $keep_sinks {
+        if {[string match $pattern [$load getName]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
 }
 
 # Endpoints with less hold slack than the floor (ns), at any corner
@@ -34,6 +68,9 @@ proc clock_power::buffers {} {
       continue
     }
     if {![string match clkbuf_* $name] && ![string match skew_buffer_* $name]} {
+      continue
+    }
+    if {[clock_power::kept $inst]} {
       continue
     }
     lappend found [list $name $size]

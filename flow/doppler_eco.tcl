@@ -107,6 +107,10 @@ repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 free_register_sites
 # Clock tree power: each clock buffer gets the weakest cell of its kind that keeps the margins
 # (flow/clock_power.tcl), with the memories' hold margin still in force.
+# Revision B1 joins the NCO's load to status event 6 and adds take_events[6] and the ring side's
+# sticky bit in metal, and can add no cell to mend a path there, so the clock buffers of those
+# registers keep the cells with which revision B's margins were met.
+set clock_power::keep_sinks {u_frame_control.u_settings_control.status_events* u_ring_node.* u_doppler_nco.*}
 lower_clock_power 0.16
 clear_hold_margins
 # A buffer that this repair put on a read capture's 1,900 um net from bank channel 1 to bank channel 0
