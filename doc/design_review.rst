@@ -311,3 +311,168 @@ forward read captures left out, so the 10% holds) and found the following.
      - The plan uses 2.5 uW, gives revision B's figures beside the base's,
        and run r42 lists the 40 costliest register groups.
      - Run r42 (``make power-breakdown``, ``--groups``).
+
+Power plan of release 1.4
+-------------------------
+
+The power plan of release 1.4 (specification, *Power*, *SRAMs at their
+counted energy*) was reviewed in the same way, with only the requirements,
+the plan and run r57's record and outputs. The SRAM group was recomputed
+from the count and the charge (16.575, 8.666 and 0.414 mW, exactly 1.005
+times the count of each type), and P13 from the buffer table. At 5.57, 2.82,
+1.03 and 0.57 uW of internal power per buf_16, buf_8, buf_4 and buf_2, one
+size less on all 1,240 buffers of size 4 and up saves 1.15 mW of internal
+power, so the trial's 1.12 mW from 941 of them is plausible. It takes the
+base to 45.31 mW, 10.3% below release 1.2 and 0.09 mW under its goal of 45.4
+mW. The macros' Liberty gives every energy as a scalar under a when
+condition, so a new layout moves their charge only through the read data
+nets (0.027 mW in all), and the group cannot fall below the count in this
+release. The static drop (0.24% and 0.28% of VDD) takes the added current at
+the macros and was left as it stands. The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - The base reaches its goal on P13 alone. The trial took it from
+       46.43 to 45.31 mW, 0.09 mW under the goal of 45.4 mW, and stopped
+       before P14, whose hold cells, load repairs and resized cells are not
+       counted. P15 and P16 are not taken, so nothing stands in
+       reserve. The plan's share of 4.3% is also low, because 45.4 mW needs
+       1.03 mW, 5.0% of the other 20.8 mW.
+     - serious
+     - Run P13 and P14 together on the base and record the figure before
+       the measure is taken. Keep a reserve of at least 0.2 mW that needs
+       no new RTL (Y2, Y6), and take it unless the base ends at or below
+       45.3 mW after both rounds. Correct the share to 5.0%.
+     - Sign-off power of the base after both ECO rounds, against its goal
+       of 45.4 mW.
+   * - Y2
+     - Release 1.2's 50.53 and 51.47 mW take the SRAMs at the count
+       (25.78 mW), releases 1.3 and 1.4 at the count plus 0.5%, so
+       0.13 mW lands on one side only. On release 1.2's basis revision B
+       already reads 46.30 mW, inside its goal of 46.3 mW, against
+       46.42 mW in run r57. The margin is meant for slews that move the
+       Liberty charge, but the macros' energies have no slew or load
+       index. Only the activity at the macro pins and the read data nets
+       move the charge, and no check compares the signed-off layout's
+       charge with the table taken from run r54.
+     - moderate
+     - Drop the margin, so that both releases stand on one basis, and let
+       ``make sram-macro-power-check`` read the final sign-off run's
+       per-instance power and fail where a type's charge differs from the
+       table by more than 1 uW, so that the table is taken again from that
+       run. If the margin stays, count its 0.13 mW in each revision's
+       budget.
+     - ``make sram-macro-power-check`` on the final run of each level, seen
+       to fail once on a table with one type's charge raised.
+   * - Y3
+     - The count holds the clock pins' energy of each read, write and
+       deselected edge, but the generator subtracts the macros' whole
+       charge. That charge also holds their data and address pins' energy
+       (0.74 mW in run r57, 0.38 mW of it on the accumulator's A_DIN and
+       0.32 mW on the forward sets' B_DIN), the read data nets (0.027 mW)
+       and leakage (0.005 mW). The group therefore stands at 25.66 mW where
+       the same Liberty gives 26.30 mW for the counted accesses and the
+       bench's data toggles, and the plan calls it the SRAMs at their
+       counted energy.
+     - moderate
+     - Keep the release's basis, since release 1.2's figures leave out the
+       same energy and lockstep keeps the data toggles equal (the 10% moves
+       by about 0.08 mW). Say in *Power* and in the run record that the
+       basis leaves out 0.77 mW that the Liberty charges to the macros
+       beyond their clock pins. A later basis that keeps it must restate
+       release 1.2 the same way.
+     - ``make sram-energy`` with the data and address pins' toggles from
+       sign-off's activity, against the run's SRAM charge.
+   * - Y4
+     - P13 judges each weaker buffer on the old wires' parasitics, but the
+       round then routes about 2,600 nets again, and in the trial clock
+       arrivals moved by up to 0.1 ns, fifty times the base's hold headroom
+       (+0.032 ns against +0.03 ns). A scan path ended at -0.002 ns. P14
+       repairs on sign-off's extraction, but the plan gives it no targets,
+       and the nets that P14 routes again are timed on estimates only, with
+       nothing after them before sign-off.
+     - moderate
+     - State P14's targets in the plan (setup 0.12 ns, hold 0.04 ns, 10% of
+       load and slew limits) and let the ECO stage fail when P14's closing
+       report shows setup under 0.12 ns or hold under 0.04 ns at any
+       corner. Record how far P14's own routes moved the slack in the trial
+       of Y1.
+     - Sign-off hold at the fast corner in both modes and setup at the slow
+       corner, for both revisions after both ECO rounds (goals +0.03 and
+       +0.10 ns).
+   * - Y5
+     - Revision B ties the data input of ``status_events[6]`` low, so its
+       two ECO rounds do not time the path from the NCO's load that B1 makes
+       in metal, nor the spare flip-flop that B1 hangs on the
+       ``take_events`` clock net. P13 may leave those registers' clock
+       buffers at the weakest cell that met revision B's loads, and B1 can
+       add no cell to repair a hold or slew miss there. The plan also puts
+       P13 in each ECO stage, which would include B1's metal-only stage.
+     - moderate
+     - Leave out of revision B's P13 the clock buffers ahead of the
+       registers at both ends of B1's paths (the NCO's load, the status
+       events, ``take_events``), and name the base's and revision B's ECO
+       stages only.
+     - B1's sign-off on the new revision B (setup and hold at both corners
+       in both modes, slew and capacitance), and the layer comparison of
+       B1's GDS with revision B's.
+   * - Y6
+     - P15 is judged to need a new tree, but run r57's netlist shows that
+       the free trunk's levels 8 to 20 (0.59 mW) feed 34 registers, the
+       power memory's two macros and seven clock gates. The share that
+       serves only the status and settings crossings' 30 core-side
+       registers (``events_seen`` among them) is 0.22 mW in the base and
+       0.14 mW in revision B. P13 gains little there, because the chains
+       are mostly buf_2 and their power is the switching of their wires
+       and input pins at every edge.
+     - moderate
+     - Try in the first ECO round to clock the crossings' core-side
+       registers from the trunk above the chains and remove the buffers
+       left without loads, with hold repair on the few paths that these
+       registers launch into gated ones. Keep the chains of the sample
+       valids (port registers), the reset synchronizer and the power
+       memory. About 0.2 mW in the base.
+     - Sign-off setup and hold at both corners in both modes, and
+       sign-off's crossing check, on both revisions after both ECO rounds.
+   * - Y7
+     - Revision B is put at about 12% by P13, but its buffers draw less than
+       the base's (buf_8 at 1.84 against 2.82 uW, buf_16 at 4.87 against
+       5.57 uW). One size less on its 1,309 buffers of size 4 and up saves
+       0.92 mW against the base's 1.15 mW, so P13 gives about 0.9 mW,
+       45.5 mW and 11.5%, where 12% needs 45.29 mW. The base's aim of
+       44.5 mW is 11.9% (12% is 44.47 mW), and revision B's tree has 2,234
+       buffers in run r57, not 2,196.
+     - minor
+     - Trial P13 on revision B as on the base, state that both revisions
+       miss the 12% aim on P13 alone, and correct the figures.
+     - Sign-off power of revision B after both ECO rounds.
+   * - Y8
+     - The P13 trial on run r54's base (941 buffers, 1.12 mW, about 2,600
+       nets routed again, hold at -0.002 ns on a scan path, a read
+       capture's net at 312.8 fF against 300 fF) decided P13 and P14 and
+       missed sign-off's limits, but runs/ has no record of it and the
+       plan's figures name no run.
+     - moderate
+     - Give the trial a run record with its failing lines, the figures
+       before and after and the fix that followed, list it in the run
+       table, and cite it in P13 and P14.
+     - The run table and the trial's record.
+   * - Y9
+     - Run r57's B1 column reads *see below* and its last note says that
+       B1's run did not finish, yet that run's outputs give B1 46.424 mW, a
+       static drop of 0.278% of VDD and the SRAM group at 25.655 mW. The
+       record also puts ``events_seen`` on the ring clock, while the
+       free-running core clock drives it (5.15 uW a flip-flop, a 120 MHz
+       figure).
+     - minor
+     - Fill in B1's column from its run and correct the clock of
+       ``events_seen``.
+     - Run r57's record (B1's power and static drop).

@@ -965,6 +965,111 @@ accumulator's write data. Both revisions' power moved by less than
 (0.10 ns) and hold slack (0.03 ns) are now in each revision's sign-off
 configuration beside the one on power.
 
+SRAMs at their counted energy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 judges the block's power with the SRAMs at the energy of their
+counted accesses. Sign-off charges each macro from its Liberty with select
+and enable taken as independent, and adds the ``[power] macro_mw`` of its
+type to every instance. For each of the three types,
+``scripts/sram_macro_power.py`` sets that value to the type's counted
+energy over the workload (``make sram-access`` and the typical Liberty's
+clock energies for reads, writes and deselected edges with an enable
+high), plus 0.5%, less what a sign-off run charged those instances. The
+values sit in a generated part of each revision's configuration
+(``signoff/correlator.sram_power.toml`` and
+``signoff/correlator_doppler.sram_power.toml``), and CI makes them again
+from a fresh count and fails where they differ.
+
+On this basis release 1.2 drew 50.53 mW (base) and 51.47 mW (revision B),
+and release 1.3 draws 46.43 and 46.42 mW (run r57), 8.1% and 9.8% lower.
+Release 1.4 must be 10% below release 1.2 in both revisions, at most 45.4
+and 46.3 mW, and aims at 12% (44.5 and 45.3 mW), with the margins of
+release 1.3 kept. Run r57 gives where the power goes:
+
+======================= =========== ============ ======================================
+Group                   Base (mW)   Rev. B (mW)  Where it goes
+======================= =========== ============ ======================================
+SRAMs                   25.66       25.66        every access needed by the function
+flip-flops and gates    10.33       10.59        3,267 registers behind their unit's gate
+clock tree              5.75        5.29         2,442 (2,234) buffers, 10.3 pF of inputs
+other logic             4.70        4.89         datapath, repair and hold buffers
+======================= =========== ============ ======================================
+
+The basis counts the energy at the macros' clock pins. It leaves out
+0.77 mW that their Liberty charges beyond that in run r57 (the data and
+address pins and the read data nets), as release 1.2's figures on this
+basis do. The SRAM accesses are those that the schedules need (no read of
+an old sum in a period's first frame, no enable high while deselected), so
+the saving must come from the other 20.8 mW: 1.03 mW (5.0%) for the 10%
+and 1.96 mW (9.4%) for the 12%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 45
+
+   * - Id
+     - Measure
+     - Saving
+     - Cost and decision
+   * - P13
+     - Clock buffers of the routed tree: each gets the weakest buffer of
+       its kind that keeps setup, hold, slew and load within the margins
+       (``flow/clock_power.tcl``, in the first round of the base's and
+       revision B's ECO stages). The tree builder sized for delay, with a
+       buf_16 at the root of 59 gated nets and 287 buf_8, and the buffers'
+       own internal power is 2.9 of the tree's 5.6 mW. In revision B the
+       buffers of the registers that B1's metal change joins keep their
+       cells, since B1 can add no cell to mend a path there.
+     - 1.1 mW (base), 0.8 to 0.9 mW (revision B)
+     - A trial on run r54's base (run r58) weakened 941 of about 1,240
+       buffers and took 1.12 mW, with no cell moved. It routes about 2,600
+       nets again, whose new wires moved clock arrivals by up to 0.1 ns and
+       left hold at -0.002 ns and a net at 312.8 fF over its 300 fF. Taken,
+       with P14.
+   * - P14
+     - A second ECO round on sign-off's extraction of the first round's
+       routed database (``flow/touch_up.tcl``), for the hold, load and
+       setup misses that the first round's new wires leave. It repairs
+       setup to 0.12 ns, hold to 0.04 ns (0.01 ns over the repairs'
+       margin) and loads and slews with 10% in hand.
+     - --
+     - About ten minutes a revision, and the hold cells that it adds.
+       Taken.
+   * - P15
+     - Tree built again with smaller buffers and fewer levels. The free
+       levels 8 to 20 are delay chains of about seven buffers a level
+       (0.59 mW) that balance a few ungated registers against the gated
+       branches.
+     - 0.3 to 0.6 mW beyond P13
+     - A new tree, placement and closure of both revisions, whose margins
+       are 2 ps (base hold) to 0.05 ns wide. A smaller step, clocking the
+       status and settings crossings' 30 core-side registers from above
+       their delay chains in the ECO, would save about 0.2 mW of it
+       (*Design review*, Y6). Neither is taken in this release.
+   * - P16
+     - Gates for the register groups that hold in most of their open
+       cycles. Groups whose gate is open at least 15% of the time and
+       whose outputs change at under 0.2 of its open edges hold 1.57 mW,
+       0.24 mW of it in three groups of 16 bits.
+     - 0.3 to 0.5 mW
+     - About ten new gates, each with its branch of the tree, lockstep
+       exceptions and scan order. The largest group (the status events)
+       stays on the frame control's gate for revision B1's metal change.
+       Not taken.
+   * - P17
+     - SRAM reads and selects that the function does not need
+     - 0
+     - None found (run r57).
+   * - P18
+     - Weaker data-path gates where slack allows
+     - under 0.1 mW
+     - 1,304 cells of drive 2 or more, 0.11 mW of internal power. Rejected.
+
+P13 alone gives about 10.3% in the base (trial) and, estimated from its
+tree, about 12% in revision B. The base then misses the 12% aim. P15 and P16 together could close it, at the cost
+of a new layout of both revisions, which this release does not take.
+
 Revision B: Doppler removal
 ---------------------------
 
