@@ -48,6 +48,52 @@ proc clock_power::kept {inst} {
   return 0
 }
 
+# Registers on port paths, by clock. Sign-off holds their clock arrivals within 0.5 ns of their
+# mean at every corner, where the port budgets count from that mean.
+proc clock_power::port_registers {} {
+  set ports [get_ports {direct_* reflected_* epoch wave_* ring_in_* ring_out_* scan_in* scan_out*}]
+  set registers [dict create]
+  set inputs [get_ports -quiet [lmap port $ports {expr {[get_property $port direction] eq "input" ? [get_full_name $port] : [continue]}}]]
+  set outputs [get_ports -quiet [lmap port $ports {expr {[get_property $port direction] eq "output" ? [get_full_name $port] : [continue]}}]]
+  set pins {}
+  if {[llength $inputs]} {
+    lappend pins {*}[get_fanout -from $inputs -endpoints_only -flat]
+  }
+  if {[llength $outputs]} {
+    lappend pins {*}[get_fanin -to $outputs -startpoints_only -flat]
+  }
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [get_full_name [get_property $pin instance]]
+    if {![string match *dfrbp* [get_name [get_property [get_property $pin instance] liberty_cell]]]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [string map {[ \\[ ] \\]} $inst]/CLK]
+    if {[llength $clock_pin] == 0} {
+      continue
+    }
+    foreach clock [get_property $clock_pin clocks] {
+      dict set registers [get_name $clock] $inst $clock_pin
+    }
+  }
+  return $registers
+}
+
+# The largest distance (ns) of a port register's clock arrival from its clock's mean
+proc clock_power::port_skew {registers} {
+  set worst 0.0
+  dict for {clock members} $registers {
+    set arrivals [lmap pin [dict values $members] {get_property $pin arrival_max_rise}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    foreach arrival $arrivals {
+      set worst [expr {max($worst, abs($arrival - $mean))}]
+    }
+  }
+  return $worst
+}
+
 # Endpoints with less hold slack than the floor (ns), at any corner
 proc clock_power::short_holds {} {
   set count 0
@@ -84,6 +130,12 @@ proc lower_clock_power {target} {
   set start [clock seconds]
   set short_holds [clock_power::short_holds]
   set holds_before $short_holds
+  # Sign-off holds the port registers' arrivals within 0.5 ns of their mean. In run r61 a pass
+  # without this guard left the reflected sample valid 0.55 ns early, where this timer read 0.43 ns
+  # on the same extraction, so the pass keeps the spread within 0.32 ns here, or as it was.
+  set port_registers [clock_power::port_registers]
+  set skew_before [clock_power::port_skew $port_registers]
+  set skew_bound [expr {max($skew_before + 0.005, 0.32)}]
   foreach entry [clock_power::buffers] {
     lassign $entry inst_name size
     set inst [$block findInst $inst_name]
@@ -99,7 +151,8 @@ proc lower_clock_power {target} {
     foreach variant $weaker {
       incr tried
       replace_cell [setup_margin::cell $inst_name] $variant
-      if {[setup_margin::guards_hold $guards] && [setup_margin::clock_slew_holds $inst]} {
+      if {[setup_margin::guards_hold $guards] && [setup_margin::clock_slew_holds $inst]
+          && [clock_power::port_skew $port_registers] <= $skew_bound} {
         set holds [clock_power::short_holds]
         if {$holds <= $short_holds} {
           set short_holds $holds
@@ -124,4 +177,7 @@ proc lower_clock_power {target} {
     [dict size $clock_power::changed] $tried [expr {[clock seconds] - $start}] \
     [setup_margin::worst_slack] [expr {1e9 * [sta::worst_slack_cmd min]}]]
   puts "clock power: endpoints under $setup_margin::hold_floor ns of hold $holds_before before, $short_holds after"
+  puts [format "clock power: %d port registers, arrivals at most %.3f ns from their mean before, %.3f ns after" \
+    [tcl::mathop::+ {*}[lmap {clock members} $port_registers {dict size $members}]] $skew_before \
+    [clock_power::port_skew $port_registers]]
 }
