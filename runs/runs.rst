@@ -5,7 +5,13 @@ One line for each run that decided something; its record is beside this
 table. Slack figures are at the slow corner in functional mode, from
 sign-off's extraction once the design is routed, and hold is the worst
 corner's. Overflow is that of global route before the clock tree, in tracks
-over the adjusted capacity. Cell area counts placed cells without fill.
+over the adjusted capacity. Revision B builds its trees in the global-route
+stage, so its figure is taken after them. Release 1.3's flow before the ECO
+is unchanged in release 1.4 and repeated to the byte in run r53, so its
+overflow was read from the global-route logs of runs r58 and r60, which ran
+that flow again. "Not kept" marks a
+run whose logs went with its machine and whose flow was not run again. Cell
+area counts placed cells without fill.
 
 ===== ========================= ================ ========= ========= ========= ========== ========= =================
 Run   Stage reached             Netlist          WNS (ns)  TNS (ns)  Hold (ns) Overflow   DRC       Cell area (um2)
@@ -59,28 +65,34 @@ r41   fresh clone, all three    base             +0.202    0.00      +0.031    2
 r41   (same run)                revision B       +0.118    0.00      +0.047    226        pass      832,746
 r41   (same run)                revision B1      +0.118    0.00      +0.046    n/a (ECO)  pass      832,746
 r42   power record, no run      r29 and r35      --        --        --        --         --        --
-r43   gated base (FAIL)         gated base       -0.162    -0.31     not read  not read   not read  not read
-r44   gated B, stopped          gated B          not read  not read  not read  not read   not run   not read
-r45   base, registers held      gated base       -0.387    -2.46     not read  not read   not read  not read
-r46   B, registers held         gated B          pass      0.00      pass      not read   not run   not read
-r47   base (PASS)               gated base       +0.022    0.00      +0.037    not read   pass      795,694
-r48   B (PASS)                  gated B          +0.026    0.00      +0.037    not read   pass      827,954
+r43   gated base (FAIL)         gated base       -0.162    -0.31     not read  not kept   not read  not read
+r44   gated B, stopped          gated B          not read  not read  not read  not kept   not run   not read
+r45   base, registers held      gated base       -0.387    -2.46     not read  not kept   not read  not read
+r46   B, registers held         gated B          pass      0.00      pass      not kept   not run   not read
+r47   base (PASS)               gated base       +0.022    0.00      +0.037    111        pass      795,694
+r48   B (PASS)                  gated B          +0.026    0.00      +0.037    589        pass      827,954
 r49   B1 (PASS)                 revision B1      +0.026    0.00      +0.037    n/a (ECO)  pass      827,954
-r50   base, more offset (FAIL)  gated base       -3.585    -10.13    not read  not read   not run   not read
-r51   base again (PASS), final  gated base       +0.022    0.00      +0.037    not read   pass      795,694
-r52   release runs, all three   gated base       +0.022    0.00      +0.037    not read   pass      795,694
-r52   (same runs)               gated B          +0.026    0.00      +0.037    not read   pass      827,954
+r50   base, more offset (FAIL)  gated base       -3.585    -10.13    not read  not kept   not run   not read
+r51   base again (PASS), final  gated base       +0.022    0.00      +0.037    111        pass      795,694
+r52   release runs, all three   gated base       +0.022    0.00      +0.037    111        pass      795,694
+r52   (same runs)               gated B          +0.026    0.00      +0.037    589        pass      827,954
 r52   (same runs)               revision B1      +0.026    0.00      +0.037    n/a (ECO)  pass      827,954
-r53   fresh clone, all three    gated base       +0.022    0.00      +0.037    not read   pass      795,694
-r53   (same run)                gated B          +0.026    0.00      +0.037    not read   pass      827,954
+r53   fresh clone, all three    gated base       +0.022    0.00      +0.037    111        pass      795,694
+r53   (same run)                gated B          +0.026    0.00      +0.037    589        pass      827,954
 r53   (same run)                revision B1      +0.026    0.00      +0.037    n/a (ECO)  pass      827,954
-r54   setup margin, all three   gated base       +0.147    0.00      +0.032    not read   pass      795,763
-r54   (same run)                gated B          +0.186    0.00      +0.047    not read   pass      827,967
+r54   setup margin, all three   gated base       +0.147    0.00      +0.032    111        pass      795,763
+r54   (same run)                gated B          +0.186    0.00      +0.047    589        pass      827,967
 r54   (same run)                revision B1      +0.186    0.00      +0.047    n/a (ECO)  pass      827,967
-r55   release runs, all three   gated base       +0.147    0.00      +0.032    not read   pass      795,763
-r55   (same runs)               gated B          +0.186    0.00      +0.047    not read   pass      827,967
+r55   release runs, all three   gated base       +0.147    0.00      +0.032    111        pass      795,763
+r55   (same runs)               gated B          +0.186    0.00      +0.047    589        pass      827,967
 r55   (same runs)               revision B1      +0.186    0.00      +0.047    n/a (ECO)  pass      827,967
-r56   fresh clone, all three    gated base       +0.147    0.00      +0.032    not read   pass      795,763
-r56   (same run)                gated B          +0.186    0.00      +0.047    not read   pass      827,967
+r56   fresh clone, all three    gated base       +0.147    0.00      +0.032    111        pass      795,763
+r56   (same run)                gated B          +0.186    0.00      +0.047    589        pass      827,967
 r56   (same run)                revision B1      +0.186    0.00      +0.047    n/a (ECO)  pass      827,967
+r57   power, SRAMs counted      1.3 base         --        --        --        --         --        --
+r57   (same runs)               1.3 B and B1     --        --        --        --         --        --
+r58   P13 trial, base (FAIL)    1.3 base         pass      0.00      -0.002    111        not run   not read
+r59   two ECO rounds, base      1.3 base         +0.166    0.00      +0.050    111        pass      793,909
+r60   P13 trial, B (FAIL)       1.3 B            not read  not read  -0.006    589        not run   not read
+r61   two ECO rounds, B (FAIL)  1.3 B            pass      0.00      pass      589        not run   not read
 ===== ========================= ================ ========= ========= ========= ========== ========= =================
