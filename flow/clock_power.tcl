@@ -12,6 +12,10 @@
 
 namespace eval clock_power {
   variable changed {}
+  variable arrival {}
+  variable clock_of {}
+  variable sum {}
+  variable count {}
   # Registers whose clock buffers, up to their clock gate, keep their cells (glob patterns)
   variable keep_sinks {}
 }
@@ -48,8 +52,9 @@ proc clock_power::kept {inst} {
   return 0
 }
 
-# Registers on port paths, by clock. Sign-off holds their clock arrivals within 0.5 ns of their
-# mean at every corner, where the port budgets count from that mean.
+# Registers on port paths, by clock, as their clock pins' names. Sign-off holds their clock
+# arrivals within 0.5 ns of the mean arrival at all of the clock's registers, from which the port
+# budgets count, at every corner.
 proc clock_power::port_registers {} {
   set ports [get_ports {direct_* reflected_* epoch wave_* ring_in_* ring_out_* scan_in* scan_out*}]
   set registers [dict create]
@@ -66,29 +71,119 @@ proc clock_power::port_registers {} {
     if {[get_property $pin is_port]} {
       continue
     }
-    set inst [get_full_name [get_property $pin instance]]
-    if {![string match *dfrbp* [get_name [get_property [get_property $pin instance] liberty_cell]]]} {
+    set inst [get_property $pin instance]
+    if {![string match *dfrbp* [get_name [get_property $inst liberty_cell]]]} {
       continue
     }
-    set clock_pin [get_pins -quiet [string map {[ \\[ ] \\]} $inst]/CLK]
-    if {[llength $clock_pin] == 0} {
-      continue
-    }
-    foreach clock [get_property $clock_pin clocks] {
-      dict set registers [get_name $clock] $inst $clock_pin
+    set clock_pin "[string map {[ \\[ ] \\]} [get_full_name $inst]]/CLK"
+    if {[dict exists $clock_power::clock_of $clock_pin]} {
+      dict set registers [dict get $clock_power::clock_of $clock_pin] $clock_pin 1
     }
   }
   return $registers
 }
 
+# Clock arrival (ns, slow corner) at every register's clock pin, and each clock's sum of them
+proc clock_power::read_arrivals {} {
+  variable arrival
+  variable clock_of
+  variable sum
+  variable count
+  set arrival [dict create]
+  set clock_of [dict create]
+  set sum [dict create]
+  set count [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *dfrbp* [[$inst getMaster] getName]] || [$inst findITerm CLK] eq "NULL"
+        || [[$inst findITerm CLK] getNet] eq "NULL"} {
+      continue
+    }
+    set name "[$inst getName]/CLK"
+    set clocks [get_property [setup_margin::pin $name] clocks]
+    if {[llength $clocks] == 0} {
+      continue
+    }
+    set clock [get_name [lindex $clocks 0]]
+    set value [get_property [setup_margin::pin $name] arrival_max_rise]
+    dict set arrival $name $value
+    dict set clock_of $name $clock
+    dict set sum $clock [expr {([dict exists $sum $clock] ? [dict get $sum $clock] : 0.0) + $value}]
+    dict incr count $clock
+  }
+}
+
+# The register clock pins below a cell's output, through buffers and clock gates
+proc clock_power::cone {inst} {
+  set found {}
+  set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm GCLK]}]
+  set pending [list [$output getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend pending [[$load findITerm X] getNet]
+      } elseif {[string match sg13g2_slgcp* $master]} {
+        lappend pending [[$load findITerm GCLK] getNet]
+      } elseif {[dict exists $clock_power::arrival "[$load getName]/[[$iterm getMTerm] getName]"]} {
+        lappend found "[$load getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $found
+}
+
+# The arrivals below a buffer's driver, which a change of the buffer moves; returns the old ones
+proc clock_power::update_arrivals {inst} {
+  variable arrival
+  variable clock_of
+  variable sum
+  set top $inst
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_* [[[$iterm getInst] getMaster] getName]]} {
+      set top [$iterm getInst]
+    }
+  }
+  set old {}
+  foreach pin [cone $top] {
+    set before [dict get $arrival $pin]
+    set value [get_property [setup_margin::pin $pin] arrival_max_rise]
+    lappend old $pin $before
+    dict set arrival $pin $value
+    set clock [dict get $clock_of $pin]
+    dict set sum $clock [expr {[dict get $sum $clock] + $value - $before}]
+  }
+  return $old
+}
+
+proc clock_power::restore_arrivals {old} {
+  variable arrival
+  variable clock_of
+  variable sum
+  foreach {pin before} $old {
+    set clock [dict get $clock_of $pin]
+    dict set sum $clock [expr {[dict get $sum $clock] + $before - [dict get $arrival $pin]}]
+    dict set arrival $pin $before
+  }
+}
+
 # The largest distance (ns) of a port register's clock arrival from its clock's mean
 proc clock_power::port_skew {registers} {
+  variable arrival
+  variable sum
+  variable count
   set worst 0.0
   dict for {clock members} $registers {
-    set arrivals [lmap pin [dict values $members] {get_property $pin arrival_max_rise}]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    foreach arrival $arrivals {
-      set worst [expr {max($worst, abs($arrival - $mean))}]
+    set mean [expr {[dict get $sum $clock] / [dict get $count $clock]}]
+    foreach pin [dict keys $members] {
+      set worst [expr {max($worst, abs([dict get $arrival $pin] - $mean))}]
     }
   }
   return $worst
@@ -130,12 +225,14 @@ proc lower_clock_power {target} {
   set start [clock seconds]
   set short_holds [clock_power::short_holds]
   set holds_before $short_holds
-  # Sign-off holds the port registers' arrivals within 0.5 ns of their mean. In run r61 a pass
-  # without this guard left the reflected sample valid 0.55 ns early, where this timer read 0.43 ns
-  # on the same extraction, so the pass keeps the spread within 0.32 ns here, or as it was.
+  # Port registers stay within 0.40 ns of their clock's mean arrival, or as far as they were.
+  # Sign-off reads the distance with the early derate of 0.95 (0.38 ns) against its 0.5 ns, and
+  # the routes that follow the pass moved clock arrivals by up to 0.1 ns (run r58). In runs r61
+  # and r62 a pass without this guard left a sample valid 0.55 and 0.54 ns early.
+  clock_power::read_arrivals
   set port_registers [clock_power::port_registers]
   set skew_before [clock_power::port_skew $port_registers]
-  set skew_bound [expr {max($skew_before + 0.005, 0.32)}]
+  set skew_bound [expr {max($skew_before + 0.005, 0.40)}]
   foreach entry [clock_power::buffers] {
     lassign $entry inst_name size
     set inst [$block findInst $inst_name]
@@ -151,6 +248,7 @@ proc lower_clock_power {target} {
     foreach variant $weaker {
       incr tried
       replace_cell [setup_margin::cell $inst_name] $variant
+      set old [clock_power::update_arrivals $inst]
       if {[setup_margin::guards_hold $guards] && [setup_margin::clock_slew_holds $inst]
           && [clock_power::port_skew $port_registers] <= $skew_bound} {
         set holds [clock_power::short_holds]
@@ -161,6 +259,7 @@ proc lower_clock_power {target} {
         }
       }
       replace_cell [setup_margin::cell $inst_name] $original
+      clock_power::restore_arrivals $old
     }
     if {$kept ne $original} {
       dict set clock_power::changed $inst_name [list $original $kept]
@@ -177,7 +276,9 @@ proc lower_clock_power {target} {
     [dict size $clock_power::changed] $tried [expr {[clock seconds] - $start}] \
     [setup_margin::worst_slack] [expr {1e9 * [sta::worst_slack_cmd min]}]]
   puts "clock power: endpoints under $setup_margin::hold_floor ns of hold $holds_before before, $short_holds after"
-  puts [format "clock power: %d port registers, arrivals at most %.3f ns from their mean before, %.3f ns after" \
-    [tcl::mathop::+ {*}[lmap {clock members} $port_registers {dict size $members}]] $skew_before \
+  set skew_after [clock_power::port_skew $port_registers]
+  clock_power::read_arrivals
+  puts [format "clock power: %d port registers, arrivals at most %.3f ns from their clock's mean before, %.3f ns after (%.3f read afresh)" \
+    [tcl::mathop::+ {*}[lmap {clock members} $port_registers {dict size $members}]] $skew_before $skew_after \
     [clock_power::port_skew $port_registers]]
 }
