@@ -95,4 +95,6 @@ r58   P13 trial, base (FAIL)    1.3 base         pass      0.00      -0.002    1
 r59   two ECO rounds, base      1.3 base         +0.166    0.00      +0.050    111        pass      793,909
 r60   P13 trial, B (FAIL)       1.3 B            not read  not read  -0.006    589        not run   not read
 r61   two ECO rounds, B (FAIL)  1.3 B            pass      0.00      pass      589        not run   not read
+r62   port guard, B (FAIL)      1.3 B            pass      0.00      pass      589        pass      not read
+r62   (same run)                revision B1      pass      0.00      pass      n/a (ECO)  pass      not read
 ===== ========================= ================ ========= ========= ========= ========== ========= =================
