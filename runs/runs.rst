@@ -97,4 +97,5 @@ r60   P13 trial, B (FAIL)       1.3 B            not read  not read  -0.006    5
 r61   two ECO rounds, B (FAIL)  1.3 B            pass      0.00      pass      589        not run   not read
 r62   port guard, B (FAIL)      1.3 B            pass      0.00      pass      589        pass      not read
 r62   (same run)                revision B1      pass      0.00      pass      n/a (ECO)  pass      not read
+r63   port guard, B             1.3 B            +0.187    0.00      +0.034    589        pass      825,577
 ===== ========================= ================ ========= ========= ========= ========== ========= =================
