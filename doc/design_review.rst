@@ -347,12 +347,12 @@ the macros and was left as it stands. The findings are below.
        reserve. The plan's share of 4.3% is also low, because 45.4 mW needs
        1.03 mW, 5.0% of the other 20.8 mW.
      - serious
-     - Run P13 and P14 together on the base and record the figure before
-       the measure is taken. Keep a reserve of at least 0.2 mW that needs
-       no new RTL (Y2, Y6), and take it unless the base ends at or below
-       45.3 mW after both rounds. Correct the share to 5.0%.
-     - Sign-off power of the base after both ECO rounds, against its goal
-       of 45.4 mW.
+     - Taken as proposed: P13 and P14 ran together on the base (run r59), which
+       gave 45.36 mW with the SRAM parts 0.5% over the count and 45.26
+       mW at 0.1% (run r64), 0.14 mW under the goal. The share is
+       corrected to 5.0%. The reserve of Y6 was not taken, because the
+       base ended below 45.3 mW.
+     - Sign-off power of the base in run r64 against its goal of 45.4 mW.
    * - Y2
      - Release 1.2's 50.53 and 51.47 mW take the SRAMs at the count
        (25.78 mW), releases 1.3 and 1.4 at the count plus 0.5%, so
@@ -364,14 +364,14 @@ the macros and was left as it stands. The findings are below.
        move the charge, and no check compares the signed-off layout's
        charge with the table taken from run r54.
      - moderate
-     - Drop the margin, so that both releases stand on one basis, and let
-       ``make sram-macro-power-check`` read the final sign-off run's
-       per-instance power and fail where a type's charge differs from the
-       table by more than 1 uW, so that the table is taken again from that
-       run. If the margin stays, count its 0.13 mW in each revision's
-       budget.
-     - ``make sram-macro-power-check`` on the final run of each level, seen
-       to fail once on a table with one type's charge raised.
+     - The margin is now 0.1%, which covers the read data nets, so both
+       releases stand within 0.03 mW of one basis. ``make sram-macro-
+       power-runs``, at the end of ``make signoff``, holds each final
+       run's SRAM group of each type between the count and 1% above it,
+       and failed once on a run whose accumulator macros were charged
+       0.1 mW less.
+     - ``make sram-macro-power-runs`` in run r64; ``make sram-macro-power-run-
+       bad``.
    * - Y3
      - The count holds the clock pins' energy of each read, write and
        deselected edge, but the generator subtracts the macros' whole
@@ -383,14 +383,10 @@ the macros and was left as it stands. The findings are below.
        bench's data toggles, and the plan calls it the SRAMs at their
        counted energy.
      - moderate
-     - Keep the release's basis, since release 1.2's figures leave out the
-       same energy and lockstep keeps the data toggles equal (the 10% moves
-       by about 0.08 mW). Say in *Power* and in the run record that the
-       basis leaves out 0.77 mW that the Liberty charges to the macros
-       beyond their clock pins. A later basis that keeps it must restate
-       release 1.2 the same way.
-     - ``make sram-energy`` with the data and address pins' toggles from
-       sign-off's activity, against the run's SRAM charge.
+     - Taken: *Power* and run r57's record say that the basis leaves out the
+       0.77 mW that the macros' Liberty charges beyond their clock pins,
+       and the README lists it as open.
+     - The specification, *Power*, and run r57's record.
    * - Y4
      - P13 judges each weaker buffer on the old wires' parasitics, but the
        round then routes about 2,600 nets again, and in the trial clock
@@ -400,14 +396,12 @@ the macros and was left as it stands. The findings are below.
        and the nets that P14 routes again are timed on estimates only, with
        nothing after them before sign-off.
      - moderate
-     - State P14's targets in the plan (setup 0.12 ns, hold 0.04 ns, 10% of
-       load and slew limits) and let the ECO stage fail when P14's closing
-       report shows setup under 0.12 ns or hold under 0.04 ns at any
-       corner. Record how far P14's own routes moved the slack in the trial
-       of Y1.
-     - Sign-off hold at the fast corner in both modes and setup at the slow
-       corner, for both revisions after both ECO rounds (goals +0.03 and
-       +0.10 ns).
+     - P14's targets are in the plan (setup 0.12 ns, hold 0.04 ns, 10% of load
+       and slew limits). The stage does not fail on P14's closing
+       report, which times P14's own new routes on estimates, and sign-
+       off's goals judge the result. Runs r59 and r63 record P14's
+       slacks before and after.
+     - Sign-off setup and hold goals of both revisions in run r64.
    * - Y5
      - Revision B ties the data input of ``status_events[6]`` low, so its
        two ECO rounds do not time the path from the NCO's load that B1 makes
@@ -417,13 +411,10 @@ the macros and was left as it stands. The findings are below.
        add no cell to repair a hold or slew miss there. The plan also puts
        P13 in each ECO stage, which would include B1's metal-only stage.
      - moderate
-     - Leave out of revision B's P13 the clock buffers ahead of the
-       registers at both ends of B1's paths (the NCO's load, the status
-       events, ``take_events``), and name the base's and revision B's ECO
-       stages only.
-     - B1's sign-off on the new revision B (setup and hold at both corners
-       in both modes, slew and capacitance), and the layer comparison of
-       B1's GDS with revision B's.
+     - Taken: revision B's pass leaves alone the clock buffers of the status
+       events, the ring node and the NCO, and the plan names the base's
+       and revision B's ECO stages only.
+     - B1's sign-off in run r64.
    * - Y6
      - P15 is judged to need a new tree, but run r57's netlist shows that
        the free trunk's levels 8 to 20 (0.59 mW) feed 34 registers, the
@@ -434,14 +425,8 @@ the macros and was left as it stands. The findings are below.
        are mostly buf_2 and their power is the switching of their wires
        and input pins at every edge.
      - moderate
-     - Try in the first ECO round to clock the crossings' core-side
-       registers from the trunk above the chains and remove the buffers
-       left without loads, with hold repair on the few paths that these
-       registers launch into gated ones. Keep the chains of the sample
-       valids (port registers), the reset synchronizer and the power
-       memory. About 0.2 mW in the base.
-     - Sign-off setup and hold at both corners in both modes, and
-       sign-off's crossing check, on both revisions after both ECO rounds.
+     - Not taken in this release. P15 lists it as the smaller step.
+     - --
    * - Y7
      - Revision B is put at about 12% by P13, but its buffers draw less than
        the base's (buf_8 at 1.84 against 2.82 uW, buf_16 at 4.87 against
@@ -451,9 +436,10 @@ the macros and was left as it stands. The findings are below.
        44.5 mW is 11.9% (12% is 44.47 mW), and revision B's tree has 2,234
        buffers in run r57, not 2,196.
      - minor
-     - Trial P13 on revision B as on the base, state that both revisions
-       miss the 12% aim on P13 alone, and correct the figures.
-     - Sign-off power of revision B after both ECO rounds.
+     - P13 was run on revision B (runs r60 to r63): 11.0% with the guards that
+       it needed. The figures are corrected, and both revisions are
+       stated to miss the 12% aim.
+     - Sign-off power of revision B in run r64.
    * - Y8
      - The P13 trial on run r54's base (941 buffers, 1.12 mW, about 2,600
        nets routed again, hold at -0.002 ns on a scan path, a read
@@ -461,10 +447,9 @@ the macros and was left as it stands. The findings are below.
        missed sign-off's limits, but runs/ has no record of it and the
        plan's figures name no run.
      - moderate
-     - Give the trial a run record with its failing lines, the figures
-       before and after and the fix that followed, list it in the run
-       table, and cite it in P13 and P14.
-     - The run table and the trial's record.
+     - Taken: runs r58 to r63 have records and rows in the run table, and P13
+       and P14 cite run r58.
+     - The run table and the records.
    * - Y9
      - Run r57's B1 column reads *see below* and its last note says that
        B1's run did not finish, yet that run's outputs give B1 46.424 mW, a
@@ -473,6 +458,6 @@ the macros and was left as it stands. The findings are below.
        free-running core clock drives it (5.15 uW a flip-flop, a 120 MHz
        figure).
      - minor
-     - Fill in B1's column from its run and correct the clock of
-       ``events_seen``.
-     - Run r57's record (B1's power and static drop).
+     - Taken: B1's column is filled in and ``events_seen`` is on the core
+       clock.
+     - Run r57's record.

@@ -36,24 +36,46 @@ the chip's own drop adds to it, so the chip's grid must keep its share
 within the chip's budget.
 
 The block's workload power (the bench's heaviest case: a coherent period
-of two frames, a dump every period, both channels streaming) is 24.5 mW in
-both revisions on sign-off's analysis at the typical corner, which takes
-the SRAMs at 3.7 mW (run r54). Counted from their accesses, the
-SRAMs draw 25.5 mW, so the block draws about 46.3 mW, 38.6 mA from the
-1.2 V supply, or 0.51 mA at each of the 75 feed points on average. Release
-1.2 drew about 50.5 mW (base) and 51.5 mW (revision B) on the same basis.
-The groups, on sign-off's analysis:
+of two frames, a dump every period, both channels streaming) is 45.3 mW in
+the base and 45.8 mW in revision B at the typical corner (run r64). The
+SRAMs are taken at the energy of their counted accesses, which sign-off's
+configuration adds to each macro (specification, *Power*, *SRAMs at their
+counted energy*); their data and address pins' energy, 0.8 mW more in the
+macros' Liberty, is left out, as in release 1.2's 50.5 mW (base) and
+51.5 mW (revision B) on the same basis. Revision B1 draws revision B's
+power within 0.01 mW. The groups:
 
 ================ ============ ============
-Group            Base (r54)   Rev. B (r54)
+Group            Base (r64)   Rev. B (r64)
 ================ ============ ============
-clock tree       5.75 mW      5.29 mW
-flip-flops       10.33 mW     10.59 mW
-other logic      4.70 mW      4.89 mW
-SRAMs            3.71 mW      3.71 mW
+SRAMs            25.55 mW     25.55 mW
+flip-flops       10.31 mW     10.57 mW
+other logic      4.74 mW      4.91 mW
+clock tree       4.65 mW      4.75 mW
 leakage          0.02 mW      0.02 mW
-total            24.48 mW     24.48 mW
+total            45.26 mW     45.78 mW
 ================ ============ ============
+
+At that power the block draws 37.7 mA (base) and 38.2 mA (revision B) from
+the 1.2 V supply. With a feed at every crossing as above, sign-off's
+static analysis (``scripts/feed_currents.py`` on its segment currents)
+gives:
+
+=========================== ============ ============
+Figure                      Base (r64)   Rev. B (r64)
+=========================== ============ ============
+static drop, worst (VDD)    0.24%,       0.28%,
+                            2.90 mV      3.34 mV
+where                       (383.8,      (372.2,
+                            627.5) um    159.0) um
+current, mean feed point    0.50 mA      0.51 mA
+current, most at one point  1.49 mA at   1.67 mA at
+                            (250.5, 450) (250.5, 450)
+=========================== ============ ============
+
+The most loaded points stand on the straps at x = 250.5 um (VDD) and
+326.1 um (VSS) over the direct engine's bank channel 0, between its
+macros. The chip's own drop adds to these figures.
 
 TopMetal2 is free for the chip over the whole block. Its straps there must
 keep the kit's rule TM2.bR, 5 um between lines of which one is wider than
@@ -71,10 +93,13 @@ two cycles of their own clock. The interface document gives what a reset of
 one domain alone does.
 
 The clock trees are inside the block. At the slow corner the mean
-insertion delay of ``clk`` is 2.65 ns and that of ``ring_clk`` 1.45 ns
-(run r54), and the port budgets count from the trees' mean arrival, so the
+insertion delay of ``clk`` is 3.12 ns and that of ``ring_clk`` 1.49 ns
+(run r64), and the port budgets count from the trees' mean arrival, so the
 chip balances its own clock against the block's clock pins with these
-figures (1.13 ns and 0.57 ns at the fast corner).
+figures (1.26 ns and 0.56 ns at the fast corner). Release 1.4's weaker
+clock buffers made ``clk`` 0.47 ns later at the slow corner than in
+release 1.3 (2.65 ns), so a chip built for release 1.3 must balance
+again.
 
 Port budgets
 ------------
@@ -110,8 +135,8 @@ Hand-off views
 ``make views`` writes the views of each revision from its final layout,
 the base's into ``build/views/correlator``, revision B's into
 ``build/views/correlator_doppler`` and revision B1's into
-``build/views/correlator_doppler_b1``. They describe the layouts of runs
-r54 of release 1.3 (base, revision B and revision B1), which are signed
+``build/views/correlator_doppler_b1``. They describe the layouts of run
+r64 of release 1.4 (base, revision B and revision B1), which are signed
 off.
 
 ============================ ======================================= =================================
@@ -202,9 +227,9 @@ which moves no figure at the ports: the frame interval and the inverse
 time are the same, and each dump leaves two cycles later.
 
 Revision B's clock trees differ from the base's. The mean insertion delay
-of ``clk`` is 3.74 ns at the slow corner and 1.51 ns at the fast corner,
-1.09 and 0.38 ns more than the base's, and that of ``ring_clk`` 2.20 and
-0.87 ns (run r54), so the chip must balance its clock to the revision that
+of ``clk`` is 3.80 ns at the slow corner and 1.52 ns at the fast corner,
+0.67 and 0.26 ns more than the base's, and that of ``ring_clk`` 2.20 and
+0.87 ns (run r64), so the chip must balance its clock to the revision that
 it carries.
 
 Revision B1
@@ -222,21 +247,21 @@ relies on the bit should check the revision first.
 
 The masks to make again are those of Metal1, Via1, Metal2, Via2, Metal3,
 Via3, Metal4, Via4 and Metal5 (``make doppler-b1-masks``, a per-layer
-comparison of revision B's GDS with B1's, runs r38 and r54). The base layers,
+comparison of revision B's GDS with B1's, runs r38 and r64). The base layers,
 TopVia1 and TopMetal1 are unchanged, which sign-off's frozen check
 confirms against revision B's final layout.
 
 The change uses 12 of the 312 spare cells, in groups east_6 (four cells),
 north_4 (three), north_5 (three) and east_5 (two), and the spare list of
 B1 marks them as used and counts the cells left free in each group: 6 of
-10 in east_6, 7 in north_4 and north_5, and 8 in east_5 (run r54).
+10 in east_6, 7 in north_4 and north_5, and 8 in east_5 (run r64, as in
+run r54).
 Release 1.2's B1 took groups west_6, north_1, west_5 and north_2 (run
 r38), because its revision B had placed the ring node further west. The
 mean insertion delay of ``clk`` is revision B's to within 0.1 ps, and
-that of ``ring_clk`` is 10 ps later at the slow corner (2.21 ns) and 3 ps
-at the fast one (run r54). Its cause was not found: of the 41 nets that
-the change routed again, the two clock nets (``clknet_leaf_0__00913_``,
-which gains the spare flip-flop, and ``clknet_leaf_11__00915_``) are leaves
-of ``clk``, and no net of the ``ring_clk`` tree differs between revision
-B's final DEF and B1's. A chip that carries B1 should balance its ring
-clock to B1's figure.
+that of ``ring_clk`` is 5 ps later at the slow corner (2.20 ns) and 2 ps
+at the fast one (run r64; 10 and 3 ps in run r54). Its cause was not
+found: of the nets that the change routed again, the only clock net
+(``clknet_leaf_0__00913_``, which gains the spare flip-flop) is a leaf of
+``clk``. A chip that carries B1 should balance its ring clock to B1's
+figure.

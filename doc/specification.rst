@@ -1066,9 +1066,55 @@ and 1.96 mW (9.4%) for the 12%.
      - under 0.1 mW
      - 1,304 cells of drive 2 or more, 0.11 mW of internal power. Rejected.
 
-P13 alone gives about 10.3% in the base (trial) and, estimated from its
-tree, about 12% in revision B. The base then misses the 12% aim. P15 and P16 together could close it, at the cost
-of a new layout of both revisions, which this release does not take.
+P13 with P14 gives 10.4% in the base (run r64, with the layout of run
+r59) and 11.0% in revision B (run r63, where the clock buffers of B1's
+registers and a guard on the port registers' clock arrivals hold it
+back). Both revisions meet the 10%, and both miss the 12% aim. P15 and
+P16 together could close it, at the cost of a new layout of both
+revisions, which this release does not take.
+
+Result of release 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+P13 and P14 were taken in both revisions, and run r64 (``make signoff`` of
+a fresh clone of commit d13a534) signed all three levels off with them.
+The clock power pass weakened 941 of the base's clock buffers and 581 of
+revision B's, where three guards held it back beyond those of the
+setup-margin pass: the hold floor, the clock buffers of revision B1's
+registers in revision B, and the port registers, whose clock arrivals
+sign-off holds within 0.5 ns of the mean arrival at all of the clock's
+registers (runs r61 to r63). The second round repaired hold on sign-off's
+extraction with 943 and 322 hold cells.
+
+=============================== ============ ============ ============ ============
+Figure                          Base 1.3     Base 1.4     Rev. B 1.3   Rev. B 1.4
+                                (r57)        (r64)        (r57)        (r64)
+=============================== ============ ============ ============ ============
+power, SRAMs counted            46.33 mW     45.26 mW     46.32 mW     45.78 mW
+below release 1.2               8.3%         10.4%        10.0%        11.0%
+clock                           5.75         4.65         5.29         4.75
+flip-flops and gates            10.33        10.31        10.59        10.57
+other logic                     4.70         4.74         4.89         4.91
+SRAMs                           25.55        25.55        25.55        25.55
+clock tree buffers (count)      2,442        2,442        2,234        2,234
+of them buf_8 and buf_16        371          79           348          253
+setup slack, slow               +0.147 ns    +0.166 ns    +0.186 ns    +0.187 ns
+hold slack                      +0.032 ns    +0.050 ns    +0.047 ns    +0.034 ns
+clock slew at registers         70 ps        81 ps        71 ps        76 ps
+port registers from the mean    --           0.358 ns     --           0.383 ns
+static drop, VDD                0.24%        0.24%        0.28%        0.28%
+final utilization               59.00%       58.87%       61.39%       61.22%
+=============================== ============ ============ ============ ============
+
+Release 1.3's power is that of run r57 less the 0.10 mW by which its SRAM
+parts then stood 0.5% over the count, so both releases are on one basis;
+release 1.3's timing figures are those of run r54. The base saves
+1.07 mW and revision B 0.54 mW, nearly all in the clock tree's buffers,
+whose cells fell from 5.58 to 4.52 mW in the base and from 5.11 to
+4.60 mW in revision B. Both revisions meet the
+10% of the goal, and both miss the 12% aim (44.47 and 45.29 mW), the base
+by 0.79 mW and revision B by 0.49 mW. P15 and P16, not taken, are the
+measures that this leaves for the next release.
 
 Revision B: Doppler removal
 ---------------------------
@@ -1384,8 +1430,8 @@ Each new gate takes the free spare of its type nearest to the logic it
 serves (the register that it feeds, or the pin where it joins), in the
 order of the table. A group holds one NAND2, one NOR2 and one MUX2, so the
 eight two-input functions are spread over three groups, with the MUX2 used
-as an AND or OR where the polarities call for it. On release 1.3's
-revision B (runs r49 and r54, which took the same spares):
+as an AND or OR where the polarities call for it. On release 1.4's
+revision B (run r64, which took the same spares as runs r49 and r54):
 
 ======================= ======================================= ================= =========
 Gate                    Function                                Spare             Distance
@@ -1428,7 +1474,7 @@ crossing rule for the snapshot names the take_* registers, and revision
 B1's configuration adds the same rule for the spare by its instance name,
 because a spare keeps the name that the floorplan gave it.
 
-The pictures show the final layout of run r54 with the nets that the
+The pictures show the final layout of run r64 with the nets that the
 change routed in green: the whole block, and the area of the twelve used
 spares, which are drawn in purple.
 
@@ -1444,19 +1490,19 @@ Timing, wires and masks
 The plan's wire is the half perimeter of each net's pins, and its slack is
 taken on placement estimates before routing. The measured figures are the
 routed wire and the slack on the parasitics that sign-off extracted, with
-the same 5% OCV and clock uncertainty (run r54, on the revision B that
-the setup-margin pass made):
+the same 5% OCV and clock uncertainty (run r64, on the revision B that
+the clock power pass and the second ECO round made):
 
 ===================== ========= ========= ======== ======== ======= =======
 New net               Plan wire Routed    Setup    Setup    Hold    Hold
                       (um)      (um)      plan     measured plan    measured
 ===================== ========= ========= ======== ======== ======= =======
-b1_loaded             678       684       4.532    4.595    0.780   0.682
-b1_take_event_6_d     16        10        7.005    6.906    0.137   0.127
-b1_take_event_6_n     420       425       6.208    6.171    --      --
-b1_status_sticky_6_d  169       177       6.208    6.171    0.579   0.532
-b1_read_value_6       324       326       27.428   27.218   0.707   0.633
-b1_read_part_0_n      91        91        28.339   28.105   0.460   0.460
+b1_loaded             678       683       4.443    4.478    0.781   0.679
+b1_take_event_6_d     16        10        7.006    6.903    0.137   0.130
+b1_take_event_6_n     420       426       6.208    6.101    --      --
+b1_status_sticky_6_d  169       178       6.208    6.101    0.579   0.538
+b1_read_value_6       324       327       27.428   27.094   0.707   0.659
+b1_read_part_0_n      91        92        28.339   28.099   0.460   0.461
 ===================== ========= ========= ======== ======== ======= =======
 
 Slacks are in ns, setup at the slow corner and hold at the fast one. Paths
@@ -1467,10 +1513,10 @@ path is the only one in a fast clock, and it keeps 4.5 ns.
 The change touches 35 nets, the same kinds as on release 1.2's revision
 B (12 new ones, the nets that gain or lose a pin among them the tie nets
 that held status_events[6] and status_sticky[6], and the spare groups'
-tie nets), and sign-off counts 41 nets routed again, the router having
-moved 6 neighbours (runs r49 and r54). Revision B1's goal allows 51: the
+tie nets), and sign-off counts 40 nets routed again, the router having
+moved 5 neighbours (run r64; 41 in runs r49 and r54). Revision B1's goal allows 51: the
 35 of the plan and 16 for such neighbours, fixed before each run. The
 routed layers are Metal1 to Metal5 and Via1 to Via4, so nine masks are
-made again (``make doppler-b1-masks``). In run r54 revision B's setup
-(+0.186 ns) and clock slew (71 ps) are unchanged, its worst hold is the
+made again (``make doppler-b1-masks``). In run r64 revision B's setup
+(+0.187 ns) and clock slew (76 ps) are unchanged, its worst hold is the
 same to 0.1 ps, its power grew by 0.001 mW and its wire by 3,699 um.

@@ -98,4 +98,7 @@ r61   two ECO rounds, B (FAIL)  1.3 B            pass      0.00      pass      5
 r62   port guard, B (FAIL)      1.3 B            pass      0.00      pass      589        pass      not read
 r62   (same run)                revision B1      pass      0.00      pass      n/a (ECO)  pass      not read
 r63   port guard, B             1.3 B            +0.187    0.00      +0.034    589        pass      825,577
+r64   fresh clone, all three    1.4 base         +0.166    0.00      +0.050    111        pass      793,909
+r64   (same run)                1.4 B            +0.187    0.00      +0.034    589        pass      825,577
+r64   (same run)                revision B1      +0.187    0.00      +0.034    n/a (ECO)  pass      825,577
 ===== ========================= ================ ========= ========= ========= ========== ========= =================
