@@ -101,4 +101,7 @@ r63   port guard, B             1.3 B            +0.187    0.00      +0.034    5
 r64   fresh clone, all three    1.4 base         +0.166    0.00      +0.050    111        pass      793,909
 r64   (same run)                1.4 B            +0.187    0.00      +0.034    589        pass      825,577
 r64   (same run)                revision B1      +0.187    0.00      +0.034    n/a (ECO)  pass      825,577
+r65   release runs, all three   1.4 base         +0.166    0.00      +0.050    111        pass      793,909
+r65   (same runs)               1.4 B            +0.187    0.00      +0.034    589        pass      825,577
+r65   (same runs)               revision B1      +0.187    0.00      +0.034    n/a (ECO)  pass      825,577
 ===== ========================= ================ ========= ========= ========= ========== ========= =================
