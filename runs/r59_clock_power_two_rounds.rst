@@ -8,28 +8,26 @@ the first round's DEF in the second), the whole sign-off, the own checks
 and the proof of the final netlist. The layout before the ECO is run r58's.
 
 The first round was run r58's (941 buffers weaker, 2,646 nets routed
-again). The second round, from its log and reports::
+again). In the second round the hold repair found 25 endpoints in
+violation on sign-off's extraction and inserted 943 hold buffers, and the
+load repair found 261 capacitance violations, 256 of them the accumulator
+macros' read data pins, which it cannot mend (the *Team tools* notes give
+the messages). From the round's own lines and slack reports::
 
     setup margin: 0 cells resized, worst setup slack 0.157 ns, 0 endpoints under 0.12 ns
-    [INFO RSZ-0046] Found 25 endpoints with hold violations.
-    [INFO RSZ-0032] Inserted 943 hold buffers.
-    [INFO RSZ-0036] Found 261 capacitance violations.
     touch up: 1596 nets routed again
     before: fast setup_wns 2.616 hold_wns -0.009   slow setup_wns 0.157 hold_wns 0.013
     after:  fast setup_wns 2.616 hold_wns 0.050    slow setup_wns 0.157 hold_wns 0.197
 
-Of the 261 capacitance violations, 256 are the accumulator macros' read
-data pins in the repair's view (RSZ-9601 names ``A_DOUT[32]`` of set 0,
-bank 0), which it cannot mend; sign-off's electrical check passed.
-Sign-off passed every check but the record, whose power figure is still
-release 1.3's::
+Sign-off's electrical check passed. Sign-off passed every check but the
+record, whose power figure is still release 1.3's, and the own checks and
+the proof of the final netlist (``make equiv-final``) passed::
 
     FAIL  record       16 of 17 items passed
             fail power_mw: 45.361, recorded as 24.484 (within 0.49)
     SIGNOFF FAIL correlator (not signed off): 29 passed; failed: record
     PASS scan shift simulation: 8 chains, 6439 flip-flops
     PASS four-state simulation: 509 checks, 0 with an unknown control output
-    Verdict: EQUIVALENT (exit 0)
 
 ============================ ============ ============
 Figure                       r57 (1.3)    r59

@@ -16,13 +16,13 @@ again::
     after:  slow setup_wns 0.186 hold_wns 0.107   fast hold_wns 0.042
 
 Sign-off passed every check but the record, whose power figure is still
-release 1.3's, and the own checks and the proof passed::
+release 1.3's, and the own checks and the proof of the final netlist
+(``make doppler-equiv-final``) passed::
 
     FAIL  record       16 of 17 items passed
             fail power_mw: 45.784, recorded as 24.481 (within 0.49)
     SIGNOFF FAIL correlator_doppler (not signed off): 30 passed; failed: record
     PASS block figures: utilization 61.22%
-    Verdict: EQUIVALENT (exit 0)
 
 ============================ ============ ============ ============
 Figure                       r57 (1.3)    r62          r63
