@@ -772,7 +772,7 @@ module correlator_tb;
         int kind = event_words[word + 1];
         int argument = event_words[word + 2];
         case (kind)
-          1, 2, 3, 4: begin
+          1, 2, 3, 4, 9, 10: begin
             timed_cycle.push_back(time_now);
             timed_kind.push_back(kind);
             timed_first.push_back(argument);
@@ -833,6 +833,19 @@ module correlator_tb;
     end
   endtask
 
+  // Timed register checks: kind 9 sets the mask of the checks that follow, and kind 10 reads a
+  // register, queued like the ring write of an event, and compares it with the expected value
+  // under that mask.
+  logic [31:0] check_mask = 32'hFFFF_FFFF;
+
+  task automatic check_read(input int address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] value;
+    int packet = queue_read(address, 1'b0);
+    wait_result(packet, value);
+    if ((value & mask) !== (expected & mask))
+      report_error($sformatf("read of %02h gave %08h, expected %08h under mask %08h", address, value, expected, mask));
+  endtask
+
   task automatic fire_event(input int kind, input int first, input int second);
     case (kind)
       1: begin
@@ -853,6 +866,16 @@ module correlator_tb;
         $display("event: ring reset for %0d ring cycles (%s)", first, now_text());
         fork
           ring_reset_pulse(first);
+        join_none
+      end
+      9: begin
+        check_mask = first;
+        $display("event: mask of the register checks %08h (%s)", first, now_text());
+      end
+      10: begin
+        $display("event: read of %02h, expected %08h under mask %08h (%s)", first, second, check_mask, now_text());
+        fork
+          check_read(first, second, check_mask);
         join_none
       end
       default: ;
