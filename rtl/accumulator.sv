@@ -8,7 +8,9 @@
 // which that bank is not read. The first good frame of a period writes
 // without reading and bad frames are not written. After the last write of a
 // period's last frame the sets swap, and the idle set is connected to the
-// inverse ports without a register in between.
+// inverse ports without a register in between. The flags of each
+// accumulated frame come with its frame_written, and those of each finished
+// period with its period_done.
 module accumulator
   import correlator_pkg::*;
 (
@@ -38,7 +40,8 @@ module accumulator
   output logic                period_done,
   output frame_token_t        period_token,
   output logic [7:0]          period_flags,
-  output logic                frame_written
+  output logic                frame_written,
+  output logic [4:0]          written_flags
 );
 
   localparam logic signed [31:0] MAXIMUM = 32'sh7FFF_FFFF;
@@ -326,6 +329,7 @@ module accumulator
       period_flags <= '0;
       period_done <= 1'b0;
       frame_written <= 1'b0;
+      written_flags <= '0;
     end else begin
       if (stage_valid[5]) begin
         frame_saturated <= saturated_so_far;
@@ -342,6 +346,10 @@ module accumulator
       end
       period_done <= swap;
       frame_written <= frame_end & stage_good[5];
+      // each accumulated frame's own flags, with its frame_written, for STATUS
+      if (frame_end && stage_good[5]) begin
+        written_flags <= frame_flags[4:0];
+      end
     end
   end
 

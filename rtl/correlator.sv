@@ -114,6 +114,7 @@ module correlator
   logic         period_done;
   frame_token_t period_token;
   logic [7:0]   period_flags;
+  logic [4:0]   written_flags;
   logic         pass_done;
   logic         pass_dropped;
   logic         dump_ended;
@@ -154,7 +155,7 @@ module correlator
     .frame_written        (frame_written),
     .period_done          (period_done),
     .period_good          (period_token.period_good),
-    .period_flags         (period_flags[4:0]),
+    .written_flags        (written_flags),
     .lag_valid            (lag_valid),
     .lag_last             (lag_last),
     .lag_flags            (lag_flags[6:5]),
@@ -431,7 +432,8 @@ module correlator
     .period_done         (period_done),
     .period_token        (period_token),
     .period_flags        (period_flags),
-    .frame_written       (frame_written)
+    .frame_written       (frame_written),
+    .written_flags       (written_flags)
   );
 
   // inverse transform, only for periods with a good frame

@@ -38,7 +38,7 @@ module frame_control
   input  logic                 frame_written,
   input  logic                 period_done,
   input  logic                 period_good,
-  input  logic [4:0]           period_flags,
+  input  logic [4:0]           written_flags,
   input  logic                 lag_valid,
   input  logic                 lag_last,
   input  logic [1:0]           lag_flags,
@@ -134,7 +134,8 @@ module frame_control
   assign epoch_seen = running && epoch_q;
   assign partial = window_open || (pair_count != 10'd0);
   assign epoch_restart = epoch_seen && partial;
-  assign active = running && (framing || epoch_seen);
+  // A stop takes effect before this cycle's samples, which belong to no frame.
+  assign active = running && !stop && (framing || epoch_seen);
 
   // an epoch closes the open window and restarts the pair count
   assign open_now = window_open && !epoch_seen;
@@ -142,10 +143,12 @@ module frame_control
   assign got_reflected_now = got_reflected && open_now;
   assign pair_index = epoch_seen ? 10'd0 : pair_count;
 
+  // A sample in the epoch's cycle has no earlier sample to be spaced from.
   assign direct_take = active && direct_valid;
   assign reflected_take = active && reflected_valid;
-  assign spacing_error = (direct_take && (direct_gap != SPACING)) ||
-                         (reflected_take && (reflected_gap != SPACING));
+  assign spacing_error = !epoch_seen &&
+                         ((direct_take && (direct_gap != SPACING)) ||
+                          (reflected_take && (reflected_gap != SPACING)));
 
   // pairing
   assign have_direct = got_direct_now || direct_take;
@@ -222,23 +225,29 @@ module frame_control
     end
   end
 
-  // cycles since each channel's last sample, saturating at the spacing
+  // cycles since each channel's last sample of the frames since the epoch,
+  // saturating at the spacing: only taken samples count, and an epoch forgets
+  // the samples before it
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       direct_gap <= SPACING;
       reflected_gap <= SPACING;
-    end else if (!running) begin
+    end else if (!active) begin
       direct_gap <= SPACING;
       reflected_gap <= SPACING;
     end else begin
-      if (direct_valid) begin
+      if (direct_take) begin
         direct_gap <= 3'd1;
+      end else if (epoch_seen) begin
+        direct_gap <= SPACING;
       end else if (direct_gap != SPACING) begin
         direct_gap <= direct_gap + 3'd1;
       end
 
-      if (reflected_valid) begin
+      if (reflected_take) begin
         reflected_gap <= 3'd1;
+      end else if (epoch_seen) begin
+        reflected_gap <= SPACING;
       end else if (reflected_gap != SPACING) begin
         reflected_gap <= reflected_gap + 3'd1;
       end
@@ -325,6 +334,7 @@ module frame_control
     .copy_request         (copy_request),
     .running              (running),
     .frame_partial        (partial),
+    .epoch                (epoch_seen),
     .frame_ready          (frame_ready),
     .frame_bad            (frame_ready_bad),
     .handover             (handover),
@@ -337,7 +347,7 @@ module frame_control
     .frame_written        (frame_written),
     .period_done          (period_done),
     .period_good          (period_good),
-    .period_flags         (period_flags),
+    .period_flags         (written_flags),
     .lag_valid            (lag_valid),
     .lag_last             (lag_last),
     .lag_flags            (lag_flags),

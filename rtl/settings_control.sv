@@ -2,8 +2,9 @@
 // core. A committed group is taken at once while the core is stopped. While it
 // runs, a group with run 1 waits for the first frame of the next period to be
 // handed over, and a group with run 0 stops the core at the next frame
-// boundary. Each handed-over frame gets a token with its period and dump marks
-// and the settings in force at its start.
+// boundary or at an epoch, whichever comes first. Each handed-over frame gets
+// a token with its period and dump marks and the settings in force at its
+// start.
 module settings_control
   import correlator_pkg::*;
 (
@@ -18,6 +19,7 @@ module settings_control
 
   // framing
   input  logic         frame_partial,
+  input  logic         epoch,
   input  logic         frame_ready,
   input  logic         frame_bad,
   input  logic         handover,
@@ -32,7 +34,7 @@ module settings_control
   input  logic         frame_written,
   input  logic         period_done,
   input  logic         period_good,
-  input  logic [4:0]   period_flags,
+  input  logic [4:0]   period_flags,  // the flags of each frame of the period, with its frame_written
   input  logic         lag_valid,
   input  logic         lag_last,
   input  logic [1:0]   lag_flags,
@@ -88,7 +90,7 @@ module settings_control
 
   assign take_now = settings_valid && !running;
   assign apply = handover && (slot == 7'd0) && pending && settings.run;
-  assign stop = running && pending && !settings.run && (frame_ready || !frame_partial);
+  assign stop = running && pending && !settings.run && (frame_ready || !frame_partial || epoch);
   assign next_settings = apply ? settings : current;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -189,7 +191,7 @@ module settings_control
     events[2] = engine_busy;
     events[3] = epoch_restart;
     events[5] = pass_dropped;
-    events[12:8] = period_done ? period_flags : 5'd0;
+    events[12:8] = frame_written ? period_flags : 5'd0;
     events[14:13] = (lag_valid && lag_last) ? lag_flags : 2'd0;
     events[15] = power_saturated;
   end
@@ -223,12 +225,21 @@ module settings_control
     end
   end
 
-  // frame interval: between two frame_written pulses while running
+  // frame interval: between the frame_written pulses of two consecutive
+  // accumulated frames of one run. The last good frame handed over before a
+  // stop is written after the stop: its interval is measured, and the one
+  // that follows it spans the stop and is not.
   logic        interval_measuring;
   logic [15:0] interval_count;
   logic        interval_report;
+  logic        frame_in_flight;
+  logic        in_flight_after;
+  logic        run_closing;
+  logic        run_last_write;
 
-  assign interval_report = running && frame_written && interval_measuring;
+  assign interval_report = frame_written && interval_measuring;
+  assign in_flight_after = (handover && !frame_bad) || (frame_in_flight && !frame_written);
+  assign run_last_write = run_closing || (stop && !in_flight_after);
 
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -246,13 +257,30 @@ module settings_control
     end else begin
       frame_interval_valid <= interval_report;
 
-      if (!running) begin
-        interval_measuring <= 1'b0;
-      end else if (frame_written) begin
-        interval_measuring <= 1'b1;
+      if (frame_written) begin
+        interval_measuring <= !run_last_write;
         interval_count <= 16'd1;
+      end else if (stop && !in_flight_after) begin
+        interval_measuring <= 1'b0;
       end else if (interval_measuring && (interval_count != COUNT_LIMIT)) begin
         interval_count <= interval_count + 16'd1;
+      end
+    end
+  end
+
+  // a good frame handed over and not yet written, and whether it is the last
+  // of a run that has stopped
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_in_flight <= 1'b0;
+      run_closing <= 1'b0;
+    end else begin
+      frame_in_flight <= in_flight_after;
+
+      if (stop) begin
+        run_closing <= in_flight_after;
+      end else if (frame_written) begin
+        run_closing <= 1'b0;
       end
     end
   end
@@ -304,7 +332,7 @@ module settings_control
   assign activity = running || settings_valid || frame_written || period_done ||
                     (lag_valid && lag_last) || pass_done || pass_dropped ||
                     dump_ended || power_saturated;
-  assign awake = activity || (linger != 2'd0) || inverse_measuring;
+  assign awake = activity || (linger != 2'd0) || inverse_measuring || run_closing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
