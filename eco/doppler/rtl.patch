@@ -27,7 +27,7 @@ diff -ruN a/rtl/correlator.sv b/rtl/correlator.sv
    frame_token_t start_token;
    logic         direct_busy;
    logic         reflected_busy;
-@@ -139,15 +140,16 @@
+@@ -140,15 +141,16 @@
      .reflected_valid      (reflected_sample_valid),
      .reflected_re         (reflected_sample_re),
      .reflected_im         (reflected_sample_im),
@@ -53,7 +53,7 @@ diff -ruN a/rtl/correlator.sv b/rtl/correlator.sv
      .start_token          (start_token),
      .direct_busy          (direct_busy),
      .reflected_busy       (reflected_busy),
-@@ -203,6 +205,47 @@
+@@ -204,6 +206,47 @@
      .inverse_time         (inverse_time)
    );
  
@@ -478,12 +478,11 @@ diff -ruN a/rtl/frame_control.sv b/rtl/frame_control.sv
    output logic                 start,
    output frame_token_t         start_token,
    input  logic                 direct_busy,
-@@ -246,13 +247,17 @@
+@@ -255,13 +256,16 @@
    end
  
    // fill writes
 +  // slot_closed comes with the fill writes of the take that closed the pair.
-+  // A pair closed in the cycle of a stop counts for no frame, so it is left out.
    always_ff @(posedge gated_clk or negedge rst_n) begin
      if (!rst_n) begin
        direct_fill_valid <= 1'b0;
@@ -492,7 +491,7 @@ diff -ruN a/rtl/frame_control.sv b/rtl/frame_control.sv
      end else begin
        direct_fill_valid <= direct_take;
        reflected_fill_valid <= reflected_take;
-+      slot_closed <= pair_close && !stop;
++      slot_closed <= pair_close;
      end
    end
  

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/correlator.sv b/rtl/correlator.sv
 --- a/rtl/correlator.sv
 +++ b/rtl/correlator.sv
-@@ -119,6 +119,7 @@
+@@ -120,6 +120,7 @@
    logic         pass_dropped;
    logic         dump_ended;
    logic         power_saturated;
@@ -9,7 +9,7 @@ diff -ruN a/rtl/correlator.sv b/rtl/correlator.sv
  
    logic         lag_valid;
    logic         lag_first;
-@@ -164,6 +165,7 @@
+@@ -165,6 +166,7 @@
      .pass_dropped         (pass_dropped),
      .dump_ended           (dump_ended),
      .power_saturated      (power_saturated),
@@ -17,7 +17,7 @@ diff -ruN a/rtl/correlator.sv b/rtl/correlator.sv
      .settings_valid       (settings_valid),
      .settings             (settings),
      .copy_request         (copy_request),
-@@ -243,7 +245,8 @@
+@@ -244,7 +246,8 @@
      .reflected_fill_index (reflected_fill_index),
      .reflected_fill_re    (reflected_fill_re),
      .reflected_fill_im    (reflected_fill_im),
@@ -73,7 +73,7 @@ diff -ruN a/rtl/frame_control.sv b/rtl/frame_control.sv
  
    // ring node, core side
    input  logic                 settings_valid,
-@@ -350,6 +351,7 @@
+@@ -359,6 +360,7 @@
      .pass_dropped         (pass_dropped),
      .dump_ended           (dump_ended),
      .power_saturated      (power_saturated),
@@ -96,7 +96,7 @@ diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
 diff -ruN a/rtl/settings_control.sv b/rtl/settings_control.sv
 --- a/rtl/settings_control.sv
 +++ b/rtl/settings_control.sv
-@@ -40,6 +40,7 @@
+@@ -42,6 +42,7 @@
    input  logic         pass_dropped,
    input  logic         dump_ended,
    input  logic         power_saturated,
@@ -104,11 +104,11 @@ diff -ruN a/rtl/settings_control.sv b/rtl/settings_control.sv
  
    // status to the ring node
    output logic [15:0]  status_events,
-@@ -189,6 +190,7 @@
+@@ -191,6 +192,7 @@
      events[2] = engine_busy;
      events[3] = epoch_restart;
      events[5] = pass_dropped;
 +    events[6] = doppler_loaded;
-     events[12:8] = period_done ? period_flags : 5'd0;
+     events[12:8] = frame_written ? period_flags : 5'd0;
      events[14:13] = (lag_valid && lag_last) ? lag_flags : 2'd0;
      events[15] = power_saturated;
