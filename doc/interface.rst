@@ -69,8 +69,9 @@ either channel while no window is open, and covers that cycle and the five
 after it. The pair is complete when the other channel's sample arrives in
 the window (in the same cycle or up to five cycles later). A window that
 closes without the other sample is a pair error: the frame is marked bad,
-PAIR_ERROR is set and the pair counts as one pair of the frame. The epoch
-closes an open window without an error.
+PAIR_ERROR is set and the pair counts as one pair of the frame. A complete
+pair closes its window, and the next sample of either channel opens a new
+one. The epoch closes an open window without an error.
 
 Spacing. Two samples of one channel less than six cycles apart are a
 spacing error: the frame is marked bad and SPACING_ERROR is set.
@@ -101,10 +102,12 @@ last period, the memory is sent on the waveform stream, provided that at
 least one pass of the interval was accepted. Otherwise the dump is skipped,
 but its index is used up.
 
-A pass never waits. If the previous dump has not yet been fully read out of
-the power memory when a pass falls due, the pass is dropped, DUMP_OVERRUN is
-set and the dropped-pass count rises. A dropped pass still counts as a
-period of its interval.
+A pass never waits. A pass falls due 9,320 cycles after the swap of its
+set, at the first lag of its last inverse stage. If the previous dump has
+not yet been read out of the power memory by then, the pass is dropped,
+DUMP_OVERRUN is set and the dropped-pass count rises. A dump has been read
+out of the power memory once no more than its last four words are left for
+the port. A dropped pass still counts as a period of its interval.
 
 Settings travel with their data. A frame uses the FWD_SCALE, STEER_DELTA
 and PROD_SHIFT that were in force when its transform started. A finished
@@ -198,7 +201,8 @@ Address Name          Access Reset      Fields
                                         reserved for the Doppler group). Read: bit 0
                                         is 1 while a committed group has not yet
                                         reached the core, or while the
-                                        core asks for a copy
+                                        core asks for a copy. Bit 0 also reads 1
+                                        while the core is in reset
 0x0D    STATUS        RW1C   0          sticky bits, see below; write 1 to clear
 0x0E    COUNTS        RO     0          bits 15:0 dump intervals ended, bits 23:16
                                         passes dropped (saturating at 255)
@@ -234,7 +238,8 @@ Bit   Name              Set when
 13    SAT_INV_CUT       the cut of an accumulated part to 16 bits saturated
 14    SAT_INVERSE       an inverse stage saturated
 15    SAT_POWER         a power accumulation saturated
-16    RUNNING           live, not sticky: the core has run applied as 1
+16    RUNNING           live, not sticky: the core runs. Set when a group with run 1
+                        reaches the stopped core, cleared when a stop takes effect
 17    CORE_READY        live, not sticky: the core holds a full copy of the settings
 ===== ================= ===========================================================
 
@@ -244,7 +249,7 @@ the same ring cycle leave the bit set.
 
 The PERF figures are measured by the core. The frame interval is the number
 of cycles between the last accumulation writes of two consecutive
-accumulated frames. The inverse time is the number of cycles from the swap of a set
+accumulated frames. An interval that spans a stop is not measured. The inverse time is the number of cycles from the swap of a set
 (after the last bin of its period's last frame) to the last power write of
 its pass. It is exactly 10,350 cycles for every accepted pass, and a
 dropped pass is not measured. Status, counts and PERF reach the ring
@@ -269,17 +274,24 @@ The core takes a committed group:
   samples stop in mid-frame, such a group waits for the frame to complete
   or for an epoch.
 
-If a second group is committed before the core has taken the first, the
-core takes only the newer one. Stopping abandons the partly accumulated period and the partly summed
-dump interval, which uses up no dump index. A
-transform, pass or dump already under way finishes.
+A group reaches the core within 16 ``ring_clk`` cycles of the ring cycle in
+which byte 5 of its APPLY packet arrives at ``ring_in_data``, when no reset
+is under way. If a second group is committed before the core has taken the
+first, the core takes only the newer one.
+
+Stopping abandons the partly accumulated period and the partly summed dump
+interval, which uses up no dump index. If the frame completed at a stop is
+the last of its period, the period is not abandoned: the sets swap, its
+pass runs, and its dump is sent if its interval ends there. A transform,
+pass or dump already under way finishes.
 
 Resets
 ------
 
 Each domain has its own active-low reset. It is asserted asynchronously and
-released through a two-stage synchronizer, so the logic leaves reset on the
-second rising edge of its clock after the pin rises. The minimum length of
+released through a two-stage synchronizer. The logic acts first on the
+third rising edge of its clock after the pin rises, so a ring byte, sample
+or epoch on the second edge is ignored as if in reset. The minimum length of
 each reset is two cycles of its own clock (16.7 ns for ``rst_n`` and 66.7 ns
 for ``ring_rst_n``). Both resets must be asserted together at power-up.
 
@@ -299,7 +311,9 @@ A core reset alone (``rst_n``):
 A ring reset alone (``ring_rst_n``):
 
 - returns the shadow registers, the committed copy, STATUS, COUNTS, FRAMES
-  and PERF to their reset values;
+  and PERF to their reset values. COUNTS and FRAMES read 0 until the core's
+  next status transfer, within 64 ``ring_clk`` cycles after the reset ends,
+  and then show the core's totals again;
 - drops packets: ``ring_out_valid`` is 0 during the reset, and a packet whose
   first byte arrives before the node has left reset is dropped whole;
 - sends the reset values (run 0) to the core, which takes them at its next
@@ -368,17 +382,15 @@ defines it (*Delay-waveform correlator: specification*, section *Revision
 B: Doppler removal*). The phase advances by NCO_FREQ once per sample slot
 of a frame, continuously across frames, whether or not the reflected
 sample of the slot arrived. A reflected sample that breaks the six-cycle
-spacing falls into the slot of the one before it and is rotated by the
-same phase.
+spacing while its slot's window is open falls into that slot and is
+rotated by the same phase.
 
 A Doppler group takes effect at the first reflected sample 0 that is
 written after the group has reached the core. After a full group that
 sample is rotated by NCO_PHASE, the next by NCO_PHASE + NCO_FREQ, and so
 on. After a frequency-only group the phase runs on and only its step
-changes. A group reaches the
-core within 16 ``ring_clk`` cycles of the ring cycle in which byte 5 of its
-APPLY packet arrives at ``ring_in_data``, when no reset is under way. So a
-group whose APPLY byte 5 arrives at least 16 ring cycles (533 ns) before
+changes. A Doppler group reaches the core as fast as the core group (see
+*Applying settings*), so a group whose APPLY byte 5 arrives at least 16 ring cycles (533 ns) before
 the reflected sample 0 of a frame takes effect at that frame, and one whose
 byte 5 arrives after that sample takes effect at the next frame. In
 between, either frame may load it. The group takes effect in the same way
@@ -444,7 +456,8 @@ tracking processor tells the two apart as follows. It clears DOPPLER_LOADED
 (a write of 0x40 to STATUS) no later than the APPLY write, and reads STATUS
 at least 64 ring cycles after the reflected sample 0 of the frame in
 question. If bit 6 is set the group took effect at that frame, otherwise it
-takes effect at the next one. For example, with samples every six cycles a
+takes effect at the next one, unless a newer group replaces it before that
+sample 0. For example, with samples every six cycles a
 frame lasts 51.2 us, so a read 2.2 us after the frame's sample 0 is late
 enough.
 

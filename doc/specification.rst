@@ -329,14 +329,17 @@ in_re, in_im, in_token, in_flags; inverse_enable[1:0], inverse_write[1:0],
 inverse_address0[8:0], inverse_address1[8:0], inverse_write_data0[63:0],
 inverse_write_data1[63:0], inverse_read_data0[63:0],
 inverse_read_data1[63:0] (the idle set, by bank); inverse_busy;
-period_done, period_token, period_flags[7:0]; frame_written.
+period_done, period_token, period_flags[7:0]; frame_written,
+written_flags[4:0].
 
 The accumulator owns the four sram_1p_512x64 and connects the active set to
 its own pipeline and the idle set to the inverse ports. It writes only good
 frames, reading first unless the token says overwrite. ``frame_written``
-pulses after the last write of a good frame. After the last bin of a frame
+pulses after the last write of a good frame, with that frame's flags 4:0 on
+``written_flags``, which set STATUS bits 12:8. After the last bin of a frame
 marked period_last, the sets swap and ``period_done`` pulses with the
-period's token and the OR of the flags of its good frames. The four macros are clocked through a clock gate of their own,
+period's token and the OR of the flags of its good frames, which go into
+the dump header. The four macros are clocked through a clock gate of their own,
 enabled by any macro enable, so that in simulation the macros and the
 capture registers see the same gated edge. ``period_token`` is valid from
 ``period_done`` until the next frame's last bin, so users sample it at
@@ -396,6 +399,21 @@ PERF measurements) returns by a second handshake, sent when something has
 changed (at most every 32 core cycles) and at least every 128 core cycles.
 frame_control receives the settings in the core domain and applies them at
 the boundaries given in the interface document.
+
+frame_control frames only the samples that it takes, that is, those that
+arrive while the core runs and framing has started, except in the cycle in
+which a stop takes effect. Its spacing counters count the cycles since each
+channel's last taken sample, and an epoch clears them, so a sample in the
+epoch's own cycle is never a spacing error. Its settings_control stops the
+core for a waiting group with run 0 at the frame's hand-over, at an epoch,
+or at once when no frame is partly filled, whichever comes first. The stop
+takes effect before the samples of its cycle, so no fill write follows it.
+
+The frame interval is counted in settings_control from one
+``frame_written`` to the next. The last good frame handed over before a
+stop is written about 5,750 cycles after the stop, so settings_control
+keeps its clock running until that write and reports the interval that
+ends there. The interval after it spans the stop and is not measured.
 
 Clocks, resets and modes
 ------------------------
@@ -1372,11 +1390,12 @@ signal time: it steps once for every pair slot that frame_control closes,
 so the phase follows the sample number n of the frame and not the number
 of samples that arrived. frame_control writes every reflected sample that
 arrives while the core runs and framing has started (after the first
-epoch), with the slot's n. A slot closes when both samples are in or when
-its six-cycle window ends. A window that an epoch cuts short is not a
-closed slot, and neither is a pair cut by the core's stop. A reflected sample that breaks the spacing is
-written into the same slot as the one before it, and a missing one is not
-written. For each slot n:
+epoch), with the slot's n, and none in the cycle in which a stop takes
+effect. A slot closes when both samples are in or when its six-cycle window
+ends, and the next sample of either channel opens the next slot. A window
+that an epoch cuts short is not a closed slot. A reflected sample that
+breaks the spacing while its slot's window is open is written into that
+slot, and a missing one is not written. For each slot n:
 
 - at the slot's reflected write with n = 0, if a Doppler group has reached
   the core since the last load, the group is loaded and used up. A full
