@@ -1,6 +1,7 @@
 """Bit-accurate reference model of the delay-waveform correlator."""
 
 import heapq
+import itertools
 import math
 import os
 import re
@@ -14,7 +15,7 @@ INVERSE_WIDTH = 16
 # nominal schedule, in core cycles
 FRAME_CYCLES = 6144
 FORWARD_CYCLES = 5760
-LAG_FIRST_CYCLES = 9324
+LAG_FIRST_CYCLES = 9320
 INVERSE_CYCLES = 10360
 DUMP_WORDS = 1025
 READY_RATE = 0.5
@@ -22,6 +23,14 @@ RING_WRITE_CYCLES = 28
 CROSSING_CYCLES = 200
 CROSSING_MAX_CYCLES = 1000
 RING_CLOCK_RATIO = 4
+
+# register reads: the command byte arrives two ring cycles into the packet, and a core
+# value reaches the ring node within 64 ring cycles
+READ_COMMAND_CYCLES = 2 * RING_CLOCK_RATIO
+STATUS_CROSSING_CYCLES = 64 * RING_CLOCK_RATIO
+CHECK_MARGIN = 2000
+INVERSE_TIME = 10350
+PERF_LIMIT = 0xFFFF
 
 # flag and status bits
 FLAG_FWD_DIRECT = 0
@@ -39,6 +48,10 @@ ENGINE_BUSY = 2
 EPOCH_RESTART = 3
 CONFIG_ERROR = 4
 DUMP_OVERRUN = 5
+RUNNING = 16
+CORE_READY = 17
+STICKY_BITS = 0x0000FF3F
+LIVE_BITS = (1 << RUNNING) | (1 << CORE_READY)
 
 # event kinds of the case format
 EVENT_RING_WRITE = 1
@@ -49,6 +62,8 @@ EVENT_EPOCH = 5
 EVENT_SPACING = 6
 EVENT_SKEW = 7
 EVENT_MISSING = 8
+EVENT_CHECK_MASK = 9
+EVENT_CHECK_READ = 10
 
 # register map
 REG_CONTROL = 0x01
@@ -61,6 +76,10 @@ REG_INV_SHIFT = 0x07
 REG_INV_SCALE = 0x08
 REG_PWR_SHIFT = 0x09
 REG_APPLY = 0x0C
+REG_STATUS = 0x0D
+REG_COUNTS = 0x0E
+REG_FRAMES = 0x0F
+REG_PERF = 0x10
 
 SETTING_NAMES = {
     REG_CONTROL: "run",
@@ -314,6 +333,7 @@ class Case:
         self.epoch_offset = epoch_offset
         self.setup = []
         self.events = []
+        self.checks = []
         self.allowed_margins = {}
 
     @property
@@ -328,6 +348,24 @@ class Case:
 
     def ring_write(self, pair, address, value):
         self.event(pair, EVENT_RING_WRITE, address, value)
+
+    def read_check(self, pair, address, mask, planned=None):
+        """A register read at the pair, compared under mask; the model fills in its value, and a
+        planned value must agree with it."""
+        self.event(pair, EVENT_CHECK_MASK, mask)
+        self.checks.append({"event": len(self.events), "pair": pair, "address": address, "mask": mask,
+                            "planned": planned})
+        self.event(pair, EVENT_CHECK_READ, address, None)
+
+    def fill_checks(self, reads):
+        """Put the model's value of each register read into its event; an undecided one, which
+        the generator fails, is written as FFFFFFFF."""
+        for check in self.checks:
+            value = reads[check["event"]]["value"]
+            if value is None:
+                value = 0xFFFFFFFF
+            pair, kind, address, _ = self.events[check["event"]]
+            self.events[check["event"]] = (pair, kind, address, value & 0xFFFFFFFF)
 
 
 class Interval:
@@ -366,6 +404,9 @@ class Frame:
 class Correlator:
     """Sample-level timeline of the core and the ring registers at nominal latencies."""
 
+    # event kinds that queue ring traffic
+    ring_kinds = (EVENT_RING_WRITE, EVENT_CHECK_READ)
+
     def __init__(self, width):
         self.arithmetic = Arithmetic(width)
         self.width = width
@@ -375,9 +416,10 @@ class Correlator:
     def build_inputs(self, case):
         spacing = case.spacing
         skew = case.skew
+        self.check_event_pairs(case)
         events_by_pair = {}
         for order, (pair, kind, first, second) in enumerate(case.events):
-            events_by_pair.setdefault(pair, []).append((kind, first, second))
+            events_by_pair.setdefault(pair, []).append((kind, first, second, order))
         queue = []
         sequence = 0
 
@@ -388,14 +430,17 @@ class Correlator:
 
         time = 0
         ring_free = -10 ** 9
+        check_mask = 0xFFFFFFFF
         self.stalls = []
         self.reset_times = []
+        self.register_reads = {}
         self.pair_times = np.zeros(case.pairs, dtype=np.int64)
         push(-case.epoch_offset, 3, "epoch", None)
         for pair in range(case.pairs):
             missing = set()
             pair_events = events_by_pair.get(pair, [])
-            for kind, first, second in pair_events:
+            self.check_read_alone(pair, [event[0] for event in pair_events])
+            for kind, first, second, order in pair_events:
                 if kind == EVENT_SPACING:
                     spacing = first
                 elif kind == EVENT_SKEW:
@@ -403,8 +448,14 @@ class Correlator:
             if pair > 0:
                 time += spacing
             self.pair_times[pair] = time
-            for kind, first, second in pair_events:
-                if kind == EVENT_RING_WRITE:
+            for kind, first, second, order in pair_events:
+                if kind == EVENT_CHECK_MASK:
+                    check_mask = first
+                elif kind == EVENT_CHECK_READ:
+                    start = max(time, ring_free)
+                    ring_free = start + RING_WRITE_CYCLES
+                    self.add_register_read(order, pair, start, first, check_mask)
+                elif kind == EVENT_RING_WRITE:
                     start = max(time, ring_free)
                     ring_free = start + RING_WRITE_CYCLES
                     push(ring_free, 1, "ring_write", (first, second, time))
@@ -426,6 +477,23 @@ class Correlator:
                 push(time + skew, 4, "sample", (1, pair))
         self.stream_end = time
         return queue, push
+
+    def check_event_pairs(self, case):
+        late = [pair for pair, kind, _, _ in case.events
+                if pair > case.pairs or (kind == EVENT_CHECK_READ and pair >= case.pairs)]
+        if late:
+            raise ValueError("%s: events at pairs %s after the last pair" % (case.name, late))
+
+    def check_read_alone(self, pair, kinds):
+        """The bench queues a register read of kind 10 after the other ring traffic of its pair, so
+        a pair with a read carries no other ring access."""
+        if EVENT_CHECK_READ in kinds and sum(kind in self.ring_kinds for kind in kinds) > 1:
+            raise ValueError("%s: the register read at pair %d shares the pair with other ring traffic"
+                             % (self.case.name, pair))
+
+    def add_register_read(self, order, pair, start, address, mask):
+        self.register_reads[order] = {"pair": pair, "time": start + READ_COMMAND_CYCLES,
+                                      "address": address, "mask": mask}
 
     # run
 
@@ -449,9 +517,17 @@ class Correlator:
         self.scheduled_passes = []
         self.copy_time = None
         self.counts = []
+        self.register_changes = []
+        self.arrival_spread = None
+        self.run_number = 0
+        self.stop_applies = []
+        self.starts = []
+        self.epochs = []
         self.core_clear()
         self.ready = True
         self.take_group(dict(self.committed))
+        self.initial_registers = {REG_STATUS: self.live_bits()}
+        self.recorded = {REG_STATUS: self.live_bits(), REG_COUNTS: 0, REG_FRAMES: 0}
         self.ring_resets = []
         self.dropped_writes = []
         self.window_id = 0
@@ -460,6 +536,7 @@ class Correlator:
             self.time = time
             getattr(self, "on_" + kind)(time, payload)
         self.check_margins()
+        self.read_registers()
         return self.dumps
 
     def core_clear(self):
@@ -480,13 +557,152 @@ class Correlator:
         self.last_dump = None
         self.frames_accumulated = 0
         self.passes_dropped = 0
+        self.last_accumulation = None
+        self.live_changed()
 
     def count_changed(self, time):
         """Log the core's COUNTS and FRAMES as they stand from this time on."""
         self.counts.append((time, self.dump_index, self.passes_dropped, self.frames_accumulated))
+        self.record_value(REG_COUNTS, self.dump_index | (self.passes_dropped << 16))
+        self.record_value(REG_FRAMES, self.frames_accumulated)
 
     def set_status(self, bit):
-        self.status |= 1 << bit
+        self.status_event(1 << bit, ring=bit == CONFIG_ERROR)
+
+    def status_event(self, bits, ring=False, spread=None):
+        if bits:
+            self.status |= bits
+            self.record(REG_STATUS, bits, "set", bits, spread=spread, ring=ring)
+
+    def live_bits(self):
+        return (int(self.running) << RUNNING) | (int(self.ready) << CORE_READY)
+
+    def live_changed(self):
+        if not hasattr(self, "recorded"):
+            return
+        live = self.live_bits()
+        if live != self.recorded[REG_STATUS]:
+            self.recorded[REG_STATUS] = live
+            self.record(REG_STATUS, LIVE_BITS, "field", live, spread=self.arrival_spread)
+
+    # register timeline of the ring node
+
+    def record(self, address, touched, op, argument, spread=None, ring=False):
+        """A change of a register as the ring node shows it. A core change reaches the node within
+        the status crossing, after a spread of its own where its time rests on a group's
+        delivery; a ring change takes effect at its ring cycle."""
+        time = getattr(self, "time", None)
+        if time is None:
+            return
+        low, high = spread if spread is not None else (time, time)
+        if not ring:
+            high += STATUS_CROSSING_CYCLES
+        self.register_changes.append({"address": address, "touched": touched, "op": op,
+                                      "argument": argument, "low": low, "high": high, "ring": ring,
+                                      "time": time})
+
+    def record_value(self, address, value):
+        if hasattr(self, "recorded") and value != self.recorded.get(address):
+            self.recorded[address] = value
+            self.record(address, 0xFFFFFFFF, "field", value)
+
+    @staticmethod
+    def apply_change(state, change):
+        """A change applied to a value and the mask of its bits that are not known."""
+        value, unknown = state
+        touched = change["touched"]
+        if change["op"] == "unknown":
+            return value, unknown | touched
+        if change["op"] == "set":
+            return value | change["argument"], unknown & ~change["argument"]
+        if change["op"] == "clear":
+            return value & ~change["argument"], unknown & ~change["argument"]
+        if change["op"] == "field":
+            return (value & ~touched) | change["argument"], unknown & ~touched
+        if unknown & touched:
+            return state
+        shift = (touched & -touched).bit_length() - 1
+        field = max((value & touched) >> shift, change["argument"])
+        return (value & ~touched) | (field << shift), unknown
+
+    @staticmethod
+    def orders(core, ring, margin):
+        """Every order of a cluster's changes that keeps the core's changes in their own order and
+        each ring change on the side of a core change that their spans fix."""
+        total = len(core) + len(ring)
+        for places in itertools.combinations(range(total), len(core)):
+            core_left = list(core)
+            ring_left = list(ring)
+            order = [core_left.pop(0) if position in places else ring_left.pop(0) for position in range(total)]
+            valid = True
+            for index, change in enumerate(order):
+                if change["ring"]:
+                    continue
+                if any(other["ring"] and other["high"] > change["high"] + margin for other in order[:index]):
+                    valid = False
+                if any(other["ring"] and other["low"] < change["low"] - margin for other in order[index + 1:]):
+                    valid = False
+            if valid:
+                yield order
+
+    def register_value(self, address, time, mask, margin):
+        """The register under mask at the ring cycle of a read, or None where the nominal times
+        leave it open: every core change may fall anywhere in its span widened by margin."""
+        spans = []
+        for change in self.register_changes:
+            if change["address"] != address or not change["touched"] & mask:
+                continue
+            widen = 0 if change["ring"] else margin
+            if change["low"] - widen <= time:
+                spans.append((change["low"] - widen, change["high"] + widen, change))
+        spans.sort(key=lambda span: (span[0], span[2]["time"]))
+        clusters = []
+        for low, high, change in spans:
+            if clusters and low <= clusters[-1][0]:
+                clusters[-1][0] = max(clusters[-1][0], high)
+                clusters[-1][1].append(change)
+            else:
+                clusters.append([high, [change]])
+        values = {(self.initial_registers.get(address, 0), 0)}
+        for _, members in clusters:
+            core = sorted((change for change in members if not change["ring"]), key=lambda change: change["time"])
+            ring = sorted((change for change in members if change["ring"]), key=lambda change: change["time"])
+            if ring and len(members) > 10:
+                return None
+
+            # a core change that has surely arrived was preceded by all the core's earlier ones
+            arrived = max([index + 1 for index, change in enumerate(core) if change["high"] + margin < time],
+                          default=0)
+            outcomes = set()
+            for count in range(arrived, len(core) + 1):
+                for order in self.orders(core[:count], ring, margin):
+                    for value in values:
+                        for change in order:
+                            value = self.apply_change(value, change)
+                        outcomes.add(value)
+            values = outcomes
+        masked = {None if unknown & mask else value & mask for value, unknown in values}
+        if len(masked) != 1 or None in masked:
+            return None
+        return masked.pop()
+
+    def read_registers(self):
+        """Each register read's value, and its slack: the largest error of the nominal times, in
+        cycles, that leaves the value decided."""
+        for read in self.register_reads.values():
+            args = (read["address"], read["time"], read["mask"])
+            read["value"] = self.register_value(*args, 0)
+            low, high = 0, 100000
+            if self.register_value(*args, high) is not None:
+                low = high
+            while high - low > 1:
+                middle = (low + high) // 2
+                if self.register_value(*args, middle) is None:
+                    high = middle
+                else:
+                    low = middle
+            read["slack"] = low if read["value"] is not None else -1
+            self.margins.append(("read of %02X at pair %d" % (read["address"], read["pair"]), read["slack"]))
 
     # ring domain
 
@@ -511,13 +727,32 @@ class Correlator:
             self.committed = dict(self.shadow)
             if time is not None:
                 self.push(time + CROSSING_CYCLES, 1, "group", ("apply", dict(self.committed)))
+        elif address == REG_STATUS:
+            self.status &= ~(value & STICKY_BITS)
+            self.record(REG_STATUS, STICKY_BITS, "clear", value & STICKY_BITS, ring=True)
+        elif address == REG_PERF:
+            self.record(REG_PERF, 0xFFFFFFFF, "field", 0, ring=True)
 
     def on_ring_reset(self, time, length):
         self.shadow = dict(RESET_SETTINGS)
         self.committed = dict(RESET_SETTINGS)
+        self.ring_reset_registers(time, length)
+        self.push(time + length + CROSSING_CYCLES, 1, "group", ("ring_reset", dict(RESET_SETTINGS)))
+
+    def ring_reset_registers(self, time, length):
+        """STATUS, COUNTS, FRAMES and PERF return to their reset values. The live bits and the
+        counts that the core sends again after the reset are left open until the core's next
+        change of them."""
         self.status = 0
         self.ring_resets.append((time, time + length))
-        self.push(time + length + CROSSING_CYCLES, 1, "group", ("ring_reset", dict(RESET_SETTINGS)))
+        spread = (time, time + length)
+        self.record(REG_STATUS, STICKY_BITS, "clear", STICKY_BITS, spread=spread, ring=True)
+        self.record(REG_STATUS, LIVE_BITS, "unknown", None, spread=spread)
+        self.record(REG_COUNTS, 0xFFFFFFFF, "unknown", None, spread=spread)
+        self.record(REG_FRAMES, 0xFFFFFFFF, "unknown", None, spread=spread)
+        self.record(REG_PERF, 0xFFFFFFFF, "field", 0, spread=spread, ring=True)
+        for address in (REG_STATUS, REG_COUNTS, REG_FRAMES):
+            self.recorded[address] = None
 
     # settings in the core
 
@@ -528,6 +763,10 @@ class Correlator:
         elif not self.running:
             self.running = True
             self.framing = False
+            self.run_number += 1
+            if self.arrival_spread is not None:
+                self.starts.append(self.arrival_spread[0])
+        self.live_changed()
 
     def on_group(self, time, payload):
         kind, group = payload
@@ -535,19 +774,25 @@ class Correlator:
             return
         if self.running and self.framing:
             self.applies.append(time - CROSSING_CYCLES)
+            if not group["run"]:
+                self.stop_applies.append(time - CROSSING_CYCLES)
+        self.arrival_spread = (time - CROSSING_CYCLES, time - CROSSING_CYCLES + CROSSING_MAX_CYCLES)
         if not self.running:
             self.take_group(group)
         elif not group["run"] and not self.framing:
             self.take_group(group)
         else:
             self.pending = group
+        self.arrival_spread = None
 
     def on_copy(self, time, generation):
         if generation != self.generation:
             return
         self.ready = True
         self.copy_time = time
+        self.arrival_spread = (time - CROSSING_CYCLES, time - CROSSING_CYCLES + CROSSING_MAX_CYCLES)
         self.take_group(dict(self.committed))
+        self.arrival_spread = None
 
     def stop(self, time):
         if self.running:
@@ -562,6 +807,7 @@ class Correlator:
         if self.interval is not None and self.interval.started < self.interval.length:
             self.interval.abandoned = True
         self.interval = None
+        self.live_changed()
 
     # core reset
 
@@ -575,6 +821,7 @@ class Correlator:
         self.generation += 1
         self.core_clear()
         self.count_changed(time)
+        self.record(REG_PERF, 0xFFFFFFFF, "field", 0)
         self.push(time + length + CROSSING_CYCLES, 1, "copy", self.generation)
 
     # framing
@@ -583,6 +830,7 @@ class Correlator:
         if not self.ready:
             raise ValueError("%s: epoch at %d comes before the core holds its settings"
                              % (self.case.name, time))
+        self.epochs.append(time)
         if not self.running:
             return
         if self.copy_time is not None:
@@ -591,6 +839,14 @@ class Correlator:
             self.copy_time = None
         if self.framing and self.frame.has_sample:
             self.set_status(EPOCH_RESTART)
+
+        # a stop that waits for its frame takes effect at an epoch, before the samples of the
+        # epoch's own cycle
+        if self.framing and self.pending is not None and not self.pending["run"]:
+            group = self.pending
+            self.pending = None
+            self.take_group(group)
+            return
         self.framing = True
         self.frame = Frame()
         self.window = None
@@ -661,7 +917,7 @@ class Correlator:
             product = None
             if not frame.bad:
                 product = self.frame_product(frame, period.settings)
-            self.push(time + FORWARD_CYCLES, 5, "accumulate", (period, product, self.generation))
+            self.push(time + FORWARD_CYCLES, 5, "accumulate", (period, product, self.generation, self.run_number))
             if period.handed == period.length:
                 self.period = None
                 self.push(time + FORWARD_CYCLES, 6, "swap", (period, self.generation))
@@ -681,9 +937,16 @@ class Correlator:
     # accumulation, inverse and power
 
     def on_accumulate(self, time, payload):
-        period, product, generation = payload
+        period, product, generation, run_number = payload
         if generation != self.generation or product is None:
             return
+
+        # the frame interval, between frames of one run: an interval that spans a stop is not
+        # measured
+        if self.last_accumulation is not None and self.last_accumulation[1] == run_number:
+            interval = min(PERF_LIMIT, time - self.last_accumulation[0])
+            self.record(REG_PERF, 0xFFFF, "max", interval)
+        self.last_accumulation = (time, run_number)
         q_re, q_im, flags = product
         if period.good == 0:
             period.acc_re, period.acc_im = q_re, q_im
@@ -693,7 +956,7 @@ class Correlator:
             flags |= int(flag) << FLAG_ACCUMULATE
         period.good += 1
         period.flags |= flags
-        self.status |= flags << 8
+        self.status_event(flags << 8)
         self.frames_accumulated = (self.frames_accumulated + 1) & 0xFFFFFFFF
         self.count_changed(time)
 
@@ -727,7 +990,11 @@ class Correlator:
             period.pass_accepted = False
         else:
             period.pass_accepted = True
-            self.status |= (period.flags & ((1 << FLAG_INV_CUT) | (1 << FLAG_INVERSE))) << 8
+
+            # the inverse stages may report anywhere in the pass
+            swap = time - LAG_FIRST_CYCLES
+            self.status_event((period.flags & ((1 << FLAG_INV_CUT) | (1 << FLAG_INVERSE))) << 8,
+                              spread=(swap, swap + INVERSE_CYCLES))
 
     def on_pass_done(self, time, payload):
         period, generation = payload
@@ -744,7 +1011,8 @@ class Correlator:
                 interval.memory = power
             interval.accepted = True
             interval.flags |= flags
-            self.status |= (flags & (1 << FLAG_POWER)) << 8
+            self.status_event((flags & (1 << FLAG_POWER)) << 8, spread=(time - INVERSE_CYCLES, time))
+            self.record(REG_PERF, 0xFFFF0000, "max", INVERSE_TIME)
         self.period_finished(period, time)
 
     def period_finished(self, period, time):
@@ -798,6 +1066,18 @@ class Correlator:
             before = [swap for swap in self.swaps if swap <= stop_time]
             if before:
                 self.margins.append(("stop after swap", stop_time - max(before)))
+
+        # a group's delivery against an epoch: a stop that waits for its frame takes effect at the
+        # epoch, and a start frames from the first epoch after the group
+        for apply_time in self.stop_applies:
+            stop_time = min([stop for stop in self.stops if stop >= apply_time], default=10 ** 12)
+            for epoch in self.epochs:
+                if apply_time <= epoch <= stop_time:
+                    self.margins.append(("stop against epoch", epoch - apply_time - CROSSING_MAX_CYCLES))
+        for apply_time in self.starts:
+            later = [epoch for epoch in self.epochs if epoch >= apply_time]
+            if later:
+                self.margins.append(("start against epoch", min(later) - apply_time - CROSSING_MAX_CYCLES))
 
 
 def run_case(case, width):

@@ -25,6 +25,16 @@ LIMIT_LOW = 32640
 # specification bounds by its 6,000-cycle forward transform
 STOP_MARGIN = 300
 
+# STATUS bits that every revision shares in the base runs (bit 6 is revision B1's)
+STATUS_MASK = 0x0003FF3F
+RUNNING = 1 << cm.RUNNING
+CORE_READY = 1 << cm.CORE_READY
+
+# The status counter check reads COUNTS and FRAMES 1,024 cycles after each dump's header, and
+# judges a read only where no count changes within 100 cycles of its 256-cycle window.
+COUNTS_READ_CYCLES = 1024
+COUNTS_TOLERANCE = 100
+
 
 # stimulus
 
@@ -110,6 +120,29 @@ def ring_group(case, pair, values):
     case.ring_write(pair, cm.REG_APPLY, 1)
 
 
+def run_bit(case, pair, run):
+    case.ring_write(pair, cm.REG_CONTROL, run)
+    case.ring_write(pair, cm.REG_APPLY, 1)
+
+
+def extend(case, direct, reflected):
+    case.direct = np.concatenate([case.direct, direct])
+    case.reflected = np.concatenate([case.reflected, reflected])
+
+
+def after(cycles):
+    """Pairs at six-cycle spacing that cover at least this many cycles."""
+    return -(-cycles // 6)
+
+
+def fast_epoch(case, pair, spacing):
+    """An epoch in the cycle of the pair's direct sample, which comes spacing cycles after the one
+    before it."""
+    case.event(pair, cm.EVENT_SPACING, spacing)
+    case.event(pair + 1, cm.EVENT_SPACING, 6)
+    case.event(pair, cm.EVENT_EPOCH, 0)
+
+
 # cases
 
 def workload(width):
@@ -136,8 +169,66 @@ def epoch_phases(width):
             case.event(pair + 1, cm.EVENT_SPACING, 6)
         case.event(pair, cm.EVENT_SKEW, skew & 0xFFFFFFFF)
         case.event(pair, cm.EVENT_EPOCH, offset)
-    case.peaks = {index: expected_lag(delay, steer) for index in range(len(phases))}
+    dumps = len(phases) + epoch_stops(case, width, delay)
+    case.peaks = {index: expected_lag(delay, steer) for index in range(dumps)}
+    case.expected_indices = list(range(dumps))
     return case
+
+
+def epoch_stops(case, width, delay):
+    """A stop that waits for an epoch with samples in the epoch's cycle, a start whose epoch
+    comes one cycle after a sample that arrived while the core waited, an epoch at a frame
+    boundary three cycles after the last samples and one that cuts a frame five cycles after
+    them. Returns the number of dumps it adds."""
+    start = case.pairs
+    sticky = cm.STICKY_BITS
+
+    # frames accumulated and dump intervals ended before the section
+    frames = 14
+    intervals = 7
+
+    # a frame, then 600 pairs of the next, the stop 350 pairs in and 3,000 cycles without
+    # samples before the epoch
+    case.ring_write(start + 100, cm.REG_STATUS, sticky)
+    partial = start + FRAME
+    run_bit(case, partial + 350, 0)
+    stop = partial + 600
+    case.event(stop, cm.EVENT_SPACING, 3006)
+    case.event(stop + 1, cm.EVENT_SPACING, 6)
+    case.event(stop, cm.EVENT_SKEW, 0)
+    case.event(stop, cm.EVENT_EPOCH, 0)
+    case.read_check(stop + 400, cm.REG_STATUS, STATUS_MASK, CORE_READY | 1 << cm.EPOCH_RESTART)
+    case.read_check(stop + 410, cm.REG_FRAMES, 0xFFFFFFFF, frames + 1)
+
+    # after the dump of the period before
+    case.read_check(stop + 1000, cm.REG_COUNTS, 0xFFFFFFFF, intervals)
+
+    # a start while samples run on, and its epoch one cycle after the last of them
+    restart = stop + 1300
+    run_bit(case, restart, 1)
+    case.ring_write(restart + 300, cm.REG_STATUS, sticky)
+    first = restart + 600
+    fast_epoch(case, first, 1)
+    case.read_check(first + 400, cm.REG_STATUS, STATUS_MASK, RUNNING | CORE_READY)
+
+    # an epoch at the frame boundary, three cycles after the period's last samples
+    boundary = first + 2 * FRAME
+    case.ring_write(boundary - 150, cm.REG_STATUS, sticky)
+    fast_epoch(case, boundary, 3)
+    case.read_check(boundary + 352, cm.REG_FRAMES, 0xFFFFFFFF, frames + 2)
+    case.read_check(boundary + 400, cm.REG_STATUS, STATUS_MASK, RUNNING | CORE_READY)
+
+    # an epoch that cuts that frame 800 pairs in, five cycles after the last samples, with the
+    # reflected samples two cycles after the direct ones
+    case.event(boundary + 100, cm.EVENT_SKEW, 2)
+    case.ring_write(boundary + 450, cm.REG_STATUS, sticky)
+    cut = boundary + 800
+    fast_epoch(case, cut, 5)
+    case.read_check(cut + 400, cm.REG_STATUS, STATUS_MASK, RUNNING | CORE_READY | 1 << cm.EPOCH_RESTART)
+    end = cut + 2 * FRAME
+    direct, reflected = delayed_signal(20, end - start, delay, noise_level(width))
+    extend(case, direct, reflected)
+    return 2
 
 
 def errors(width):
@@ -304,13 +395,86 @@ def saturation(width):
         cm.REG_CONTROL: 1,
     }
     ring_group(case, 5550, edge)
-    case.expected_indices = [0, 1]
-    case.saturating = {0}
     case.inverse_peak = (1, LIMIT_PEAK)
-    case.required_flags = ((1 << cm.FLAG_FWD_DIRECT) | (1 << cm.FLAG_FWD_REFLECTED)
-                           | (1 << cm.FLAG_STEER) | (1 << cm.FLAG_INV_CUT)
-                           | (1 << cm.FLAG_INVERSE) | (1 << cm.FLAG_POWER))
+    stop_figures(case, width)
+    case.expected_indices = [0, 1, 2, 3]
+    case.saturating = {0, 3}
+    case.required_flags = {0: ((1 << cm.FLAG_FWD_DIRECT) | (1 << cm.FLAG_FWD_REFLECTED)
+                               | (1 << cm.FLAG_STEER) | (1 << cm.FLAG_INV_CUT)
+                               | (1 << cm.FLAG_INVERSE) | (1 << cm.FLAG_POWER)),
+                           3: 1 << cm.FLAG_FWD_DIRECT}
     return case
+
+
+def stop_figures(case, width):
+    """Saturation and PERF around stops: a PERIOD 4 run whose first frame saturates the reflected
+    transform and which stops after its second frame, a run that stops after one period and
+    starts again before that period's last accumulation, and a first frame after it that
+    saturates the direct transform."""
+    start = case.pairs
+    values = {
+        cm.REG_PERIOD: 4,
+        cm.REG_DUMP_PERIODS: 1,
+        cm.REG_FWD_SCALE: 0,
+        cm.REG_STEER_DELTA: 0,
+        cm.REG_PROD_SHIFT: 0,
+        cm.REG_INV_SHIFT: 8,
+        cm.REG_INV_SCALE: 0,
+        cm.REG_PWR_SHIFT: 0,
+        cm.REG_CONTROL: 1,
+    }
+    reflected_flag = 1 << (8 + cm.FLAG_FWD_REFLECTED)
+    direct_flag = 1 << (8 + cm.FLAG_FWD_DIRECT)
+
+    # frames accumulated before the section
+    frames = 8
+
+    # the tone period's last frame is the last before the stop
+    run_bit(case, start - FRAME + 500, 0)
+    ring_group(case, start + 300, values)
+    case.event(start + 300, cm.EVENT_SKEW, 2)
+
+    # PERIOD 4: the stop 420 pairs into the second frame abandons the period, and PERF is
+    # cleared 1,000 cycles after that frame is handed over
+    first = start + 900
+    case.event(first, cm.EVENT_EPOCH, 1)
+    case.ring_write(start + 1050, cm.REG_STATUS, cm.STICKY_BITS)
+    run_bit(case, first + FRAME + 420, 0)
+    handed = first + 2 * FRAME - 1
+    case.ring_write(handed + after(1000), cm.REG_PERF, 0)
+    case.read_check(handed + after(8300), cm.REG_STATUS, STATUS_MASK, CORE_READY | reflected_flag)
+    case.read_check(handed + after(8500), cm.REG_PERF, 0xFFFFFFFF, 6 * cm.POINTS)
+    case.read_check(handed + after(8700), cm.REG_FRAMES, 0xFFFFFFFF, frames + 2)
+
+    # PERIOD 2: a stop after the period, and a start 2,000 cycles after its last hand-over
+    values[cm.REG_PERIOD] = 2
+    ring_group(case, handed + after(11000), values)
+    second = handed + after(11000) + 600
+    case.event(second, cm.EVENT_EPOCH, 1)
+    run_bit(case, second + FRAME + 420, 0)
+    handed = second + 2 * FRAME - 1
+    run_bit(case, handed + after(2000), 1)
+    third = handed + after(5600)
+    case.event(third, cm.EVENT_EPOCH, 1)
+
+    # PERF cleared after that period's last accumulation, then read after each frame of the
+    # next run; the first interval spans the stop
+    case.ring_write(handed + after(11000), cm.REG_PERF, 0)
+    inverse = cm.INVERSE_TIME << 16
+    case.read_check(handed + after(20000), cm.REG_STATUS, STATUS_MASK,
+                    RUNNING | CORE_READY | reflected_flag | direct_flag)
+    case.read_check(handed + after(20300), cm.REG_PERF, 0xFFFFFFFF, inverse)
+    case.read_check(handed + after(20600), cm.REG_FRAMES, 0xFFFFFFFF, frames + 5)
+    case.read_check(handed + after(26500), cm.REG_PERF, 0xFFFFFFFF, inverse | 6 * cm.POINTS)
+    end = handed + after(26500) + 10
+
+    # samples of -1 to 1, with a frame of (100, 100) on one channel in each saturating frame
+    rng = np.random.default_rng(24)
+    direct = rng.integers(-1, 2, size=(end - start, 2))
+    reflected = rng.integers(-1, 2, size=(end - start, 2))
+    reflected[first - start:first - start + FRAME] = 100
+    direct[third - start:third - start + FRAME] = 100
+    extend(case, direct, reflected)
 
 
 def resets(width):
@@ -362,6 +526,9 @@ def minimum_resets(width):
     case.event(8300, cm.EVENT_EPOCH, 3)
     case.peaks = {0: expected_lag(delay, steer)}
     case.expected_indices = [0, 0]
+
+    # each start's APPLY is the last of ten writes, 500 pairs before the epoch
+    case.allowed_margins["start against epoch"] = 1700
     return case
 
 
@@ -401,15 +568,40 @@ def check_case(case, model, dumps, width):
     required = getattr(case, "required_flags", 0)
     for number in saturating:
         flags = int(dumps[number]["words"][0]) & 0xFF
-        if flags & required != required:
-            problems.append("saturation flags %02x, wanted %02x" % (flags, required))
+        wanted = required.get(number, 0) if isinstance(required, dict) else required
+        if flags & wanted != wanted:
+            problems.append("dump %d saturation flags %02x, wanted %02x" % (number, flags, wanted))
+    problems += read_problems(case, model)
+
+    # the status counter check's reads after each dump
+    changes = [entry[0] for entry in model.counts]
+    for dump in dumps:
+        read = dump["start"] + COUNTS_READ_CYCLES
+        near = [time for time in changes
+                if read - cm.STATUS_CROSSING_CYCLES - COUNTS_TOLERANCE <= time <= read + COUNTS_TOLERANCE]
+        if near:
+            problems.append("dump %d: a count changes at cycle %d, within the read after its header"
+                            % (dump["index"], near[0]))
     for label, slack in model.margins:
         limit = STOP_MARGIN if (label == "stop after swap" and getattr(case, "stop_margin", False)) \
-            else MIN_MARGIN
+            else case.allowed_margins.get(label, MIN_MARGIN)
         if slack < limit:
             problems.append("%s: margin %d cycles" % (label, slack))
     if model.dropped_writes and case.name != "minimum_resets":
         problems.append("ring writes lost in a reset: %s" % model.dropped_writes)
+    return problems
+
+
+def read_problems(case, model):
+    """Every register read has a value that the nominal times decide, and it is the planned one."""
+    problems = []
+    for check in case.checks:
+        read = model.register_reads[check["event"]]
+        if read["value"] is None:
+            problems.append("read of %02X at pair %d has no decided value" % (check["address"], check["pair"]))
+        elif check["planned"] is not None and read["value"] != check["planned"]:
+            problems.append("read of %02X at pair %d gives %08X, planned %08X"
+                            % (check["address"], check["pair"], read["value"], check["planned"]))
     return problems
 
 
@@ -461,6 +653,7 @@ def main():
         case = builder(width)
         model, dumps = cm.run_case(case, width)
         problems = check_case(case, model, dumps, width)
+        case.fill_checks(model.register_reads)
         write_case(case, model, dumps, width)
         cycles = int(model.pair_times[-1])
         smallest = min((slack for _, slack in model.margins), default=None)

@@ -160,8 +160,10 @@ def test_saturation_case_flags():
     case = generate_cases.saturation(14)
     model, dumps = cm.run_case(case, 14)
     flags = int(dumps[0]["words"][0]) & 0xFF
-    assert flags == case.required_flags, hex(flags)
-    assert model.status >> 8 & 0xFF == flags
+    assert flags == case.required_flags[0], hex(flags)
+
+    # STATUS is cleared before the runs that saturate one forward transform each
+    assert model.status >> 8 & 0xFF == (1 << cm.FLAG_FWD_DIRECT) | (1 << cm.FLAG_FWD_REFLECTED)
 
 
 # framing on small timelines
@@ -354,6 +356,143 @@ def test_core_reset_clears_counts():
     cleared = [entry for entry in model.counts if entry[0] == reset_time]
     assert [entry[1:] for entry in cleared] == [(0, 0, 0)]
     assert model.counts[-1][1:] == (1, 0, 2)
+
+
+# stops, epochs and the registers at a read
+
+def read_at(case, pair, address, mask=0xFFFFFFFF):
+    case.read_check(pair, address, mask)
+    return case.checks[-1]["event"]
+
+
+def test_spacing_restarts_at_an_epoch():
+    case = zero_case(2, skew=0)
+    case.event(300, cm.EVENT_SPACING, 1)
+    case.event(301, cm.EVENT_SPACING, 6)
+    case.event(300, cm.EVENT_EPOCH, 0)
+    model = run_timeline(case)
+    assert status_bits(model) == [cm.EPOCH_RESTART]
+    assert len(model.handovers) == 1
+
+
+def test_samples_before_the_first_epoch_do_not_count():
+    case = zero_case(2, skew=0)
+    case.setup[0] = (cm.REG_CONTROL, 0)
+    case.direct = np.zeros((2 * cm.POINTS + 700, 2), dtype=np.int64)
+    case.reflected = case.direct.copy()
+    case.ring_write(100, cm.REG_CONTROL, 1)
+    case.ring_write(100, cm.REG_APPLY, 1)
+    case.event(700, cm.EVENT_SPACING, 1)
+    case.event(701, cm.EVENT_SPACING, 6)
+    case.event(700, cm.EVENT_EPOCH, 0)
+    model = run_timeline(case)
+    assert status_bits(model) == []
+    assert model.counts[-1][3] == 2
+
+
+def test_stop_takes_effect_at_an_epoch():
+    case = zero_case(3, skew=0)
+    case.ring_write(cm.POINTS + 350, cm.REG_CONTROL, 0)
+    case.ring_write(cm.POINTS + 350, cm.REG_APPLY, 1)
+    case.event(cm.POINTS + 600, cm.EVENT_SPACING, 3006)
+    case.event(cm.POINTS + 601, cm.EVENT_SPACING, 6)
+    case.event(cm.POINTS + 600, cm.EVENT_EPOCH, 0)
+    status = read_at(case, cm.POINTS + 1000, cm.REG_STATUS)
+    model = run_timeline(case)
+    epoch = model.pair_times[cm.POINTS + 600]
+    assert model.stops == [epoch]
+    assert len(model.handovers) == 1 and model.dumps == []
+    assert model.register_reads[status]["value"] == (1 << cm.CORE_READY) | (1 << cm.EPOCH_RESTART)
+    assert model.counts[-1][1:] == (0, 0, 1)
+
+
+def test_stop_before_the_next_frame_sample():
+    # the frame closes with its direct sample and the next reflected sample comes a cycle later
+    case = zero_case(3, skew=-5, epoch_offset=5)
+    case.ring_write(cm.POINTS + 420, cm.REG_CONTROL, 0)
+    case.ring_write(cm.POINTS + 420, cm.REG_APPLY, 1)
+    model = run_timeline(case)
+    assert model.stops == [model.pair_times[2 * cm.POINTS - 1]]
+    assert len(model.handovers) == 2 and model.counts[-1][3] == 2
+
+
+def saturating_case(frames, period):
+    case = zero_case(frames, skew=2)
+    case.setup = [(cm.REG_CONTROL, 1), (cm.REG_PERIOD, period), (cm.REG_FWD_SCALE, 0), (cm.REG_APPLY, 1)]
+    case.direct[:cm.POINTS] = 100
+    return case
+
+
+def test_saturation_reaches_status_at_its_frame():
+    case = saturating_case(3, 3)
+    inside = read_at(case, cm.POINTS + 1500, cm.REG_STATUS, 0xFF00)
+    early = read_at(case, cm.POINTS + 900, cm.REG_STATUS, 0xFF00)
+    model = run_timeline(case)
+    assert model.register_reads[inside]["value"] == 1 << (8 + cm.FLAG_FWD_DIRECT)
+    assert model.register_reads[early]["slack"] < cm.CHECK_MARGIN
+
+
+def test_saturation_of_an_abandoned_period():
+    case = saturating_case(4, 4)
+    case.ring_write(cm.POINTS + 420, cm.REG_CONTROL, 0)
+    case.ring_write(cm.POINTS + 420, cm.REG_APPLY, 1)
+    after = read_at(case, 2 * cm.POINTS + 1500, cm.REG_STATUS, 0xFF00)
+    frames = read_at(case, 2 * cm.POINTS + 1510, cm.REG_FRAMES)
+    model = run_timeline(case)
+    assert model.register_reads[after]["value"] == 1 << (8 + cm.FLAG_FWD_DIRECT)
+    assert model.register_reads[frames]["value"] == 2 and model.dumps == []
+
+
+def test_status_write_clears_sticky_bits():
+    case = zero_case(2, skew=2)
+    case.event(100, cm.EVENT_MISSING, 1)
+    case.ring_write(700, cm.REG_STATUS, 1 << cm.PAIR_ERROR)
+    before = read_at(case, 650, cm.REG_STATUS, 0x3F)
+    after = read_at(case, 750, cm.REG_STATUS, 0x3F)
+    model = run_timeline(case)
+    assert model.register_reads[before]["value"] == 1 << cm.PAIR_ERROR
+    assert model.register_reads[after]["value"] == 0 and status_bits(model) == []
+
+
+def stop_and_start(case, stop_pair, start_pair, epoch_pair):
+    case.ring_write(stop_pair, cm.REG_CONTROL, 0)
+    case.ring_write(stop_pair, cm.REG_APPLY, 1)
+    case.ring_write(start_pair, cm.REG_CONTROL, 1)
+    case.ring_write(start_pair, cm.REG_APPLY, 1)
+    case.event(epoch_pair, cm.EVENT_EPOCH, 1)
+
+
+def test_perf_interval_of_the_last_frame_before_a_stop():
+    case = zero_case(4, skew=1)
+    case.ring_write(cm.POINTS + 420, cm.REG_CONTROL, 0)
+    case.ring_write(cm.POINTS + 420, cm.REG_APPLY, 1)
+    case.ring_write(2 * cm.POINTS + 167, cm.REG_PERF, 0)
+    perf = read_at(case, 2 * cm.POINTS + 1420, cm.REG_PERF)
+    model = run_timeline(case)
+    assert model.register_reads[perf]["value"] == cm.FRAME_CYCLES
+
+
+def test_perf_interval_across_a_stop_is_not_measured():
+    # the start comes before the stop frame's accumulation
+    case = zero_case(7, skew=1)
+    stop_and_start(case, cm.POINTS + 420, 2 * cm.POINTS + 334, 2 * cm.POINTS + 934)
+    case.ring_write(2 * cm.POINTS + 1833, cm.REG_PERF, 0)
+    spanning = read_at(case, 2 * cm.POINTS + 3450, cm.REG_PERF, 0xFFFF)
+    next_one = read_at(case, 2 * cm.POINTS + 4500, cm.REG_PERF, 0xFFFF)
+    model = run_timeline(case)
+    assert model.register_reads[spanning]["value"] == 0
+    assert model.register_reads[next_one]["value"] == cm.FRAME_CYCLES
+
+
+def test_read_shares_no_pair_with_ring_traffic():
+    case = zero_case(1)
+    case.ring_write(100, cm.REG_PERIOD, 2)
+    read_at(case, 100, cm.REG_STATUS)
+    try:
+        run_timeline(case)
+    except ValueError:
+        return
+    raise AssertionError("a read beside a ring write was accepted")
 
 
 def main():

@@ -1,7 +1,7 @@
 diff -ruN a/model/doppler_cases.py b/model/doppler_cases.py
---- a/model/doppler_cases.py	1970-01-01 00:00:00.000000000 +0000
-+++ b/model/doppler_cases.py	2026-12-25 20:27:18.830728210 +0000
-@@ -0,0 +1,370 @@
+--- a/model/doppler_cases.py
++++ b/model/doppler_cases.py
+@@ -0,0 +1,373 @@
 +#!/usr/bin/env python3
 +"""Write revision B's testbench cases from the Doppler model into the folder given."""
 +
@@ -233,6 +233,9 @@ diff -ruN a/model/doppler_cases.py b/model/doppler_cases.py
 +    restart = epoch + 2 * FRAME + 1050
 +    case.event(restart, cm.EVENT_EPOCH, 1)
 +    case.loads.append((restart, 0, 0))
++
++    # the start's APPLY is the last of ten writes, 500 pairs before the epoch
++    case.allowed_margins["start against epoch"] = 1700
 +    case.peaks = {number: gc.expected_lag(delay, steer) for number in range(len(indices))}
 +    case.expected_indices = indices + [1]
 +    return case
@@ -307,7 +310,7 @@ diff -ruN a/model/doppler_cases.py b/model/doppler_cases.py
 +        problems.append("loads %s, planned %s" % (made, case.loads))
 +
 +    for label, slack in model.margins:
-+        limit = gc.STOP_MARGIN if label == "stop after swap" else MIN_MARGIN
++        limit = gc.STOP_MARGIN if label == "stop after swap" else case.allowed_margins.get(label, MIN_MARGIN)
 +        if slack < limit:
 +            problems.append("%s: margin %d cycles" % (label, slack))
 +    if model.dropped_writes:
@@ -373,9 +376,9 @@ diff -ruN a/model/doppler_cases.py b/model/doppler_cases.py
 +if __name__ == "__main__":
 +    sys.exit(main())
 diff -ruN a/model/doppler_model.py b/model/doppler_model.py
---- a/model/doppler_model.py	1970-01-01 00:00:00.000000000 +0000
-+++ b/model/doppler_model.py	2026-12-25 20:27:18.830409542 +0000
-@@ -0,0 +1,418 @@
+--- a/model/doppler_model.py
++++ b/model/doppler_model.py
+@@ -0,0 +1,428 @@
 +"""Doppler removal of revision B: NCO, rotation, and the timeline of its loads."""
 +
 +import heapq
@@ -496,6 +499,9 @@ diff -ruN a/model/doppler_model.py b/model/doppler_model.py
 +class DopplerCorrelator(cm.Correlator):
 +    """The base timeline with the NCO on the reflected fill path and the Doppler registers."""
 +
++    # event kinds that queue ring traffic
++    ring_kinds = (cm.EVENT_RING_WRITE, cm.EVENT_CHECK_READ, EVENT_TIMED_APPLY, EVENT_RING_READ, EVENT_RESET_APPLY)
++
 +    def run(self, case):
 +        self.doppler_shadow = {"frequency": None, "phase": None}
 +        self.doppler_committed = {"frequency": 0, "phase": 0}
@@ -515,8 +521,8 @@ diff -ruN a/model/doppler_model.py b/model/doppler_model.py
 +        spacing = case.spacing
 +        skew = case.skew
 +        events_by_pair = {}
-+        for pair, kind, first, second in case.events:
-+            events_by_pair.setdefault(pair, []).append((kind, first, second))
++        for order, (pair, kind, first, second) in enumerate(case.events):
++            events_by_pair.setdefault(pair, []).append((kind, first, second, order))
 +        queue = []
 +        sequence = 0
 +
@@ -536,15 +542,18 @@ diff -ruN a/model/doppler_model.py b/model/doppler_model.py
 +
 +        time = 0
 +        ring_free = -10 ** 9
++        check_mask = 0xFFFFFFFF
 +        self.stalls = []
 +        self.reset_times = []
++        self.register_reads = {}
 +        self.pair_times = np.zeros(case.pairs, dtype=np.int64)
 +        self.timed_spans = []
 +        push(-case.epoch_offset, 3, "epoch", None)
 +        for pair in range(case.pairs):
 +            missing = set()
 +            pair_events = events_by_pair.get(pair, [])
-+            for kind, first, second in pair_events:
++            self.check_read_alone(pair, [event[0] for event in pair_events])
++            for kind, first, second, order in pair_events:
 +                if kind == cm.EVENT_SPACING:
 +                    spacing = first
 +                elif kind == cm.EVENT_SKEW:
@@ -556,8 +565,13 @@ diff -ruN a/model/doppler_model.py b/model/doppler_model.py
 +            # the bench fires the base kinds of a pair first, then revision B's, each in file order
 +            ordered = [event for event in pair_events if event[0] < EVENT_TIMED_APPLY]
 +            ordered += [event for event in pair_events if event[0] >= EVENT_TIMED_APPLY]
-+            for kind, first, second in ordered:
-+                if kind == cm.EVENT_RING_WRITE:
++            for kind, first, second, order in ordered:
++                if kind == cm.EVENT_CHECK_MASK:
++                    check_mask = first
++                elif kind == cm.EVENT_CHECK_READ:
++                    start = occupy_ring(time, cm.RING_WRITE_CYCLES) - cm.RING_WRITE_CYCLES
++                    self.add_register_read(order, pair, start, first, check_mask)
++                elif kind == cm.EVENT_RING_WRITE:
 +                    push(occupy_ring(time, cm.RING_WRITE_CYCLES), 1, "ring_write", (first, second, time))
 +                elif kind == cm.EVENT_STALL:
 +                    self.stalls.append((time, time + first))
@@ -580,7 +594,7 @@ diff -ruN a/model/doppler_model.py b/model/doppler_model.py
 +                    self.timed_apply(push, time + skew, first, offset, ring_free)
 +                elif kind == EVENT_RESET_APPLY:
 +                    # byte 5 at ring edge `second` from the rise of the pair's core reset
-+                    lengths = [length for other, length, _ in pair_events if other == cm.EVENT_CORE_RESET]
++                    lengths = [length for other, length, _, _ in pair_events if other == cm.EVENT_CORE_RESET]
 +                    if len(lengths) != 1:
 +                        raise ValueError("%s: APPLY at pair %d names no single core reset" % (case.name, pair))
 +                    edge = second - (1 << 32) if second & 0x80000000 else second
@@ -652,8 +666,7 @@ diff -ruN a/model/doppler_model.py b/model/doppler_model.py
 +        self.committed = dict(cm.RESET_SETTINGS)
 +        self.doppler_shadow = {"frequency": 0, "phase": 0}
 +        self.doppler_committed = {"frequency": 0, "phase": 0}
-+        self.status = 0
-+        self.ring_resets.append((time, time + length))
++        self.ring_reset_registers(time, length)
 +        arrival = time + length + cm.CROSSING_CYCLES
 +        self.push(arrival, 1, "group", ("ring_reset", dict(cm.RESET_SETTINGS), Group(0, 0, True),
 +                                        (time + length, time + length + cm.CROSSING_MAX_CYCLES)))
@@ -795,9 +808,9 @@ diff -ruN a/model/doppler_model.py b/model/doppler_model.py
 +    dumps = model.run(case)
 +    return model, dumps
 diff -ruN a/model/test_doppler_model.py b/model/test_doppler_model.py
---- a/model/test_doppler_model.py	1970-01-01 00:00:00.000000000 +0000
-+++ b/model/test_doppler_model.py	2026-12-25 20:27:18.830900974 +0000
-@@ -0,0 +1,271 @@
+--- a/model/test_doppler_model.py
++++ b/model/test_doppler_model.py
+@@ -0,0 +1,299 @@
 +#!/usr/bin/env python3
 +"""Self-checks of revision B's Doppler model; runs under pytest or on its own."""
 +
@@ -1041,6 +1054,34 @@ diff -ruN a/model/test_doppler_model.py b/model/test_doppler_model.py
 +    model, frames = run_frames(case)
 +    assert frames[1].angles[0] == 10 and frames[1].angles[1023] == (10 + 2 * 1023) % 1024
 +    assert frames[2].angles == [0] * 1024
++
++
++def stop_with_a_waiting_group(case):
++    """Run 0 and a frequency-only group in one APPLY in the second frame, then a start and an
++    epoch; the frame that the stop completes closes with its direct sample, a cycle before the
++    next reflected sample 0."""
++    case.ring_write(cm.POINTS + 420, dm.REG_NCO_FREQ, 3 << 22)
++    case.ring_write(cm.POINTS + 420, cm.REG_CONTROL, 0)
++    case.ring_write(cm.POINTS + 420, cm.REG_APPLY, dm.APPLY_CORE | dm.APPLY_FREQUENCY)
++    case.ring_write(2 * cm.POINTS + 834, cm.REG_CONTROL, 1)
++    case.ring_write(2 * cm.POINTS + 834, cm.REG_APPLY, dm.APPLY_CORE)
++    case.event(2 * cm.POINTS + 1434, cm.EVENT_EPOCH, 5)
++    return case
++
++
++def test_stop_leaves_the_group_for_the_next_start():
++    model, frames = run_frames(stop_with_a_waiting_group(zero_case(5, skew=-5, epoch_offset=5)))
++    assert model.stops == [model.pair_times[2 * cm.POINTS - 1]]
++    assert [time for time, _ in model.loads] == [model.pair_times[0] - 5,
++                                                 model.pair_times[2 * cm.POINTS + 1434] - 5]
++    assert frames[2].angles[:3] == [0, 3, 6]
++
++
++def test_register_read_on_the_doppler_timeline():
++    case = zero_case(3)
++    case.read_check(2400, cm.REG_FRAMES, 0xFFFFFFFF)
++    model, _ = run_frames(case)
++    assert model.register_reads[case.checks[0]["event"]]["value"] == 1
 +
 +
 +def test_cases_lay_out():

@@ -1,7 +1,7 @@
 diff -ruN a/model/doppler_b1_cases.py b/model/doppler_b1_cases.py
 --- a/model/doppler_b1_cases.py
 +++ b/model/doppler_b1_cases.py
-@@ -0,0 +1,435 @@
+@@ -0,0 +1,478 @@
 +#!/usr/bin/env python3
 +"""Write revision B1's testbench cases from the load-status model into the folder given."""
 +
@@ -251,8 +251,49 @@ diff -ruN a/model/doppler_b1_cases.py b/model/doppler_b1_cases.py
 +    case.event(third_epoch, cm.EVENT_EPOCH, 1)
 +    case.loads.append((third_epoch, 0, 0))
 +    read_status(case, third_epoch + 150)
++    stop_before_sample_zero(case, width)
 +    case.expected_indices += [0, 1]
 +    return case
++
++
++def stop_before_sample_zero(case, width):
++    """A stop with each reflected sample five cycles ahead of its direct one. The frame that the
++    stop completes closes with a direct sample, the next frame's reflected sample 0 comes a
++    cycle later, and a frequency-only group that waits with the stop must be loaded only when
++    the core runs again."""
++    start = case.pairs
++    status_mask = gc.STATUS_MASK | CLEAR
++    case.ring_write(start + 50, b1.REG_STATUS, cm.STICKY_BITS | CLEAR)
++
++    # the skew steps from 4 to -5 across a gap of 15 cycles; the section before ends 300 pairs
++    # into a frame, which takes PERIOD 4 when it is handed over
++    case.event(start + 100, cm.EVENT_SPACING, 15)
++    case.event(start + 101, cm.EVENT_SPACING, 6)
++    case.event(start + 100, cm.EVENT_SKEW, (-5) & 0xFFFFFFFF)
++    case.ring_write(start + 150, cm.REG_PERIOD, 4)
++    case.ring_write(start + 150, cm.REG_APPLY, dm.APPLY_CORE)
++
++    # run 0 and a frequency-only group in one APPLY in the period's second frame, then a clear
++    # of DOPPLER_LOADED
++    second = start - 300 + 2 * FRAME
++    case.ring_write(second + 420, dm.REG_NCO_FREQ, SIGNAL_FREQUENCY)
++    case.ring_write(second + 420, cm.REG_CONTROL, 0)
++    case.ring_write(second + 420, cm.REG_APPLY, dm.APPLY_CORE | dm.APPLY_FREQUENCY)
++    case.ring_write(second + 420, b1.REG_STATUS, CLEAR)
++    last = second + FRAME - 1
++    case.read_check(last + gc.after(2500), b1.REG_STATUS, status_mask, gc.CORE_READY)
++
++    # cleared again, so that a load made at the stop cannot pass for the one after the start; the
++    # first frame after the start loads the group
++    case.ring_write(last + gc.after(3300), b1.REG_STATUS, CLEAR)
++    restart = last + gc.after(5000)
++    gc.run_bit(case, restart, 1)
++    case.event(restart + 100, cm.EVENT_SKEW, 0)
++    epoch = restart + 600
++    case.event(epoch, cm.EVENT_EPOCH, 1)
++    case.loads.append((epoch, SIGNAL_FREQUENCY, None))
++    case.read_check(epoch + 150, b1.REG_STATUS, status_mask, gc.RUNNING | gc.CORE_READY | CLEAR)
++    extend(case, epoch + 300 - start, 33, 70, width, SIGNAL_FREQUENCY)
 +
 +
 +def doppler_extremes(width):
@@ -413,6 +454,8 @@ diff -ruN a/model/doppler_b1_cases.py b/model/doppler_b1_cases.py
 +        problems = dc.check_case(case, model, dumps)
 +        problems += compare_with_b(revision_b_folder(cases_root, case.name), case, dumps, case.b_dumps)
 +        problems += check_expectations(case, model, model.loaded_codes)
++        problems += gc.read_problems(case, model)
++        case.fill_checks(model.register_reads)
 +        alternatives = []
 +        late_dumps = None
 +        if "late" in results:
@@ -440,7 +483,7 @@ diff -ruN a/model/doppler_b1_cases.py b/model/doppler_b1_cases.py
 diff -ruN a/model/doppler_b1_model.py b/model/doppler_b1_model.py
 --- a/model/doppler_b1_model.py
 +++ b/model/doppler_b1_model.py
-@@ -0,0 +1,151 @@
+@@ -0,0 +1,164 @@
 +"""Revision B1: the DOPPLER_LOADED status bit on the timeline of revision B's model."""
 +
 +import numpy as np
@@ -485,11 +528,8 @@ diff -ruN a/model/doppler_b1_model.py b/model/doppler_b1_model.py
 +        address, value, event_time = payload
 +        dropped = len(self.dropped_writes)
 +        super().on_ring_write(time, payload)
-+        if address == REG_STATUS and len(self.dropped_writes) == dropped:
-+            if value & ~LOADED_MASK & 0xFFFF:
-+                raise ValueError("%s: STATUS write %08X clears more than DOPPLER_LOADED" % (self.case.name, value))
-+            if value & LOADED_MASK:
-+                self.status_clears.append((event_time, time))
++        if address == REG_STATUS and len(self.dropped_writes) == dropped and value & LOADED_MASK:
++            self.status_clears.append((event_time, time))
 +
 +    def on_timed_status(self, time, payload):
 +        value, sample_time = payload
@@ -591,7 +631,23 @@ diff -ruN a/model/doppler_b1_model.py b/model/doppler_b1_model.py
 +    model.loaded_final = final
 +    model.loaded_codes = expectation(model, groups, case.pairs)
 +    model.final_status = (model.status & 0xFFFF & ~LOADED_MASK) | (final << DOPPLER_LOADED)
++    loaded_reads(model)
 +    return model, dumps
++
++
++def loaded_reads(model):
++    """DOPPLER_LOADED in the register reads of STATUS whose mask holds it, from the expectation of
++    the pair in which the read's command byte arrives."""
++    for read in model.register_reads.values():
++        if read["address"] != REG_STATUS or not read["mask"] & LOADED_MASK or read["value"] is None:
++            continue
++        pair = max(0, int(np.searchsorted(model.pair_times, read["time"], side="right")) - 1)
++        code = int(model.loaded_codes[pair])
++        if code == EXPECT_UNKNOWN:
++            read["value"] = None
++            model.margins.append(("DOPPLER_LOADED read at pair %d" % read["pair"], -1))
++        else:
++            read["value"] = (read["value"] & ~LOADED_MASK) | (code << DOPPLER_LOADED)
 diff -ruN a/model/doppler_model.py b/model/doppler_model.py
 --- a/model/doppler_model.py
 +++ b/model/doppler_model.py
@@ -608,18 +664,21 @@ diff -ruN a/model/doppler_model.py b/model/doppler_model.py
  # a group reaches the core within 16 ring cycles of its APPLY byte 5
  DELIVERY_CYCLES = 16 * cm.RING_CLOCK_RATIO
  
-@@ -118,6 +124,10 @@
- class DopplerCorrelator(cm.Correlator):
+@@ -119,7 +125,12 @@
      """The base timeline with the NCO on the reflected fill path and the Doppler registers."""
  
+     # event kinds that queue ring traffic
+-    ring_kinds = (cm.EVENT_RING_WRITE, cm.EVENT_CHECK_READ, EVENT_TIMED_APPLY, EVENT_RING_READ, EVENT_RESET_APPLY)
++    ring_kinds = (cm.EVENT_RING_WRITE, cm.EVENT_CHECK_READ, EVENT_TIMED_APPLY, EVENT_RING_READ, EVENT_RESET_APPLY,
++                  EVENT_WINDOW_READ, EVENT_TIMED_STATUS, EVENT_RESET_READ)
++
 +    # Outcome of an APPLY timed inside the open window before a reflected sample 0: None refuses
 +    # it, "early" loads it at that sample and "late" at the next frame's.
 +    window_outcome = None
-+
+ 
      def run(self, case):
          self.doppler_shadow = {"frequency": None, "phase": None}
-         self.doppler_committed = {"frequency": 0, "phase": 0}
-@@ -126,6 +136,8 @@
+@@ -129,6 +140,8 @@
          self.sample_zero_writes = []
          self.arrivals = []
          self.rotation_range = (0, 0)
@@ -628,7 +687,7 @@ diff -ruN a/model/doppler_model.py b/model/doppler_model.py
          return super().run(case)
  
      def committed_group(self):
-@@ -212,6 +224,23 @@
+@@ -223,6 +236,23 @@
                                           % (case.name, pair))
                      ring_free = write_time
                      push(write_time, 1, "ring_write", (cm.REG_APPLY, first, time))
@@ -639,7 +698,7 @@ diff -ruN a/model/doppler_model.py b/model/doppler_model.py
 +                    self.timed_status(push, time + skew, first, offset, ring_free)
 +                elif kind == EVENT_RESET_READ:
 +                    # command byte at ring edge `second` from the rise of the pair's core reset
-+                    lengths = [length for other, length, _ in pair_events if other == cm.EVENT_CORE_RESET]
++                    lengths = [length for other, length, _, _ in pair_events if other == cm.EVENT_CORE_RESET]
 +                    if len(lengths) != 1:
 +                        raise ValueError("%s: read at pair %d names no single core reset" % (case.name, pair))
 +                    edge = second - (1 << 32) if second & 0x80000000 else second
@@ -652,7 +711,7 @@ diff -ruN a/model/doppler_model.py b/model/doppler_model.py
              if 0 not in missing:
                  push(time, 4, "sample", (0, pair))
              if 1 not in missing:
-@@ -220,13 +249,17 @@
+@@ -231,13 +261,17 @@
          return queue, push
  
      def timed_apply(self, push, sample_time, value, offset, ring_free):
@@ -671,7 +730,7 @@ diff -ruN a/model/doppler_model.py b/model/doppler_model.py
          self.timed_spans.append((byte_five - cm.RING_WRITE_CYCLES, byte_five + cm.RING_CLOCK_RATIO))
          push(byte_five, 1, "timed_write", (value, arrival))
  
-@@ -265,6 +298,16 @@
+@@ -276,6 +310,16 @@
          window = (time - 8, time + DELIVERY_CYCLES + 8) if bounded else None
          self.push(arrival, 1, "group", ("apply", dict(self.committed), group, window))
  
@@ -691,7 +750,7 @@ diff -ruN a/model/doppler_model.py b/model/doppler_model.py
 diff -ruN a/model/test_doppler_b1_model.py b/model/test_doppler_b1_model.py
 --- a/model/test_doppler_b1_model.py
 +++ b/model/test_doppler_b1_model.py
-@@ -0,0 +1,176 @@
+@@ -0,0 +1,193 @@
 +#!/usr/bin/env python3
 +"""Self-checks of revision B1's load-status model; runs under pytest or on its own."""
 +
@@ -836,6 +895,23 @@ diff -ruN a/model/test_doppler_b1_model.py b/model/test_doppler_b1_model.py
 +    times_late = [time for time, _ in late.loads]
 +    assert times_late[1] - times_early[1] == cm.FRAME_CYCLES
 +    assert code_at(early, 1200) == 1 and code_at(late, 1200) == 1
++
++
++def test_stop_before_sample_zero_loads_after_the_start():
++    case = zero_case(5, skew=-5)
++    case.epoch_offset = 5
++    case.ring_write(cm.POINTS + 420, dm.REG_NCO_FREQ, 3 << 22)
++    case.ring_write(cm.POINTS + 420, cm.REG_CONTROL, 0)
++    case.ring_write(cm.POINTS + 420, cm.REG_APPLY, dm.APPLY_CORE | dm.APPLY_FREQUENCY)
++    case.ring_write(cm.POINTS + 421, b1.REG_STATUS, b1.LOADED_MASK)
++    case.read_check(2 * cm.POINTS + 420, b1.REG_STATUS, b1.LOADED_MASK)
++    case.ring_write(2 * cm.POINTS + 834, cm.REG_CONTROL, 1)
++    case.ring_write(2 * cm.POINTS + 834, cm.REG_APPLY, dm.APPLY_CORE)
++    case.event(2 * cm.POINTS + 1434, cm.EVENT_EPOCH, 5)
++    case.read_check(2 * cm.POINTS + 1600, b1.REG_STATUS, b1.LOADED_MASK)
++    model, _ = b1.run_case(case, WIDTH)
++    stopped, started = (model.register_reads[check["event"]]["value"] for check in case.checks)
++    assert stopped == 0 and started == b1.LOADED_MASK
 +
 +
 +def test_cases_lay_out():
