@@ -179,7 +179,8 @@ def epoch_stops(case, width, delay):
     """A stop that waits for an epoch with samples in the epoch's cycle, a start whose epoch
     comes one cycle after a sample that arrived while the core waited, an epoch at a frame
     boundary three cycles after the last samples and one that cuts a frame five cycles after
-    them. Returns the number of dumps it adds."""
+    them, then a stop at a bad frame and a start. PERF shows that neither stop is spanned by a
+    frame interval. Returns the number of dumps it adds."""
     start = case.pairs
     sticky = cm.STICKY_BITS
 
@@ -200,8 +201,9 @@ def epoch_stops(case, width, delay):
     case.read_check(stop + 400, cm.REG_STATUS, STATUS_MASK, CORE_READY | 1 << cm.EPOCH_RESTART)
     case.read_check(stop + 410, cm.REG_FRAMES, 0xFFFFFFFF, frames + 1)
 
-    # after the dump of the period before
+    # after the dump of the period before, and PERF cleared after its pass
     case.read_check(stop + 1000, cm.REG_COUNTS, 0xFFFFFFFF, intervals)
+    case.ring_write(stop + 1100, cm.REG_PERF, 0)
 
     # a start while samples run on, and its epoch one cycle after the last of them
     restart = stop + 1300
@@ -218,6 +220,10 @@ def epoch_stops(case, width, delay):
     case.read_check(boundary + 352, cm.REG_FRAMES, 0xFFFFFFFF, frames + 2)
     case.read_check(boundary + 400, cm.REG_STATUS, STATUS_MASK, RUNNING | CORE_READY)
 
+    # the start's first frame measures no interval, its second one frame
+    case.read_check(boundary + 500, cm.REG_PERF, 0xFFFFFFFF, 0)
+    case.read_check(boundary + 1500, cm.REG_PERF, 0xFFFFFFFF, cm.FRAME_CYCLES)
+
     # an epoch that cuts that frame 800 pairs in, five cycles after the last samples, with the
     # reflected samples two cycles after the direct ones
     case.event(boundary + 100, cm.EVENT_SKEW, 2)
@@ -228,7 +234,23 @@ def epoch_stops(case, width, delay):
     end = cut + 2 * FRAME
     direct, reflected = delayed_signal(20, end - start, delay, noise_level(width))
     extend(case, direct, reflected)
-    return 2
+
+    # the next frame misses a reflected sample and is handed over bad at the stop, 384 cycles
+    # after the swap of the period before
+    case.event(end + 300, cm.EVENT_MISSING, 1)
+    run_bit(case, end + 420, 0)
+    case.stop_margin = True
+
+    # a start, with PERF cleared before the pass of the period before the stop and read after
+    # the start's first frame. The second frame completes the period after the samples end.
+    run_bit(case, end + 1200, 1)
+    case.ring_write(end + 1400, cm.REG_PERF, 0)
+    second = end + 1800
+    case.event(second, cm.EVENT_EPOCH, 1)
+    case.read_check(second + 2400, cm.REG_PERF, 0xFFFFFFFF, cm.INVERSE_TIME << 16)
+    direct, reflected = delayed_signal(25, second + 2410 - end, delay, noise_level(width))
+    extend(case, direct, reflected)
+    return 3
 
 
 def errors(width):

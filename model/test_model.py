@@ -484,6 +484,34 @@ def test_perf_interval_across_a_stop_is_not_measured():
     assert model.register_reads[next_one]["value"] == cm.FRAME_CYCLES
 
 
+def test_perf_interval_across_a_stop_at_an_epoch_is_not_measured():
+    # the stop waits in mid-frame for an epoch, long after the last accumulation
+    case = zero_case(7, skew=0)
+    stop_and_start(case, cm.POINTS + 350, cm.POINTS + 1300, cm.POINTS + 1900)
+    case.event(cm.POINTS + 600, cm.EVENT_SPACING, 3006)
+    case.event(cm.POINTS + 601, cm.EVENT_SPACING, 6)
+    case.event(cm.POINTS + 600, cm.EVENT_EPOCH, 0)
+    case.ring_write(cm.POINTS + 1000, cm.REG_PERF, 0)
+    spanning = read_at(case, cm.POINTS + 4300, cm.REG_PERF, 0xFFFF)
+    next_one = read_at(case, cm.POINTS + 5300, cm.REG_PERF, 0xFFFF)
+    model = run_timeline(case)
+    assert model.stops == [model.pair_times[cm.POINTS + 600]]
+    assert model.register_reads[spanning]["value"] == 0
+    assert model.register_reads[next_one]["value"] == cm.FRAME_CYCLES
+
+
+def test_perf_interval_after_a_stop_at_a_bad_frame_is_not_measured():
+    case = zero_case(7, skew=1)
+    case.event(2 * cm.POINTS + 300, cm.EVENT_MISSING, 1)
+    stop_and_start(case, 2 * cm.POINTS + 420, 3 * cm.POINTS + 200, 3 * cm.POINTS + 800)
+    case.ring_write(3 * cm.POINTS + 300, cm.REG_PERF, 0)
+    spanning = read_at(case, 3 * cm.POINTS + 3200, cm.REG_PERF, 0xFFFF)
+    model = run_timeline(case)
+    assert status_bits(model) == [cm.PAIR_ERROR]
+    assert model.stops == [model.handovers[2] - 1]
+    assert model.register_reads[spanning]["value"] == 0
+
+
 def test_read_shares_no_pair_with_ring_traffic():
     case = zero_case(1)
     case.ring_write(100, cm.REG_PERIOD, 2)
