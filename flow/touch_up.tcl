@@ -43,12 +43,15 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Setup down to 0.12 ns, hold with 0.01 ns more than the repairs' margin, and loads and slews
-# with 10% in hand, each for the few routes that this round makes again
+# Setup down to 0.12 ns, hold with 0.03 ns more than the repairs' margin, and loads and slews
+# with 10% in hand, each for the few routes that this round makes again. The routes that this
+# round makes again cost a scan path between the reflected engine and the accumulator 0.018 ns of
+# hold at sign-off (0.024 ns, where the round's estimate left every path at 0.042 ns or more, run
+# r73), so the round keeps 0.03 ns in hand for them.
 raise_setup_margin 0.12
 repair_hold_margins
 hold_register_sites
-repair_timing -hold -hold_margin [expr {$hold_margin + 0.01}] {*}$repair_options
+repair_timing -hold -hold_margin [expr {$hold_margin + 0.03}] {*}$repair_options
 free_register_sites
 clear_hold_margins
 repair_design -slew_margin 10 -cap_margin 10
