@@ -36,40 +36,42 @@ the chip's own drop adds to it, so the chip's grid must keep its share
 within the chip's budget.
 
 The block's workload power (the bench's heaviest case: a coherent period
-of two frames, a dump every period, both channels streaming) is 45.5 mW in
-the base and 45.8 mW in revision B at the typical corner (run r71). The
+of two frames, a dump every period, both channels streaming) is 45.9 mW in
+the base and 47.2 mW in revision B at the typical corner (run r74). The
 SRAMs are taken at the energy of their counted accesses plus sign-off's
 own charge at their data, address and enable pins, on their read data
 nets and for leakage (specification, *Power*, *SRAMs complete*), 0.77 mW
 more than release 1.4's figures held. On this basis release 1.2 drew
-51.3 mW (base) and 52.3 mW (revision B) and release 1.4 46.0 and 46.6 mW.
+51.3 mW (base) and 52.3 mW (revision B), release 1.4 46.0 and 46.6 mW and
+release 1.5 45.5 and 45.8 mW. Revision B's clock tree came out 1.1 mW
+costlier on the current RTL, over the goal of 46.85 mW, which is open.
 Revision B1 draws revision B's power within 0.01 mW. The groups:
 
 ================ ============ ============
-Group            Base (r71)   Rev. B (r71)
+Group            Base (r74)   Rev. B (r74)
 ================ ============ ============
 SRAMs            26.32 mW     26.32 mW
-flip-flops       10.24 mW     10.55 mW
-other logic      4.64 mW      4.81 mW
-clock tree       4.29 mW      4.17 mW
+flip-flops       10.27 mW     10.70 mW
+other logic      4.94 mW      4.91 mW
+clock tree       4.34 mW      5.26 mW
 leakage          0.02 mW      0.02 mW
-total            45.49 mW     45.85 mW
+total            45.87 mW     47.19 mW
 ================ ============ ============
 
-At that power the block draws 37.9 mA (base) and 38.2 mA (revision B) from
+At that power the block draws 38.2 mA (base) and 39.3 mA (revision B) from
 the 1.2 V supply. With a feed at every crossing as above, sign-off's
 static analysis (``scripts/feed_currents.py`` on its segment currents)
 gives:
 
 =========================== ============ ============
-Figure                      Base (r71)   Rev. B (r71)
+Figure                      Base (r74)   Rev. B (r74)
 =========================== ============ ============
-static drop, worst (VDD)    0.24%,       0.21%,
-                            2.90 mV      2.57 mV
-where                       (381.1,      (389.7,
-                            241.8) um    333.0) um
-current, mean feed point    0.51 mA      0.51 mA
-current, most at one point  1.48 mA at   1.67 mA at
+static drop, worst rail     0.24% VDD,   0.21% VSS,
+                            2.84 mV      2.52 mV
+where                       (381.7,      (1,885.4,
+                            521.1) um    699.0) um
+current, mean feed point    0.51 mA      0.52 mA
+current, most at one point  1.58 mA at   1.71 mA at
                             (250.5, 450) (250.5, 450)
 =========================== ============ ============
 
@@ -93,32 +95,32 @@ two cycles of their own clock. The interface document gives what a reset of
 one domain alone does.
 
 The clock trees are inside the block. At the slow corner the mean
-insertion delay of ``clk`` is 3.40 ns and that of ``ring_clk`` 1.27 ns
-(run r71), and the port budgets count from the trees' mean arrival, so the
+insertion delay of ``clk`` is 4.52 ns and that of ``ring_clk`` 1.45 ns
+(run r74), and the port budgets count from the trees' mean arrival, so the
 chip balances its own clock against the block's clock pins with these
-figures (1.34 ns and 0.51 ns at the fast corner). Release 1.5's clock rule
-and sizes made ``clk`` 0.28 ns later at the slow corner than in release
-1.4 (3.12 ns), so a chip built for release 1.4 must balance again.
+figures (1.70 ns and 0.56 ns at the fast corner). The tree of release 1.6
+came out 1.11 ns later at the slow corner than release 1.5's (3.40 ns,
+run r71), so a chip built for an earlier release must balance again.
 
 The clock nets above the leaves run on a non-default rule of twice the
 minimum spacing on Metal2 to Metal5 (``clock_spacing``, 0.42 um), which
 the block's DEF carries. In the base the memories' address and enable
 nets take it too, and in revision B the leaf nets that span 70 um or
 more. The router writes a rule net's wire as a taper where it cannot keep
-the rule beside pins, so a few microns of most nets, and one net of each
-revision for longer (33 um and 1,037 um), run at the minimum spacing. The
+the rule beside pins, so a few microns of most nets, and two nets of
+revision B for longer (44.7 um and 6.9 um), run at the minimum spacing. The
 chip's wires do not reach below TopMetal2 over the block, so the rule
 concerns only the block. Sign-off's extraction gives the coupling of
-each class of net (run r71):
+each class of net (run r74):
 
 =========================== ================ ================
 Class (coupling, share)     Base             Revision B
 =========================== ================ ================
-clock, above the leaves     13.6 fF, 0.1%    137 fF, 0.6%
-clock, leaves               1,268 fF, 10.7%  2,503 fF, 19.8%
-SRAM buses                  1,697 fF, 12.6%  3,142 fF, 22.1%
-other signal nets           200,987 fF,      266,799 fF,
-                            35.4%            38.3%
+clock, above the leaves     14.0 fF, 0.1%    24.2 fF, 0.1%
+clock, leaves               1,732 fF, 13.9%  2,623 fF, 20.1%
+SRAM buses                  2,039 fF, 15.7%  3,072 fF, 22.4%
+other signal nets           252,067 fF,      278,111 fF,
+                            38.4%            38.8%
 =========================== ================ ================
 
 The extraction charges wires 0.42 um or more apart very little coupling,
@@ -251,9 +253,9 @@ which moves no figure at the ports: the frame interval and the inverse
 time are the same, and each dump leaves two cycles later.
 
 Revision B's clock trees differ from the base's. The mean insertion delay
-of ``clk`` is 4.24 ns at the slow corner and 1.62 ns at the fast corner,
-0.84 and 0.28 ns more than the base's, and that of ``ring_clk`` 2.54 and
-0.99 ns (run r71), so the chip must balance its clock to the revision that
+of ``clk`` is 3.71 ns at the slow corner and 1.52 ns at the fast corner,
+0.81 and 0.18 ns less than the base's, and that of ``ring_clk`` 2.70 and
+1.03 ns (run r74), so the chip must balance its clock to the revision that
 it carries.
 
 Revision B1
@@ -271,18 +273,18 @@ relies on the bit should check the revision first.
 
 The masks to make again are those of Metal1, Via1, Metal2, Via2, Metal3,
 Via3, Metal4, Via4 and Metal5 (``make doppler-b1-masks``, a per-layer
-comparison of revision B's GDS with B1's, runs r38, r64 and r71). The base
+comparison of revision B's GDS with B1's, runs r38, r64, r71 and r74). The base
 layers, TopVia1 and TopMetal1 are unchanged, which sign-off's frozen check
 confirms against revision B's final layout.
 
-The change uses 12 of the 312 spare cells, in groups east_5 (four cells),
-east_6 (four), north_4 (three) and north_5 (one), and the spare list of
-B1 marks them as used and counts the cells left free in each group: 6 of
-10 in east_5 and east_6, 7 in north_4 and 9 in north_5 (run r71).
+The change uses 12 of the 312 spare cells, in groups east_5 (two cells),
+east_6 (four), north_4 (three) and north_5 (three), and the spare list of
+B1 marks them as used and counts the cells left free in each group: 8 of
+10 in east_5, 6 in east_6 and 7 in north_4 and north_5 (run r74).
 Release 1.2's B1 took groups west_6, north_1, west_5 and north_2 (run
 r38), because its revision B had placed the ring node further west. The
-clock leaf that gains the spare flip-flop (``clknet_leaf_0__00913_``, of
+clock leaf that gains the spare flip-flop (``clknet_leaf_1__00913_``, of
 ``clk``) is routed again under the clock rule. The mean insertion delay
-of ``clk`` is revision B's to within 2 ps, and that of ``ring_clk`` is 3
-ps later at the slow corner (2.55 ns) and 1 ps at the fast one (run r71).
+of ``clk`` is revision B's to within 1 ps, and that of ``ring_clk`` is 2
+ps later at the slow corner (2.71 ns) and 1 ps at the fast one (run r74).
 A chip that carries B1 should balance its ring clock to B1's figure.

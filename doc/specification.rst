@@ -1682,30 +1682,31 @@ Each new gate takes the free spare of its type nearest to the logic it
 serves (the register that it feeds, or the pin where it joins), in the
 order of the table. A group holds one NAND2, one NOR2 and one MUX2, so the
 eight two-input functions are spread over three groups, with the MUX2 used
-as an AND or OR where the polarities call for it. On release 1.5's
-revision B (run r71):
+as an AND or OR where the polarities call for it. On release 1.6's
+revision B (run r74):
 
 ======================= ======================================= ================= =========
 Gate                    Function                                Spare             Distance
 ======================= ======================================= ================= =========
-buffer of the load      drives the 560 um to status_events[6]   spare_east_5_9    101 um
-take_events[6]          sg13g2_dfrbp_1, Q_N used                spare_north_4_11  184 um
+buffer of the load      drives the 590 um to status_events[6]   spare_east_5_9    92 um
+take_events[6]          sg13g2_dfrbp_1, Q_N used                spare_north_4_11  195 um
 NOR2, inverter          events_seen[6] OR status_events[6]      spare_north_4_2/7 31, 16 um
-MUX2                    NOT (write strobe AND data bit 6)       spare_east_6_5    112 um
-NAND2                   NOT (status_sticky[6] AND NOT clear)    spare_east_6_1    101 um
-NOR2                    take AND take_events[6]                 spare_east_6_2    103 um
-MUX2                    next status_sticky[6]                   spare_north_5_5   224 um
-NAND2                   NOT ((address = STATUS) AND bit 6)      spare_east_5_1    235 um
-MUX2                    read value bit 6                        spare_east_5_5    246 um
-inverter, NOR2          read value bit 0 at IDENTITY            spare_east_6_6,   46, 204 um
-                                                                spare_east_5_2
+MUX2                    NOT (write strobe AND data bit 6)       spare_north_5_5   177 um
+NAND2                   NOT (status_sticky[6] AND NOT clear)    spare_north_5_1   166 um
+NOR2                    take AND take_events[6]                 spare_north_5_2   168 um
+MUX2                    next status_sticky[6]                   spare_east_6_5    231 um
+NAND2                   NOT ((address = STATUS) AND bit 6)      spare_east_6_1    150 um
+MUX2                    read value bit 6                        spare_east_5_5    356 um
+inverter, NOR2          read value bit 0 at IDENTITY            spare_east_6_6,   73, 61 um
+                                                                spare_east_6_2
 ======================= ======================================= ================= =========
 
-Release 1.4's revision B took spares of the same four groups, ten of
-them the same cells (run r64). The spare flip-flop's clock comes from the leaf net of take_events[0]
-(three loads before, four after), which the change extends to 260 um. Like
-revision B's other leaves that span 70 um or more, it then takes the clock
-rule, so its new route keeps twice the minimum spacing.
+Release 1.5's revision B took spares of the same four groups, ten of
+them the same cells (run r71). The spare flip-flop's clock comes from the
+leaf net of take_events[9] (seven loads before, eight after), which the
+change extends to 226 um. Like revision B's other leaves that span 70 um
+or more, it then takes the clock rule, so its new route keeps twice the
+minimum spacing.
 
 Release 1.2's revision B placed the ring node beside group west_6, and
 its B1 took six spares there (run r38). The gated revision B placed it
@@ -1722,17 +1723,17 @@ take_events[6] is a register of the status snapshot: it is loaded on the
 snapshot's gated clock in the same cycle as every other take_* register,
 only while the handshake is idle, and the ring side reads it in the cycle
 in which its synchronized request rises. The spare's CLK is wired to the
-leaf net of the snapshot's clock tree that clocks take_events[0], the
-nearest take_* register whose leaf has room (3 loads, then 4). Like every
+leaf net of the snapshot's clock tree that clocks take_events[9], the
+nearest take_* register whose leaf has room (7 loads, then 8). Like every
 take_* register it has no reset in the RTL, so its RESET_B goes to the
-tie-high net that holds take_events[0]'s RESET_B, and it is unknown after
+tie-high net that holds take_events[9]'s RESET_B, and it is unknown after
 a reset until the first snapshot loads it, as its neighbours are.
 status_sticky[6] keeps its own clock and the ring reset. Sign-off's
 crossing rule for the snapshot names the take_* registers, and revision
 B1's configuration adds the same rule for the spare by its instance name,
 because a spare keeps the name that the floorplan gave it.
 
-The pictures show the final layout of run r71 with the nets that the
+The pictures show the final layout of run r74 with the nets that the
 change routed in green: the whole block, and the area of the twelve used
 spares, which are drawn in purple.
 
@@ -1748,39 +1749,39 @@ Timing, wires and masks
 The plan's wire is the half perimeter of each net's pins, and its slack is
 taken on placement estimates before routing. The measured figures are the
 routed wire and the slack on the parasitics that sign-off extracted, with
-the same 5% OCV and clock uncertainty (run r71, on the revision B that
+the same 5% OCV and clock uncertainty (run r74, on the revision B that
 the clock power pass and the second ECO round made):
 
 ===================== ========= ========= ======== ======== ======= =======
 New net               Plan wire Routed    Setup    Setup    Hold    Hold
                       (um)      (um)      plan     measured plan    measured
 ===================== ========= ========= ======== ======== ======= =======
-b1_loaded             559       571       4.957    4.903    0.633   0.526
-b1_take_event_6_d     16        11        6.945    6.624    0.150   0.164
-b1_take_event_6_n     512       509       5.945    6.052    --      --
-b1_status_sticky_6_d  224       234       5.945    6.052    0.612   0.578
-b1_read_value_6       246       270       27.671   26.954   0.581   0.591
-b1_read_part_0_n      204       209       27.723   27.043   0.676   0.678
+b1_loaded             531       589       4.471    4.192    0.890   0.901
+b1_take_event_6_d     16        11        6.859    6.789    0.163   0.153
+b1_take_event_6_n     420       431       6.130    5.884    --      --
+b1_status_sticky_6_d  231       230       6.130    5.884    0.643   0.606
+b1_read_value_6       356       416       27.103   25.972   0.780   0.830
+b1_read_part_0_n      61        66        28.127   27.354   0.487   0.507
 ===================== ========= ========= ======== ======== ======= =======
 
 Slacks are in ns, setup at the slow corner and hold at the fast one. Paths
 from take_events[6] into the ring domain are held to one core period by the
 constraints and have no hold check, like every crossing. The core's load
-path is the only one in a fast clock, and it keeps 4.9 ns.
+path is the only one in a fast clock, and it keeps 4.2 ns.
 
 The change touches 35 nets, the same kinds as on release 1.2's revision
 B (12 new ones, the nets that gain or lose a pin among them the tie nets
 that held status_events[6] and status_sticky[6], and the spare groups'
-tie nets), and sign-off counts 75 nets routed again, the router having
-moved 40 neighbours (run r71). The clock leaf that reaches the spare
-flip-flop runs 307 um under the clock rule, and the neighbours that the
-router moved for it are most of the 40: without the rule the same change
-routed 56 nets again (run r70). Revision B1's goal allows 80, the 35 of
-the plan and 45 for such neighbours, fixed before run r71 from those
-trials (51 before, on release 1.4's revision B, which moved 5). The
-routed layers are Metal1 to Metal5 and Via1 to Via4, so nine masks are
-made again (``make doppler-b1-masks``). In run r71 revision B's setup
-went from +0.155 to +0.148 ns, its worst hold stayed at +0.041 ns, its
-power grew by 0.001 mW and its wire by 4,572 um. The longer leaf puts
-110 ps of slew (typical corner) on the spare flip-flop's clock pin, the
-block's highest, under the limit of 150 ps.
+tie nets). On release 1.5's revision B sign-off counted 75 nets routed
+again, the router having moved 40 neighbours, most of them for the clock
+leaf under the rule (run r71), and B1's goal allows 80, the 35 of the plan
+and 45 for such neighbours. On release 1.6's revision B it counts 140: the
+router moved 105 neighbours, and the goal stands open in
+``signoff/pending`` (run r74). The routed layers are Metal1 to Metal5 and
+Via1 to Via4, so nine masks are made again (``make doppler-b1-masks``).
+In run r74 revision B's worst path, the NCO phase path from the reflected
+fill index register, went from +0.117 to +0.095 ns, under the setup goal
+of 0.10 ns, which is open as well. Its worst hold stayed at +0.058 ns and
+its power grew by 0.001 mW. The worst clock slew at a register pin grew
+from revision B's 73 ps to 84 ps (typical corner), under the limit of 150
+ps.
