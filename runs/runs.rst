@@ -123,4 +123,14 @@ r71   (same run)                revision B1      +0.148    0.00      +0.041    n
 r72   release runs, all three   1.5 base         +0.230    0.00      +0.048    6          73         pass      783,169
 r72   (same runs)               1.5 B            +0.155    0.00      +0.041    347        406        pass      820,666
 r72   (same runs)               revision B1      +0.148    0.00      +0.041    n/a (ECO)  n/a (ECO)  pass      820,666
+r73   mended RTL (FAIL)         1.6 base         +0.293    0.00      +0.024    38         1,088      pass      784,675
+r73   (same run, FAIL)          1.6 B            +0.171    0.00      +0.043    362        326        pass      829,253
+r73   (same run, FAIL)          revision B1      +0.171    0.00      +0.043    n/a (ECO)  n/a (ECO)  pass      829,253
+r74   fresh clone, all three    1.6 base         +0.279    0.00      +0.057    38         1,088      pass      786,747
+r74   (same run, FAIL)          1.6 B            +0.117    0.00      +0.057    362        326        pass      830,631
+r74   (same run, FAIL)          revision B1      +0.095    0.00      +0.058    n/a (ECO)  n/a (ECO)  pass      830,631
+r75   release 1.5's B again     1.5 B            not read  not read  not read  347        406        not run   not read
+r76   tree runs, base and B     1.6 base         +0.279    0.00      +0.057    38         1,088      pass      786,747
+r76   (same runs, B open)       1.6 B            +0.117    0.00      +0.057    362        326        pass      830,631
+r76   (same runs, B1 open)      revision B1      +0.095    0.00      +0.058    n/a (ECO)  n/a (ECO)  pass      830,631
 ===== ========================= ================ ========= ========= ========= ========== ========== ========= =================
