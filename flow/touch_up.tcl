@@ -43,15 +43,21 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Setup down to 0.12 ns, hold with 0.03 ns more than the repairs' margin, and loads and slews
-# with 10% in hand, each for the few routes that this round makes again. The routes that this
-# round makes again cost a scan path between the reflected engine and the accumulator 0.018 ns of
-# hold at sign-off (0.024 ns, where the round's estimate left every path at 0.042 ns or more, run
-# r73), so the round keeps 0.03 ns in hand for them.
+# Setup down to 0.12 ns, hold with some margin over the repairs' own, and loads and slews with
+# 10% in hand, each for the few routes that this round makes again. In the base these routes
+# cost a scan path between the reflected engine and the accumulator 0.018 ns of hold at sign-off
+# (0.024 ns, where the round's estimate left every path at 0.042 ns or more, run r73), so the base
+# keeps 0.03 ns in hand. In revision B that margin cost setup on the NCO's phase path (+0.117 ns
+# against +0.171 ns with 0.01 ns, which left hold at 0.043 ns, runs r73 and r74), and B1 takes the
+# NCO's load from that path's logic, so revision B keeps 0.01 ns.
+set touch_hold_extra 0.03
+if {[info exists ::env(TOUCH_REVISION)] && $::env(TOUCH_REVISION) eq "doppler"} {
+  set touch_hold_extra 0.01
+}
 raise_setup_margin 0.12
 repair_hold_margins
 hold_register_sites
-repair_timing -hold -hold_margin [expr {$hold_margin + 0.03}] {*}$repair_options
+repair_timing -hold -hold_margin [expr {$hold_margin + $touch_hold_extra}] {*}$repair_options
 free_register_sites
 clear_hold_margins
 repair_design -slew_margin 10 -cap_margin 10
