@@ -92,19 +92,3 @@ proc insert_clock_offsets {suffix} {
   detailed_placement
   apply_clock_rule 70 0
 }
-
-# A tree built again would count the chains' delay as the sinks' own and take the offset back, so
-# the chains come out first.
-proc remove_clock_offsets {} {
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match skew_buffer_* [$inst getName]]} {
-      lappend names [$inst getName]
-    }
-  }
-  if {[llength $names] == 0} {
-    error "clock: no chain of clock offsets to remove"
-  }
-  remove_buffers {*}$names
-  puts "clock: [llength $names] offset buffers removed"
-}

@@ -25,13 +25,12 @@ clear_hold_margins
 repair_design -slew_margin 10
 detailed_placement
 
-# Tree behind the repairs
-# Hold repair makes room for its cells by moving others, registers too (56 in run r18), away from
-# their leaf buffers. The tree is built again where they stand, with the offsets after it, and
-# hold and slew are repaired once more.
-remove_clock_offsets
-build_clock_trees
-insert_clock_offsets final
+# The global-route stage's tree stays
+# The repairs leave the registers where that tree found them, since setup repair moves no cell
+# and hold repair holds the registers at their sites. A third build on the repaired placement
+# came out deep, with 2,142 buffers against the kept tree's 1,841 and a clock group 1.1 mW
+# larger (runs r74 and r78). Leaf buffers that hold repair pushed aside go back to their sinks.
+gather_leaf_buffers 100
 estimate_parasitics -placement
 repair_hold_margins
 hold_register_sites
