@@ -1,4 +1,4 @@
-# Timing repair of revision B, with its clock trees built once more behind the repairs
+# Timing repair of revision B on the clock trees of its global-route stage
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/doppler_clock.tcl
 
