@@ -33,9 +33,9 @@ LAYOUT_PLACE ?= flow/place.tcl
 $(LAYOUT_DIR)/3_place.odb: flow/place.tcl $(LAYOUT_PLACE) $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_pdn.odb $(wildcard $(LAYOUT_SDC))
 	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/3_place.log $(LAYOUT_PLACE)
 
-# Revision B builds its clock trees in the global-route stage and again behind the repairs, and
-# its ECO keeps the repair settings of that stage (LAYOUT_GROUTE, LAYOUT_CTS, LAYOUT_ECO, with their
-# shared procedures in LAYOUT_STAGE_DEPS).
+# Revision B builds its clock trees in the global-route stage, and its ECO keeps the repair
+# settings of its tree stage (LAYOUT_GROUTE, LAYOUT_CTS, LAYOUT_ECO, with their shared procedures
+# in LAYOUT_STAGE_DEPS).
 LAYOUT_GROUTE ?= flow/groute.tcl
 LAYOUT_CTS ?= flow/cts.tcl
 LAYOUT_ECO ?= flow/eco.tcl
