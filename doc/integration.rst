@@ -37,41 +37,39 @@ within the chip's budget.
 
 The block's workload power (the bench's heaviest case: a coherent period
 of two frames, a dump every period, both channels streaming) is 45.9 mW in
-the base and 47.2 mW in revision B at the typical corner (run r74). The
+the base and 45.8 mW in revision B at the typical corner (run r80). The
 SRAMs are taken at the energy of their counted accesses plus sign-off's
 own charge at their data, address and enable pins, on their read data
 nets and for leakage (specification, *Power*, *SRAMs complete*), 0.77 mW
 more than release 1.4's figures held. On this basis release 1.2 drew
 51.3 mW (base) and 52.3 mW (revision B), release 1.4 46.0 and 46.6 mW and
-release 1.5 45.5 and 45.8 mW. Revision B's clock tree came out 1.1 mW
-costlier on the current RTL, over the goal of 46.85 mW, which is open.
-Revision B1 draws revision B's power within 0.01 mW. The groups:
+release 1.5 45.5 and 45.8 mW. Revision B1 draws revision B's power
+within 0.01 mW. The groups:
 
 ================ ============ ============
-Group            Base (r74)   Rev. B (r74)
+Group            Base (r80)   Rev. B (r80)
 ================ ============ ============
 SRAMs            26.32 mW     26.32 mW
-flip-flops       10.27 mW     10.70 mW
-other logic      4.94 mW      4.91 mW
-clock tree       4.34 mW      5.26 mW
+flip-flops       10.27 mW     10.67 mW
+other logic      4.94 mW      4.77 mW
+clock tree       4.34 mW      4.08 mW
 leakage          0.02 mW      0.02 mW
-total            45.87 mW     47.19 mW
+total            45.87 mW     45.84 mW
 ================ ============ ============
 
-At that power the block draws 38.2 mA (base) and 39.3 mA (revision B) from
-the 1.2 V supply. With a feed at every crossing as above, sign-off's
-static analysis (``scripts/feed_currents.py`` on its segment currents)
-gives:
+At that power the block draws 38.2 mA in each revision from the 1.2 V
+supply. With a feed at every crossing as above, sign-off's static
+analysis (``scripts/feed_currents.py`` on its segment currents) gives:
 
 =========================== ============ ============
-Figure                      Base (r74)   Rev. B (r74)
+Figure                      Base (r80)   Rev. B (r80)
 =========================== ============ ============
-static drop, worst rail     0.24% VDD,   0.21% VSS,
-                            2.84 mV      2.52 mV
-where                       (381.7,      (1,885.4,
-                            521.1) um    699.0) um
-current, mean feed point    0.51 mA      0.52 mA
-current, most at one point  1.58 mA at   1.71 mA at
+static drop, worst rail     0.24% VDD,   0.23% VDD,
+                            2.84 mV      2.71 mV
+where                       (381.7,      (389.3,
+                            521.1) um    469.1) um
+current, mean feed point    0.51 mA      0.51 mA
+current, most at one point  1.58 mA at   1.70 mA at
                             (250.5, 450) (250.5, 450)
 =========================== ============ ============
 
@@ -96,7 +94,7 @@ one domain alone does.
 
 The clock trees are inside the block. At the slow corner the mean
 insertion delay of ``clk`` is 4.52 ns and that of ``ring_clk`` 1.45 ns
-(run r74), and the port budgets count from the trees' mean arrival, so the
+(run r80), and the port budgets count from the trees' mean arrival, so the
 chip balances its own clock against the block's clock pins with these
 figures (1.70 ns and 0.56 ns at the fast corner). The tree of release 1.6
 came out 1.11 ns later at the slow corner than release 1.5's (3.40 ns,
@@ -107,20 +105,20 @@ minimum spacing on Metal2 to Metal5 (``clock_spacing``, 0.42 um), which
 the block's DEF carries. In the base the memories' address and enable
 nets take it too, and in revision B the leaf nets that span 70 um or
 more. The router writes a rule net's wire as a taper where it cannot keep
-the rule beside pins, so a few microns of most nets, and two nets of
-revision B for longer (44.7 um and 6.9 um), run at the minimum spacing. The
-chip's wires do not reach below TopMetal2 over the block, so the rule
-concerns only the block. Sign-off's extraction gives the coupling of
-each class of net (run r74):
+the rule beside pins, so a few microns of many nets, and none for more
+than 5 um, run at the minimum spacing (run r80). The chip's wires do not
+reach below TopMetal2 over the block, so the rule concerns only the
+block. Sign-off's extraction gives the coupling of
+each class of net (run r80):
 
 =========================== ================ ================
 Class (coupling, share)     Base             Revision B
 =========================== ================ ================
-clock, above the leaves     14.0 fF, 0.1%    24.2 fF, 0.1%
-clock, leaves               1,732 fF, 13.9%  2,623 fF, 20.1%
-SRAM buses                  2,039 fF, 15.7%  3,072 fF, 22.4%
-other signal nets           252,067 fF,      278,111 fF,
-                            38.4%            38.8%
+clock, above the leaves     14.0 fF, 0.1%    11.1 fF, 0.1%
+clock, leaves               1,732 fF, 13.9%  1,385 fF, 11.4%
+SRAM buses                  2,039 fF, 15.7%  2,899 fF, 22.3%
+other signal nets           252,067 fF,      250,071 fF,
+                            38.4%            37.4%
 =========================== ================ ================
 
 The extraction charges wires 0.42 um or more apart very little coupling,
@@ -253,9 +251,9 @@ which moves no figure at the ports: the frame interval and the inverse
 time are the same, and each dump leaves two cycles later.
 
 Revision B's clock trees differ from the base's. The mean insertion delay
-of ``clk`` is 3.71 ns at the slow corner and 1.52 ns at the fast corner,
-0.81 and 0.18 ns less than the base's, and that of ``ring_clk`` 2.70 and
-1.03 ns (run r74), so the chip must balance its clock to the revision that
+of ``clk`` is 3.13 ns at the slow corner and 1.22 ns at the fast corner,
+1.39 and 0.48 ns less than the base's, and that of ``ring_clk`` 2.58 and
+1.01 ns (run r80), so the chip must balance its clock to the revision that
 it carries.
 
 Revision B1
@@ -273,18 +271,18 @@ relies on the bit should check the revision first.
 
 The masks to make again are those of Metal1, Via1, Metal2, Via2, Metal3,
 Via3, Metal4, Via4 and Metal5 (``make doppler-b1-masks``, a per-layer
-comparison of revision B's GDS with B1's, runs r38, r64, r71 and r74). The base
+comparison of revision B's GDS with B1's, runs r38, r64, r71, r74 and r80). The base
 layers, TopVia1 and TopMetal1 are unchanged, which sign-off's frozen check
 confirms against revision B's final layout.
 
 The change uses 12 of the 312 spare cells, in groups east_5 (two cells),
 east_6 (four), north_4 (three) and north_5 (three), and the spare list of
 B1 marks them as used and counts the cells left free in each group: 8 of
-10 in east_5, 6 in east_6 and 7 in north_4 and north_5 (run r74).
+10 in east_5, 6 in east_6 and 7 in north_4 and north_5 (run r80).
 Release 1.2's B1 took groups west_6, north_1, west_5 and north_2 (run
 r38), because its revision B had placed the ring node further west. The
-clock leaf that gains the spare flip-flop (``clknet_leaf_1__00913_``, of
+clock leaf that gains the spare flip-flop (``clknet_leaf_2__00913_``, of
 ``clk``) is routed again under the clock rule. The mean insertion delay
-of ``clk`` is revision B's to within 1 ps, and that of ``ring_clk`` is 2
-ps later at the slow corner (2.71 ns) and 1 ps at the fast one (run r74).
+of ``clk`` is revision B's to within 1 ps, and that of ``ring_clk`` is 3
+ps later at the slow corner (2.59 ns) and 1 ps at the fast one (run r80).
 A chip that carries B1 should balance its ring clock to B1's figure.

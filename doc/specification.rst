@@ -1052,8 +1052,9 @@ and 1.96 mW (9.4%) for the 12%.
      - A second ECO round on sign-off's extraction of the first round's
        routed database (``flow/touch_up.tcl``), for the hold, load and
        setup misses that the first round's new wires leave. It repairs
-       setup to 0.12 ns, hold to 0.04 ns (0.01 ns over the repairs'
-       margin) and loads and slews with 10% in hand.
+       setup to 0.12 ns, hold to 0.06 ns in the base and 0.04 ns in
+       revision B (0.03 and 0.01 ns over the repairs' margin) and loads
+       and slews with 10% in hand.
      - --
      - About ten minutes a revision, and the hold cells that it adds.
        Taken.
@@ -1552,13 +1553,15 @@ clock slew on estimates at the tree stage from 635 to 93 ps.
 Clock trees. With the cells on 0.81 of the free rows, the layout tool's
 repairs move registers that a clock tree already serves, and the tree
 builder moved 153 registers away from the leaf buffers that it had placed
-for them (runs r16 and r17). The trees are therefore built three times. A
-first tree holds room while the electrical repair runs, the tree is built
-again where the registers then stand, and once more behind the timing
-repairs. The clock offsets of the read captures and sum registers come out
-before each build and go back after it, because a rebuilt tree counts
-their delay as the sinks' own and balances it away. The timing repairs
-move no cells, and the trees' nets have no non-default rules.
+for them (runs r16 and r17). The trees are therefore built twice in the
+global-route stage. A first tree holds room while the electrical repair
+runs, and the tree is built again where the registers then stand, with the
+clock offsets of the read captures and sum registers after it. The timing
+repairs that follow move no cells, and hold repair holds the registers at
+their sites, so that tree stays. A third build behind the repairs, as the
+flow made it before, came out deep on the mended RTL, with 2,142 buffers
+and a clock group 1.1 mW larger (runs r74 and r78). The tree builder gives
+the trees' nets no non-default rules.
 
 Tie cells. Synthesis ties every constant input to one tie-high and one
 tie-low cell, and the tree builder gave each memory pin a tie cell of its
@@ -1683,30 +1686,30 @@ serves (the register that it feeds, or the pin where it joins), in the
 order of the table. A group holds one NAND2, one NOR2 and one MUX2, so the
 eight two-input functions are spread over three groups, with the MUX2 used
 as an AND or OR where the polarities call for it. On release 1.6's
-revision B (run r74):
+revision B (run r80):
 
 ======================= ======================================= ================= =========
 Gate                    Function                                Spare             Distance
 ======================= ======================================= ================= =========
-buffer of the load      drives the 590 um to status_events[6]   spare_east_5_9    92 um
-take_events[6]          sg13g2_dfrbp_1, Q_N used                spare_north_4_11  195 um
+buffer of the load      drives the 546 um to status_events[6]   spare_east_5_9    67 um
+take_events[6]          sg13g2_dfrbp_1, Q_N used                spare_north_4_11  183 um
 NOR2, inverter          events_seen[6] OR status_events[6]      spare_north_4_2/7 31, 16 um
-MUX2                    NOT (write strobe AND data bit 6)       spare_north_5_5   177 um
-NAND2                   NOT (status_sticky[6] AND NOT clear)    spare_north_5_1   166 um
-NOR2                    take AND take_events[6]                 spare_north_5_2   168 um
-MUX2                    next status_sticky[6]                   spare_east_6_5    231 um
-NAND2                   NOT ((address = STATUS) AND bit 6)      spare_east_6_1    150 um
-MUX2                    read value bit 6                        spare_east_5_5    356 um
-inverter, NOR2          read value bit 0 at IDENTITY            spare_east_6_6,   73, 61 um
+MUX2                    NOT (write strobe AND data bit 6)       spare_north_5_5   185 um
+NAND2                   NOT (status_sticky[6] AND NOT clear)    spare_north_5_1   174 um
+NOR2                    take AND take_events[6]                 spare_north_5_2   176 um
+MUX2                    next status_sticky[6]                   spare_east_6_5    239 um
+NAND2                   NOT ((address = STATUS) AND bit 6)      spare_east_6_1    148 um
+MUX2                    read value bit 6                        spare_east_5_5    367 um
+inverter, NOR2          read value bit 0 at IDENTITY            spare_east_6_6,   77, 65 um
                                                                 spare_east_6_2
 ======================= ======================================= ================= =========
 
-Release 1.5's revision B took spares of the same four groups, ten of
-them the same cells (run r71). The spare flip-flop's clock comes from the
-leaf net of take_events[9] (seven loads before, eight after), which the
-change extends to 226 um. Like revision B's other leaves that span 70 um
-or more, it then takes the clock rule, so its new route keeps twice the
-minimum spacing.
+The first layout of release 1.6's revision B took the same twelve spares
+(run r74), and release 1.5's ten of them (run r71). The spare flip-flop's
+clock comes from the leaf net of take_events[10] (five loads before, six
+after), which the change extends to 220 um. Like revision B's other
+leaves that span 70 um or more, it then takes the clock rule, so its new
+route keeps twice the minimum spacing.
 
 Release 1.2's revision B placed the ring node beside group west_6, and
 its B1 took six spares there (run r38). The gated revision B placed it
@@ -1723,17 +1726,17 @@ take_events[6] is a register of the status snapshot: it is loaded on the
 snapshot's gated clock in the same cycle as every other take_* register,
 only while the handshake is idle, and the ring side reads it in the cycle
 in which its synchronized request rises. The spare's CLK is wired to the
-leaf net of the snapshot's clock tree that clocks take_events[9], the
-nearest take_* register whose leaf has room (7 loads, then 8). Like every
+leaf net of the snapshot's clock tree that clocks take_events[10], the
+nearest take_* register whose leaf has room (5 loads, then 6). Like every
 take_* register it has no reset in the RTL, so its RESET_B goes to the
-tie-high net that holds take_events[9]'s RESET_B, and it is unknown after
+tie-high net that holds take_events[10]'s RESET_B, and it is unknown after
 a reset until the first snapshot loads it, as its neighbours are.
 status_sticky[6] keeps its own clock and the ring reset. Sign-off's
 crossing rule for the snapshot names the take_* registers, and revision
 B1's configuration adds the same rule for the spare by its instance name,
 because a spare keeps the name that the floorplan gave it.
 
-The pictures show the final layout of run r74 with the nets that the
+The pictures show the final layout of run r80 with the nets that the
 change routed in green: the whole block, and the area of the twelve used
 spares, which are drawn in purple.
 
@@ -1749,25 +1752,25 @@ Timing, wires and masks
 The plan's wire is the half perimeter of each net's pins, and its slack is
 taken on placement estimates before routing. The measured figures are the
 routed wire and the slack on the parasitics that sign-off extracted, with
-the same 5% OCV and clock uncertainty (run r74, on the revision B that
+the same 5% OCV and clock uncertainty (run r80, on the revision B that
 the clock power pass and the second ECO round made):
 
 ===================== ========= ========= ======== ======== ======= =======
 New net               Plan wire Routed    Setup    Setup    Hold    Hold
                       (um)      (um)      plan     measured plan    measured
 ===================== ========= ========= ======== ======== ======= =======
-b1_loaded             531       589       4.471    4.192    0.890   0.901
-b1_take_event_6_d     16        11        6.859    6.789    0.163   0.153
-b1_take_event_6_n     420       431       6.130    5.884    --      --
-b1_status_sticky_6_d  231       230       6.130    5.884    0.643   0.606
-b1_read_value_6       356       416       27.103   25.972   0.780   0.830
-b1_read_part_0_n      61        66        28.127   27.354   0.487   0.507
+b1_loaded             537       546       4.539    4.528    0.890   0.720
+b1_take_event_6_d     16        16        6.963    6.915    0.158   0.131
+b1_take_event_6_n     420       427       6.159    5.923    --      --
+b1_status_sticky_6_d  239       243       6.159    5.923    0.653   0.632
+b1_read_value_6       367       406       27.129   26.177   0.776   0.817
+b1_read_part_0_n      65        73        28.075   27.502   0.496   0.478
 ===================== ========= ========= ======== ======== ======= =======
 
 Slacks are in ns, setup at the slow corner and hold at the fast one. Paths
 from take_events[6] into the ring domain are held to one core period by the
 constraints and have no hold check, like every crossing. The core's load
-path is the only one in a fast clock, and it keeps 4.2 ns.
+path is the only one in a fast clock, and it keeps 4.5 ns.
 
 The change touches 35 nets, the same kinds as on release 1.2's revision
 B (12 new ones, the nets that gain or lose a pin among them the tie nets
@@ -1775,13 +1778,14 @@ that held status_events[6] and status_sticky[6], and the spare groups'
 tie nets). On release 1.5's revision B sign-off counted 75 nets routed
 again, the router having moved 40 neighbours, most of them for the clock
 leaf under the rule (run r71), and B1's goal allows 80, the 35 of the plan
-and 45 for such neighbours. On release 1.6's revision B it counts 140: the
-router moved 105 neighbours, and the goal stands open in
-``signoff/pending`` (run r74). The routed layers are Metal1 to Metal5 and
-Via1 to Via4, so nine masks are made again (``make doppler-b1-masks``).
-In run r74 revision B's worst path, the NCO phase path from the reflected
-fill index register, went from +0.117 to +0.095 ns, under the setup goal
-of 0.10 ns, which is open as well. Its worst hold stayed at +0.058 ns and
-its power grew by 0.001 mW. The worst clock slew at a register pin grew
-from revision B's 73 ps to 84 ps (typical corner), under the limit of 150
-ps.
+and 45 for such neighbours. On release 1.6's revision B it counts 87:
+the router moves 52 neighbours to clear the 78 violations of its first
+pass, along most of the change's nets around the ring node, and the goal
+stands open in ``signoff/pending`` (run r80). None of the router's options
+tried on it moved fewer (run r79). The routed layers are Metal1 to Metal5
+and Via1 to Via4, so nine masks are made again (``make
+doppler-b1-masks``). Revision B's worst path, the NCO phase path from the
+reflected fill index register, goes from +0.156 to +0.134 ns in B1, since
+B1 takes the NCO's load from its logic. The worst hold stays at +0.055 ns,
+the power grows by 0.001 mW and the worst clock slew at a register pin
+stays at revision B's 74 ps (run r80).
