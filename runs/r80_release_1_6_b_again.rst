@@ -30,8 +30,8 @@ missed, on a row that keeps it open::
             fail pending/setup_slack_ns: nothing fails under the pending row correlator_doppler_b1:goals:setup_slack_ns: remove the row
             fail nets_rerouted: 87 (at most 80) [open: ...]
 
-The commit after the run takes the three rows out, and the tree's runs on
-these layouts (run r82) give the verdicts with the rows as they now stand.
+Commit 8d27435 takes the three rows out, and the tree's runs on these
+layouts (run r82) give the verdicts with the rows as they now stand.
 
 ============================ ============ ============ ============
 Figure                       Base         Rev. B       B1

@@ -133,4 +133,15 @@ r75   release 1.5's B again     1.5 B            not read  not read  not read  3
 r76   tree runs, base and B     1.6 base         +0.279    0.00      +0.057    38         1,088      pass      786,747
 r76   (same runs, B open)       1.6 B            +0.117    0.00      +0.057    362        326        pass      830,631
 r76   (same runs, B1 open)      revision B1      +0.095    0.00      +0.058    n/a (ECO)  n/a (ECO)  pass      830,631
+r77   B's ECO, old hold margin  1.6 B            +0.171    0.00      +0.043    362        326        not run   not read
+r78   B's tree kept, B1 on it   1.6 B            +0.156    0.00      +0.055    362        183        not run   819,686
+r78   (same run)                revision B1      +0.134    0.00      +0.055    n/a (ECO)  n/a (ECO)  not run   not read
+r79   B1 routing trials         revision B1      not read  not read  not read  n/a (ECO)  n/a (ECO)  not run   not read
+r80   fresh clone, all three    1.6 base         +0.279    0.00      +0.057    38         1,088      pass      786,747
+r80   (same run, goals row)     1.6 B            +0.156    0.00      +0.055    362        183        pass      819,686
+r80   (same run, goals rows)    revision B1      +0.134    0.00      +0.055    n/a (ECO)  n/a (ECO)  pass      819,686
+r81   release 1.5's base again  1.5 base         not read  not read  not read  not read   73         not run   not read
+r82   tree runs, all three      1.6 base         +0.279    0.00      +0.057    38         1,088      pass      786,747
+r82   (same runs, B passes)     1.6 B            +0.156    0.00      +0.055    362        183        pass      819,686
+r82   (same runs, B1 open)      revision B1      +0.134    0.00      +0.055    n/a (ECO)  n/a (ECO)  pass      819,686
 ===== ========================= ================ ========= ========= ========= ========== ========== ========= =================
