@@ -270,9 +270,10 @@ The core takes a committed group:
 - while it runs, at the next coherent period boundary, that is, when the
   first frame of a new period starts its transform. A group that sets run to
   0 stops the core at the next frame boundary instead: the frame being
-  filled is completed and handed over, and no new frame starts. If the
-  samples stop in mid-frame, such a group waits for the frame to complete
-  or for an epoch.
+  filled is completed and handed over, and no new frame starts. That frame
+  keeps the FWD_SCALE, STEER_DELTA and PROD_SHIFT in force before the
+  group. If the samples stop in mid-frame, such a group waits for the frame
+  to complete or for an epoch.
 
 A group reaches the core within 16 ``ring_clk`` cycles of the ring cycle in
 which byte 5 of its APPLY packet arrives at ``ring_in_data``, when no reset
