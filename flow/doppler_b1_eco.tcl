@@ -371,7 +371,16 @@ foreach name [lsort [dict keys $touched]] {
 }
 report_net_paths $reports_dir/b1_plan_paths.rpt $new_nets
 global_route -end_incremental -congestion_report_file $reports_dir/b1_congestion.rpt
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_routing_layer \
+# Every other routed net is routed first and gives way last, so the change's nets take the free
+# tracks around them instead of moving neighbours aside.
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && ![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
+    lappend held [$net getName]
+  }
+}
+puts "b1: [llength $held] routed nets held"
+detailed_route -first_nets $held -bottom_routing_layer Metal1 -top_routing_layer $max_routing_layer \
   -output_drc $reports_dir/b1_drc.rpt -verbose 1
 check_antennas -report_file $reports_dir/b1_antenna.rpt
 
