@@ -40,7 +40,7 @@ correlator_doppler_b1,hold_slack_ns,0.055218
 correlator_doppler_b1,max_delays_ns,81.63
 correlator_doppler_b1,period_ns,8.33
 correlator_doppler_b1,power_mw,45.8388
-correlator_doppler_b1,setup_slack_ns,0.133847
+correlator_doppler_b1,setup_slack_ns,0.133143
 correlator_doppler_b1,synth_cells,37927
 correlator_doppler_b1,timed_endpoints,30316
-correlator_doppler_b1,wire_length_um,3.86728e+06
+correlator_doppler_b1,wire_length_um,3.86736e+06
