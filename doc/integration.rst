@@ -271,18 +271,20 @@ relies on the bit should check the revision first.
 
 The masks to make again are those of Metal1, Via1, Metal2, Via2, Metal3,
 Via3, Metal4, Via4 and Metal5 (``make doppler-b1-masks``, a per-layer
-comparison of revision B's GDS with B1's, runs r38, r64, r71, r74 and r80). The base
+comparison of revision B's GDS with B1's, runs r38, r64, r71, r74, r80 and r84). The base
 layers, TopVia1 and TopMetal1 are unchanged, which sign-off's frozen check
 confirms against revision B's final layout.
 
 The change uses 12 of the 312 spare cells, in groups east_5 (two cells),
 east_6 (four), north_4 (three) and north_5 (three), and the spare list of
 B1 marks them as used and counts the cells left free in each group: 8 of
-10 in east_5, 6 in east_6 and 7 in north_4 and north_5 (run r80).
+10 in east_5, 6 in east_6 and 7 in north_4 and north_5 (runs r80 and r84).
 Release 1.2's B1 took groups west_6, north_1, west_5 and north_2 (run
 r38), because its revision B had placed the ring node further west. The
 clock leaf that gains the spare flip-flop (``clknet_leaf_2__00913_``, of
 ``clk``) is routed again under the clock rule. The mean insertion delay
 of ``clk`` is revision B's to within 1 ps, and that of ``ring_clk`` is 3
-ps later at the slow corner (2.59 ns) and 1 ps at the fast one (run r80).
+ps later at the slow corner (2.59 ns) and 1 ps at the fast one (run r80;
+run r84 routes that leaf 1.3 um longer, and the block check's clock
+figures are run r80's to the digit).
 A chip that carries B1 should balance its ring clock to B1's figure.

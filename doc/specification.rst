@@ -1686,7 +1686,7 @@ serves (the register that it feeds, or the pin where it joins), in the
 order of the table. A group holds one NAND2, one NOR2 and one MUX2, so the
 eight two-input functions are spread over three groups, with the MUX2 used
 as an AND or OR where the polarities call for it. On release 1.6's
-revision B (run r80):
+revision B (runs r80 and r84):
 
 ======================= ======================================= ================= =========
 Gate                    Function                                Spare             Distance
@@ -1736,7 +1736,7 @@ crossing rule for the snapshot names the take_* registers, and revision
 B1's configuration adds the same rule for the spare by its instance name,
 because a spare keeps the name that the floorplan gave it.
 
-The pictures show the final layout of run r80 with the nets that the
+The pictures show the final layout of run r84 with the nets that the
 change routed in green: the whole block, and the area of the twelve used
 spares, which are drawn in purple.
 
@@ -1752,19 +1752,19 @@ Timing, wires and masks
 The plan's wire is the half perimeter of each net's pins, and its slack is
 taken on placement estimates before routing. The measured figures are the
 routed wire and the slack on the parasitics that sign-off extracted, with
-the same 5% OCV and clock uncertainty (run r80, on the revision B that
-the clock power pass and the second ECO round made):
+the same 5% OCV and clock uncertainty (run r84, on run r80's revision B,
+which the clock power pass and the second ECO round made):
 
 ===================== ========= ========= ======== ======== ======= =======
 New net               Plan wire Routed    Setup    Setup    Hold    Hold
                       (um)      (um)      plan     measured plan    measured
 ===================== ========= ========= ======== ======== ======= =======
-b1_loaded             537       546       4.539    4.528    0.890   0.720
+b1_loaded             537       546       4.539    4.530    0.890   0.719
 b1_take_event_6_d     16        16        6.963    6.915    0.158   0.131
-b1_take_event_6_n     420       427       6.159    5.923    --      --
-b1_status_sticky_6_d  239       243       6.159    5.923    0.653   0.632
-b1_read_value_6       367       406       27.129   26.177   0.776   0.817
-b1_read_part_0_n      65        73        28.075   27.502   0.496   0.478
+b1_take_event_6_n     420       426       6.159    5.892    --      --
+b1_status_sticky_6_d  239       243       6.159    5.892    0.653   0.642
+b1_read_value_6       367       420       27.129   26.041   0.776   0.829
+b1_read_part_0_n      65        74        28.075   27.506   0.496   0.478
 ===================== ========= ========= ======== ======== ======= =======
 
 Slacks are in ns, setup at the slow corner and hold at the fast one. Paths
@@ -1775,17 +1775,15 @@ path is the only one in a fast clock, and it keeps 4.5 ns.
 The change touches 35 nets, the same kinds as on release 1.2's revision
 B (12 new ones, the nets that gain or lose a pin among them the tie nets
 that held status_events[6] and status_sticky[6], and the spare groups'
-tie nets). On release 1.5's revision B sign-off counted 75 nets routed
-again, the router having moved 40 neighbours, most of them for the clock
-leaf under the rule (run r71), and B1's goal allows 80, the 35 of the plan
-and 45 for such neighbours. On release 1.6's revision B it counts 87:
-the router moves 52 neighbours to clear the 78 violations of its first
-pass, along most of the change's nets around the ring node, and the goal
-stands open in ``signoff/pending`` (run r80). None of the router's options
-tried on it moved fewer (run r79). The routed layers are Metal1 to Metal5
-and Via1 to Via4, so nine masks are made again (``make
+tie nets). The router takes every other routed signal and clock net of
+the design as its first nets, which are routed first and give way last, so
+the change's nets take the free tracks around them. B1's goal allows 80
+nets routed again, the 35 of the plan and 45 for neighbours that the
+router moves; sign-off counts 53, the 35 and 18 neighbours, where the
+router's first pass left 78 violations (run r84). The routed layers are
+Metal1 to Metal5 and Via1 to Via4, so nine masks are made again (``make
 doppler-b1-masks``). Revision B's worst path, the NCO phase path from the
-reflected fill index register, goes from +0.156 to +0.134 ns in B1, since
+reflected fill index register, goes from +0.156 to +0.133 ns in B1, since
 B1 takes the NCO's load from its logic. The worst hold stays at +0.055 ns,
 the power grows by 0.001 mW and the worst clock slew at a register pin
-stays at revision B's 74 ps (run r80).
+stays at revision B's 74 ps (run r84).

@@ -144,4 +144,9 @@ r81   release 1.5's base again  1.5 base         not read  not read  not read  n
 r82   tree runs, all three      1.6 base         +0.279    0.00      +0.057    38         1,088      pass      786,747
 r82   (same runs, B passes)     1.6 B            +0.156    0.00      +0.055    362        183        pass      819,686
 r82   (same runs, B1 open)      revision B1      +0.134    0.00      +0.055    n/a (ECO)  n/a (ECO)  pass      819,686
+r83   B1 routing, nets held     revision B1      not read  not read  not read  n/a (ECO)  n/a (ECO)  not run   not read
+r84   B1 again on r80's B       revision B1      +0.133    0.00      +0.055    n/a (ECO)  n/a (ECO)  pass      819,686
+r85   release runs, all three   1.6 base         +0.279    0.00      +0.057    38         1,088      pass      786,747
+r85   (same runs)               1.6 B            +0.156    0.00      +0.055    362        183        pass      819,686
+r85   (same runs)               revision B1      +0.133    0.00      +0.055    n/a (ECO)  n/a (ECO)  pass      819,686
 ===== ========================= ================ ========= ========= ========= ========== ========== ========= =================
